@@ -127,6 +127,9 @@ block whose left four columns hold dose 255 and right four columns dose 0,
 with a halo that continues the same pattern. In iteration 1 the pixels on
 either side of the step see ``P`` of 65,280 and 0, so both are edge pixels
 with a slope of 65,280 (``e`` = 15, ``idx`` = 15, ``R`` = 130).
+Their blurred intensities ``I(1, p)`` are 44,880 on the 255 side and 20,400
+on the 0 side, so ``delta`` is -6 and +6 and their doses after iteration 1
+are 249 and 6.
 
 Configuration ring
 ------------------
