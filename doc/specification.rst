@@ -82,7 +82,8 @@ For a block pixel ``p`` and iteration ``k``:
 3. Edge test. The side of ``q`` is 1 when ``P(k, q) >= T`` and 0 otherwise.
    ``p`` is an edge pixel when some 4-neighbour ``q`` of ``p`` (above, below,
    left or right, block or halo) lies on the other side. The slope is the
-   largest ``|P(k, q) - P(k, p)|`` over those neighbours, and is at least 1.
+   largest ``|P(k, q) - P(k, p)|`` over the neighbours on the other side
+   only (a neighbour on the same side never counts), and is at least 1.
 
    A 4-neighbour in the halo counts, so an edge on a block boundary is
    corrected like any other. Only the ring of halo pixels next to the block
