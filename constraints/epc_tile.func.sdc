@@ -1,0 +1,45 @@
+# epc_tile functional mode, in ps and fF
+
+# Clock
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The bank read register reaches win_* in one cycle: 85 ps clock to output, 60 ps select and up to 175 ps of
+# repeated wire at SS, with OCV, 100 ps of skew and margin, leave the tile about 290 ps of the 889 ps.
+set window_inputs [get_ports {win_valid win_index[*] win_data[*] win_apply}]
+set_input_delay {*}$outside -max 600 $window_inputs
+set_input_delay {*}$outside -min 0 $window_inputs
+
+# Write-back and window handshake, registered on the top side with the same distance
+set writeback_outputs [get_ports {wb_valid wb_row[*] wb_data[*] win_free}]
+set_output_delay {*}$outside -max 600 $writeback_outputs
+set_output_delay {*}$outside -min 0 $writeback_outputs
+set_input_delay {*}$outside -max 600 [get_ports wb_ready]
+set_input_delay {*}$outside -min 0 [get_ports wb_ready]
+
+# Configuration load and the reset, synchronized in the top
+set control_inputs [get_ports {cfg_load cfg_data rst_n}]
+set_input_delay {*}$outside -max 600 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# Scan ports, left free in this mode so that shift paths get hold repair too
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

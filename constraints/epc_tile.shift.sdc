@@ -1,0 +1,28 @@
+# epc_tile scan shift at 200 MHz, in ps and fF
+
+# Clock
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan_en is held high for the whole shift, which also opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, half the shift period on every port
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 2500 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

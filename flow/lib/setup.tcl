@@ -1,0 +1,96 @@
+# Shared OpenROAD setup for every level and stage
+source flow/lib/kit.tcl
+
+set ::threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set_thread_count $::threads
+suppress_message STA 1212
+
+# The kit's fast RVT SIMPLE library is a later release than the others, and its arcs differ
+# from the slow one's on the XOR and half-adder cells. We keep it and silence the notice.
+suppress_message STA 1111
+
+# Cell LEFs, for a design that is not yet in a database
+proc flow_read_lefs {} {
+  read_lef $::kit_tech_lef
+  foreach lef $::kit_cell_lefs {
+    read_lef $lef
+  }
+}
+
+# Liberty by corner: slow (SS) for setup, fast (FF) for hold, or one corner alone for views
+proc flow_read_liberty {{roles {slow fast}}} {
+  set ::flow_roles $roles
+  define_corners {*}$roles
+  foreach role $roles {
+    foreach lib [kit_liberty $::kit_corner($role)] {
+      read_liberty -corner $role $lib
+    }
+  }
+}
+
+# Parasitics estimate; clock wires take M5, whose resistance is less than half the platform default
+proc flow_set_rc {} {
+  source $::kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Open a stage's database with the Liberty, the constraints and the wire RC
+proc flow_open {level stage sdc {roles {slow fast}}} {
+  read_db build/$level/$stage.odb
+  flow_read_liberty $roles
+  set_dont_use $::kit_dont_use
+  read_sdc $sdc
+  flow_set_rc
+}
+
+proc flow_save {level stage} {
+  write_db build/$level/$stage.odb
+}
+
+# Standard cell area and its share of the core, taps included
+proc flow_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  return [list [expr {$area / $dbu / $dbu}] [expr {100.0 * $area / $core_area}]]
+}
+
+# SLVT cells among all standard cells, taps aside
+proc flow_slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $total]
+}
+
+# Stage summary: slack at each corner, cell count, SLVT share and utilization
+proc flow_report {level stage} {
+  set report build/$level/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  set channel [open $report w]
+  foreach role $::flow_roles {
+    puts $channel [format "%-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $role \
+      [sta::worst_slack -corner $role -max] [sta::total_negative_slack -corner $role -max] \
+      [sta::worst_slack -corner $role -min]]
+  }
+  lassign [flow_slvt_share] slvt total
+  lassign [flow_utilization] area percent
+  puts $channel [format "cells %d  slvt %d (%.1f%%)  cell area %.1f um2  utilization %.1f%%" \
+    $total $slvt [expr {100.0 * $slvt / max($total, 1)}] $area $percent]
+  close $channel
+  puts [exec cat $report]
+}

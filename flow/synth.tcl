@@ -1,0 +1,71 @@
+# Yosys synthesis of one level: LEVEL names the top, SYNTH_FILES its sources
+yosys -import
+source flow/lib/kit.tcl
+
+set top $::env(LEVEL)
+set out_dir build/$top
+set period_ps $::env(PERIOD_PS)
+file mkdir $out_dir
+
+# Kit cells instantiated in the RTL
+foreach lib [kit_liberty SS {LVT RVT SLVT}] {
+  read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
+}
+
+# Sources
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend slang_args --blackboxed-module $module
+  }
+}
+read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis, flat
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Registers take the name of the signal they drive, so equivalence can match them
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Flops: DFFHQN only, swapped for SDFH in the floorplan
+set dont_use_args {}
+foreach pattern $::kit_dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [lindex [kit_liberty SS LVT] end] {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic on LVT and RVT. SLVT is left to timing repair, which counts it against its share.
+set abc_constraints $out_dir/abc.constr
+set channel [open $abc_constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+set lib_args {}
+foreach lib [kit_liberty SS {LVT RVT}] {
+  lappend lib_args -liberty $lib
+}
+abc -script flow/lib/abc.script {*}$lib_args {*}$dont_use_args -constr $abc_constraints -D $period_ps
+
+# Netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::kit_tie_high -locell {*}$::kit_tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+check -assert -mapped
+
+# Reports
+set stat_args {}
+foreach lib [kit_liberty SS {LVT RVT SLVT}] {
+  lappend stat_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
