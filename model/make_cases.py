@@ -23,22 +23,42 @@ TOP_CASES = [
         ("random", {"W": 24, "H": 6}),
     ]),
     ("w48", 48, [
-        ("random", {"W": 48, "H": 4}),
+        ("random", {}),
     ]),
     ("h1h4", 14, [
         ("random", {"W": 48, "H": 1}),
-        ("random", {"W": 48, "H": 4}),
         ("random", {"W": 48, "H": 1}),
+        ("random", {"W": 48, "H": 1}),
+        ("random", {"W": 48, "H": 1}),
+        ("random", {"W": 48, "H": 4}),
         ("random", {"W": 48, "H": 4}),
     ]),
     ("cfgmix", 99, [
-        ("random", {"W": 48, "H": 2}),
-        ("random", dict(KERNEL_WIDE, W=16, H=2)),
+        ("random", {"W": 16, "H": 6}),
+        ("random", dict(KERNEL_WIDE, W=48, H=2)),
         ("random", dict(KERNEL_NARROW, W=8, H=1)),
+        ("random", {"W": 24, "H": 1, "T": 30000, "G": 200}),
         ("random", {"W": 48, "H": 1}),
+    ]),
+    ("ring", 31, [
+        ("random", dict(KERNEL_WIDE, W=8, H=2)),
+        ("random", dict(KERNEL_NARROW, W=16, H=1)),
+        ("random", dict(KERNEL_NARROW, W=16, H=1)),
+    ]),
+    ("clkreset", 41, [
+        ("random", {"W": 24, "H": 6}),
+        ("random", dict(KERNEL_NARROW, W=24, H=5)),
+        ("random", dict(KERNEL_NARROW, W=24, H=5)),
+        ("random", dict(KERNEL_WIDE, W=16, H=2)),
+    ]),
+    ("ringreset", 53, [
+        ("random", {"W": 24, "H": 3}),
+        ("random", dict(KERNEL_WIDE, W=8, H=2)),
     ]),
     ("edges", 7, [
         ("edges", {"W": 8, "H": 2}),
+        ("random", {"W": 8, "H": 2}),
+        ("edges", {"W": 48, "H": 1}),
     ]),
 ]
 
