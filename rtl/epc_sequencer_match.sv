@@ -1,0 +1,103 @@
+// Window read matcher: one round of bank grants and tile accepts.
+// Every open bank offers itself to one requesting tile, and every tile
+// accepts one offer. Both sides pick round-robin and move their pointer only
+// when an offer is accepted, so the banks drift onto different tiles under
+// load.
+module epc_sequencer_match (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [11:0][7:0] request,
+  input  logic [7:0]       bank_open,
+  output logic [11:0][7:0] grant
+);
+
+  logic [7:0][11:0] bank_request;
+  logic [7:0][11:0] bank_offer;
+  logic [7:0][11:0] bank_above;
+  logic [11:0][7:0] tile_offer;
+  logic [11:0][7:0] tile_above;
+  logic [7:0]       bank_taken;
+
+  function automatic logic [11:0] before12(input logic [11:0] bits);
+    logic [11:0] seen;
+    seen[0] = 1'b0;
+    for (int i = 1; i < 12; i++) begin
+      seen[i] = seen[i-1] | bits[i-1];
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [7:0] before8(input logic [7:0] bits);
+    logic [7:0] seen;
+    seen[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      seen[i] = seen[i-1] | bits[i-1];
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [11:0] round_robin12(input logic [11:0] bits, input logic [11:0] above);
+    logic [11:0] upper;
+    upper = bits & above;
+    if (|upper) begin
+      return upper & ~before12(upper);
+    end
+    return bits & ~before12(bits);
+  endfunction
+
+  function automatic logic [7:0] round_robin8(input logic [7:0] bits, input logic [7:0] above);
+    logic [7:0] upper;
+    upper = bits & above;
+    if (|upper) begin
+      return upper & ~before8(upper);
+    end
+    return bits & ~before8(bits);
+  endfunction
+
+  // Bank offers
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 0; t < 12; t++) begin
+        bank_request[b][t] = request[t][b] & bank_open[b];
+      end
+      bank_offer[b] = round_robin12(bank_request[b], bank_above[b]);
+    end
+  end
+
+  // Tile accepts
+  always_comb begin
+    for (int t = 0; t < 12; t++) begin
+      for (int b = 0; b < 8; b++) begin
+        tile_offer[t][b] = bank_offer[b][t];
+      end
+      grant[t] = round_robin8(tile_offer[t], tile_above[t]);
+    end
+  end
+
+  always_comb begin
+    bank_taken = '0;
+    for (int t = 0; t < 12; t++) begin
+      bank_taken = bank_taken | grant[t];
+    end
+  end
+
+  // Pointers, kept as the set of positions after the last accepted one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_above <= '1;
+      tile_above <= '1;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (bank_taken[b]) begin
+          bank_above[b] <= before12(bank_offer[b]);
+        end
+      end
+      for (int t = 0; t < 12; t++) begin
+        if (|grant[t]) begin
+          tile_above[t] <= before8(grant[t]);
+        end
+      end
+    end
+  end
+
+endmodule

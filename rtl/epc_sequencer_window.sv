@@ -1,0 +1,431 @@
+// Window reads of one tile.
+// We hold the words of the tile's window that are still to be read, grouped
+// by bank, ask the matcher for one bank a cycle and pass each granted word
+// down a fixed pipeline that meets the bank read register three cycles after
+// the bank grant. Words outside the frame are walked in index order and sent
+// as zeros in cycles without a bank word. A tile with nothing of its own in
+// a cycle also takes a word that another tile of the same band reads then.
+module epc_sequencer_window (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            start,
+  input  logic [4:0]      start_slot,
+  input  logic [5:0]      start_column,
+  input  logic [1:0]      start_tag,
+  input  logic            start_apply,
+  input  logic            start_top,
+  input  logic            start_bottom,
+  input  logic            start_left,
+  input  logic            start_right,
+  output logic            finished,
+  output logic [1:0]      tag,
+  output logic [7:0]      request,
+  input  logic [7:0]      grant,
+  output logic [7:0]      read_bank,
+  output logic [7:0]      read_entry,
+  output logic [5:0]      read_column,
+  output logic [3:0]      read_row,
+  input  logic [7:0]      share_valid,
+  input  logic [7:0][1:0] share_tag,
+  input  logic [7:0][5:0] share_column,
+  input  logic [7:0][3:0] share_row,
+  input  logic [7:0]      cancel,
+  output logic            win_valid,
+  output logic [5:0]      win_index,
+  output logic            win_apply,
+  output logic [7:0]      win_select
+);
+
+  // Words of bank b are pending[b][m][h], window row 8h + ((b - base - m) mod 8)
+  // and window word column m, where base is the bank of window word 0.
+  logic [7:0][2:0][1:0] pending;
+  logic [7:0][2:0][1:0] fresh;
+  logic [7:0][2:0][1:0] own_clear;
+  logic [7:0][2:0][1:0] share_clear;
+  logic [7:0][2:0][1:0] restore;
+  logic [7:0][5:0]      first_word;
+
+  // Window context
+  logic       active;
+  logic [4:0] slot;
+  logic [5:0] column_before;
+  logic [2:0] base;
+  logic       top;
+  logic       bottom;
+  logic       left;
+  logic       right;
+  logic [2:0] start_base;
+
+  // Request registers
+  logic [7:0] request_q;
+  logic [7:0] mask_q;
+
+  // Zero walk
+  logic [3:0] walk_row;
+  logic [1:0] walk_word;
+  logic       walk_done;
+  logic       walk_zero;
+  logic       walk_step;
+  logic       zero_send;
+
+  // Match stage
+  logic       granted;
+  logic [5:0] own_word;
+  logic [2:0] grant_bank;
+
+  // Decode stage 1
+  logic       d1_valid;
+  logic       d1_zero;
+  logic [2:0] d1_bank;
+  logic [1:0] d1_word;
+  logic       d1_high;
+  logic [3:0] d1_zero_row;
+  logic [3:0] d1_row;
+  logic [5:0] d1_column;
+  logic [5:0] d1_slot_sum;
+  logic [4:0] d1_slot;
+
+  // Decode stage 2
+  logic       d2_valid;
+  logic       d2_zero;
+  logic [2:0] d2_bank;
+  logic [1:0] d2_word;
+  logic [3:0] d2_row;
+  logic [5:0] d2_column;
+  logic [4:0] d2_slot;
+
+  // Shared reads
+  logic [7:0]      share_hit;
+  logic [7:0][1:0] share_word;
+  logic [7:0]      share_first;
+  logic            share_take;
+  logic [2:0]      share_bank;
+  logic [1:0]      share_take_word;
+  logic [3:0]      share_take_row;
+
+  // Bank grant stage
+  logic       x_valid;
+  logic       x_zero;
+  logic [2:0] x_bank;
+  logic [1:0] x_word;
+  logic [3:0] x_row;
+  logic       x_cancel;
+
+  // Delivery
+  logic       p1_valid;
+  logic [7:0] p1_select;
+  logic [3:0] p1_row;
+  logic [1:0] p1_word;
+  logic       p2_valid;
+  logic [7:0] p2_select;
+  logic [5:0] p2_index;
+  logic       apply;
+
+  function automatic logic outside(input logic [3:0] row, input logic [1:0] word,
+                                   input logic is_top, input logic is_bottom,
+                                   input logic is_left, input logic is_right);
+    return (is_top && row < 4'd2) || (is_bottom && row > 4'd9) ||
+           (is_left && word == 2'd0) || (is_right && word == 2'd2);
+  endfunction
+
+  function automatic logic [5:0] lowest6(input logic [5:0] bits);
+    logic [5:0] seen;
+    seen[0] = 1'b0;
+    for (int i = 1; i < 6; i++) begin
+      seen[i] = seen[i-1] | bits[i-1];
+    end
+    return bits & ~seen;
+  endfunction
+
+  function automatic logic [7:0] lowest8(input logic [7:0] bits);
+    logic [7:0] seen;
+    seen[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      seen[i] = seen[i-1] | bits[i-1];
+    end
+    return bits & ~seen;
+  endfunction
+
+  function automatic logic [2:0] encode8(input logic [7:0] hot);
+    logic [2:0] code;
+    code = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (hot[i]) begin
+        code = code | 3'(i);
+      end
+    end
+    return code;
+  endfunction
+
+  function automatic logic pick_pending(input logic [2:0][1:0] group, input logic [1:0] word,
+                                        input logic high);
+    logic bit_value;
+    case (word)
+      2'd0:    bit_value = group[0][high];
+      2'd1:    bit_value = group[1][high];
+      2'd2:    bit_value = group[2][high];
+      default: bit_value = 1'b0;
+    endcase
+    return bit_value;
+  endfunction
+
+  // Window start
+  assign start_base = start_slot[2:0] + start_column[2:0] - 3'd1;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int h = 0; h < 2; h++) begin
+          logic [2:0] offset;
+          logic [3:0] row;
+          offset = 3'(b) - start_base - 3'(m);
+          row    = {1'(h), offset};
+          fresh[b][m][h] = (row <= 4'd11) &&
+                           !outside(row, 2'(m), start_top, start_bottom, start_left, start_right);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      slot          <= start_slot;
+      column_before <= start_column - 6'd1;
+      base          <= start_base;
+      tag           <= start_tag;
+      apply         <= start_apply;
+      top           <= start_top;
+      bottom        <= start_bottom;
+      left          <= start_left;
+      right         <= start_right;
+    end
+  end
+
+  // Requests. A word cleared in the last cycle is still in request_q, so
+  // the bank it came from is masked for one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        request_q[b] <= |pending[b];
+      end
+    end
+  end
+
+  assign request = request_q & ~mask_q;
+
+  // Match stage
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      first_word[b] = lowest6(pending[b]);
+    end
+  end
+
+  assign granted    = |grant;
+  assign grant_bank = encode8(grant);
+
+  always_comb begin
+    own_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      own_clear[b] = grant[b] ? first_word[b] : '0;
+      own_word     = own_word | own_clear[b];
+    end
+  end
+
+  // Zero walk
+  assign walk_zero = outside(walk_row, walk_word, top, bottom, left, right);
+  assign walk_step = active & ~walk_done & (~walk_zero | ~granted);
+  assign zero_send = active & ~walk_done & walk_zero & ~granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_row  <= '0;
+      walk_word <= '0;
+      walk_done <= 1'b1;
+    end else if (start) begin
+      walk_row  <= '0;
+      walk_word <= '0;
+      walk_done <= ~(start_top | start_bottom | start_left | start_right);
+    end else if (walk_step) begin
+      if (walk_word == 2'd2) begin
+        walk_word <= '0;
+        walk_row  <= walk_row + 4'd1;
+        walk_done <= walk_row == 4'd11;
+      end else begin
+        walk_word <= walk_word + 2'd1;
+      end
+    end
+  end
+
+  // Decode stage 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+    end else begin
+      d1_valid <= granted | zero_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d1_zero     <= ~granted;
+    d1_bank     <= grant_bank;
+    d1_word     <= granted ? {own_word[5] | own_word[4], own_word[3] | own_word[2]} : walk_word;
+    d1_high     <= own_word[5] | own_word[3] | own_word[1];
+    d1_zero_row <= walk_row;
+  end
+
+  assign d1_row      = d1_zero ? d1_zero_row : {d1_high, d1_bank - base - 3'(d1_word)};
+  assign d1_column   = column_before + 6'(d1_word);
+  assign d1_slot_sum = 6'(slot) + 6'(d1_row);
+  assign d1_slot     = (d1_slot_sum >= 6'd24) ? 5'(d1_slot_sum - 6'd24) : d1_slot_sum[4:0];
+
+  // Decode stage 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2_valid <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d2_zero   <= d1_zero;
+    d2_bank   <= d1_bank;
+    d2_word   <= d1_word;
+    d2_row    <= d1_row;
+    d2_column <= d1_column;
+    d2_slot   <= d1_slot;
+  end
+
+  assign read_bank   = (d2_valid & ~d2_zero) ? 8'(1) << d2_bank : 8'd0;
+  assign read_entry  = 8'(d2_slot) * 8'd6 + 8'(d2_column[5:3]);
+  assign read_column = d2_column;
+  assign read_row    = d2_row;
+
+  // Shared reads. The same band means the same rows, so a word of another
+  // tile's read is ours when its column falls in our three and its bit is
+  // still pending. A share on the bank that the matcher grants us in this
+  // cycle is dropped, since that grant may carry the same word.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [5:0] offset;
+      offset        = share_column[b] - column_before;
+      share_word[b] = offset[1:0];
+      share_hit[b]  = active & ~d2_valid & share_valid[b] & (share_tag[b] == tag) &
+                      (offset < 6'd3) & pick_pending(pending[b], offset[1:0], share_row[b][3]);
+    end
+  end
+
+  assign share_first = lowest8(share_hit);
+  assign share_take  = |share_first & ~|(share_first & grant);
+  assign share_bank  = encode8(share_first);
+
+  always_comb begin
+    share_take_word = '0;
+    share_take_row  = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (share_first[b]) begin
+        share_take_word = share_take_word | share_word[b];
+        share_take_row  = share_take_row | share_row[b];
+      end
+    end
+  end
+
+  always_comb begin
+    share_clear = '0;
+    if (share_take) begin
+      share_clear[share_bank][share_take_word][share_take_row[3]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_q <= '0;
+    end else begin
+      mask_q <= grant | (share_take ? share_first : 8'd0);
+    end
+  end
+
+  // Bank grant stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+    end else begin
+      x_valid <= d2_valid | share_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_valid) begin
+      x_zero <= d2_zero;
+      x_bank <= d2_bank;
+      x_word <= d2_word;
+      x_row  <= d2_row;
+    end else begin
+      x_zero <= 1'b0;
+      x_bank <= share_bank;
+      x_word <= share_take_word;
+      x_row  <= share_take_row;
+    end
+  end
+
+  // A read that loses its bank to a stream goes back into pending
+  assign x_cancel = x_valid & ~x_zero & cancel[x_bank];
+
+  always_comb begin
+    restore = '0;
+    if (x_cancel) begin
+      restore[x_bank][x_word][x_row[3]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (start) begin
+      pending <= fresh;
+    end else begin
+      pending <= (pending & ~own_clear & ~share_clear) | restore;
+    end
+  end
+
+  // Window state
+  assign finished = active & ~start & walk_done & ~|pending & ~d1_valid & ~d2_valid & ~x_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (finished) begin
+      active <= 1'b0;
+    end
+  end
+
+  // Delivery to the tile input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid  <= 1'b0;
+      p2_valid  <= 1'b0;
+      win_valid <= 1'b0;
+    end else begin
+      p1_valid  <= x_valid & ~x_cancel;
+      p2_valid  <= p1_valid;
+      win_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_select  <= (x_valid & ~x_cancel & ~x_zero) ? 8'(1) << x_bank : 8'd0;
+    p1_row     <= x_row;
+    p1_word    <= x_word;
+    p2_select  <= p1_select;
+    p2_index   <= 6'(p1_row) * 6'd3 + 6'(p1_word);
+    win_select <= p2_select;
+    win_index  <= p2_index;
+  end
+
+  assign win_apply = apply;
+
+endmodule
