@@ -14,6 +14,12 @@ KERNEL_WIDE = {"w00": 256, "w01": 128, "w02": 32, "w11": 64, "w12": 16, "w22": 0
                "T": 20000, "G": 64}
 KERNEL_NARROW = {"w00": 400, "w01": 100, "w02": 0, "w11": 50, "w12": 0, "w22": 0,
                  "T": 45000, "G": 16}
+# Kernel sum 11, so slopes of a few units and small leading-one positions
+KERNEL_SMALL = {"w00": 3, "w01": 1, "w02": 0, "w11": 1, "w12": 0, "w22": 0,
+                "T": 350, "G": 3}
+# Kernel sum 2540, so raw sums of random doses cross 2^18 and intensities saturate
+KERNEL_LARGE = {"w00": 400, "w01": 200, "w02": 100, "w11": 150, "w12": 30, "w22": 25,
+                "T": 60000, "G": 10}
 
 TOP_CASES = [
     ("w8", 8, [
@@ -34,19 +40,19 @@ TOP_CASES = [
         ("random", {"W": 48, "H": 4}),
     ]),
     ("cfgmix", 99, [
-        ("random", {"W": 16, "H": 6}),
+        ("random", {}),
         ("random", dict(KERNEL_WIDE, W=48, H=2)),
         ("random", dict(KERNEL_NARROW, W=8, H=1)),
         ("random", {"W": 24, "H": 1, "T": 30000, "G": 200}),
         ("random", {"W": 48, "H": 1}),
     ]),
     ("ring", 31, [
-        ("random", dict(KERNEL_WIDE, W=8, H=2)),
-        ("random", dict(KERNEL_NARROW, W=16, H=1)),
-        ("random", dict(KERNEL_NARROW, W=16, H=1)),
+        ("random", dict(KERNEL_LARGE, W=8, H=2)),
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
     ]),
     ("clkreset", 41, [
-        ("random", {"W": 24, "H": 6}),
+        ("random", {}),
         ("random", dict(KERNEL_NARROW, W=24, H=5)),
         ("random", dict(KERNEL_NARROW, W=24, H=5)),
         ("random", dict(KERNEL_WIDE, W=16, H=2)),

@@ -90,6 +90,59 @@ module epc_tile_tb;
   // $finish ends the run only at the end of the time step, so the pass line checks failed
   logic failed = 1'b0;
 
+  // Blocks cut from the first two frames of a top case, with the model's
+  // output rows of that frame as results. These add kernels with very small
+  // and very large sums to the tile's own vectors.
+  localparam int FRAME_WORDS = 512;
+  logic [63:0] frame_in [FRAME_WORDS];
+  logic [63:0] frame_out [FRAME_WORDS];
+  logic [111:0] frame_cfg [4];
+  logic [31:0] frame_counts [3];
+
+  task automatic add_frame_blocks(input string name, input int count);
+    int start;
+    start = 0;
+    frame_counts[0] = '0;
+    frame_counts[1] = '0;
+    $readmemh({"tests/cases/top_", name, "_count.hex"}, frame_counts);
+    if (frame_counts[0] < count || frame_counts[1] > FRAME_WORDS) fail($sformatf("case %s does not fit", name));
+    $readmemh({"tests/cases/top_", name, "_cfg.hex"}, frame_cfg, 0, frame_counts[0] - 1);
+    $readmemh({"tests/cases/top_", name, "_in.hex"}, frame_in, 0, frame_counts[1] - 1);
+    $readmemh({"tests/cases/top_", name, "_out.hex"}, frame_out, 0, frame_counts[1] - 1);
+    for (int f = 0; f < count; f++) begin
+      int width;
+      int height;
+      width = int'(frame_cfg[f][93:88]);
+      height = int'(frame_cfg[f][109:94]);
+      if (width < 8 || height < 1) fail($sformatf("case %s frame %0d has W %0d and H %0d", name, f, width, height));
+      for (int b = 0; b < height; b++) begin
+        for (int c = 0; c < width; c++) begin
+          int base;
+          if (blocks >= MAX_BLOCKS) fail("too many blocks");
+          base = blocks * LINES;
+          block_lines[base] = frame_cfg[f][67:4];
+          block_lines[base + 1] = 64'(frame_cfg[f][87:68]);
+          for (int j = 0; j < 12; j++) begin
+            for (int m = 0; m < 3; m++) begin
+              int frame_row;
+              int column;
+              frame_row = 8 * b - 2 + j;
+              column = c - 1 + m;
+              if (frame_row >= 0 && frame_row < 8 * height && column >= 0 && column < width)
+                block_lines[base + 2 + 3 * j + m] = frame_in[start + frame_row * width + column];
+              else
+                block_lines[base + 2 + 3 * j + m] = '0;
+            end
+          end
+          for (int r = 0; r < 8; r++)
+            block_lines[base + 38 + r] = frame_out[start + (8 * b + r) * width + c];
+          blocks++;
+        end
+      end
+      start += 8 * width * height;
+    end
+  endtask
+
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (cycle %0d, %0d blocks back)", test, message, edge_count, done_count);
     failed = 1'b1;
@@ -379,6 +432,7 @@ module epc_tile_tb;
     blocks = int'(block_count[0]);
     if (blocks < STEADY_BLOCKS || blocks > MAX_BLOCKS) fail($sformatf("tile_count.hex gives %0d blocks", blocks));
     $readmemh("tests/cases/tile_blocks.hex", block_lines, 0, blocks * LINES - 1);
+    add_frame_blocks("ring", 2);
     for (int k = 0; k < STEADY_BLOCKS; k++)
       if (block_shadow(k) != block_shadow(0)) fail("the first blocks must share one configuration");
 
@@ -403,7 +457,7 @@ module epc_tile_tb;
     if (wb_valid) fail("result word after the last block");
     if (mismatches != 0) fail("result rows differ from the model");
     if (!failed) begin
-      $display("%0d blocks checked, %0d of them after %0d resets", done_count, blocks, resets);
+      $display("%0d blocks checked (%0d back to back, then %0d), %0d resets", done_count, STEADY_BLOCKS, blocks, resets);
       $display("FIGURE block_cycles %0.1f", block_cycles);
       $display("FIGURE cycles %0d", edge_count);
       $display("BENCH PASS");

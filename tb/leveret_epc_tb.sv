@@ -1,0 +1,623 @@
+// Self-checking testbench of leveret_epc against the reference model's vectors
+`timescale 1ns/1ps
+
+module leveret_epc_tb;
+
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_FRAMES = 16;
+  localparam int MAX_BANDS = 256;
+  localparam int RING_BITS = 110;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam logic [3:0] STATUS_ACCEPTED = 4'b1001;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [63:0] in_data = '0;
+  logic in_ready;
+  logic out_valid;
+  logic [63:0] out_data;
+  logic out_ready = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_out;
+  logic scan_en = 1'b0;
+  logic [12:0] scan_in = '0;
+  logic [12:0] scan_out;
+
+  leveret_epc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_ready(out_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test;
+  string case_name;
+  real period_ns = 0.889;
+  longint cycle_limit = 100000;
+
+  // Clocks
+  initial begin
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset so that its edges walk across clk
+  initial begin
+    #3.31;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Case data
+  logic [63:0] in_words [MAX_WORDS];
+  logic [63:0] out_words [MAX_WORDS];
+  logic [111:0] cfg_images [MAX_FRAMES];
+  logic [31:0] case_counts [3];
+  int frames;
+  int total_words;
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+  int frame_start [MAX_FRAMES + 1];
+  int frame_first_band [MAX_FRAMES + 1];
+  int bands;
+  int band_start [MAX_BANDS + 1];
+  int band_frame [MAX_BANDS];
+  longint band_cycle [MAX_BANDS];
+
+  // Stream state
+  longint cycle = 0;
+  int in_index = 0;
+  int in_limit = 0;
+  int out_index = 0;
+  int next_band = 0;
+  int mismatches = 0;
+  logic out_waiting = 1'b0;
+  logic [63:0] out_waiting_data = '0;
+  int ready_mode = 0;
+  int stall_left = 0;
+  int stall_count = 0;
+  logic hold_ready_low = 1'b0;
+  longint idle_cycles = 0;
+  logic bench_busy = 1'b0;
+  longint window_cycles = 0;
+  longint window_lost = 0;
+  int ring_retries = 0;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_80 = 1;
+  localparam int READY_BACKPRESSURE = 2;
+
+  // $finish ends the run only at the end of the time step, so the pass line checks failed
+  logic failed = 1'b0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, in %0d, out %0d)", test, message, cycle, in_index, out_index);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic logic [111:0] default_image();
+    logic [111:0] image;
+    image = '0;
+    image[13:4] = 10'd144;
+    image[23:14] = 10'd96;
+    image[33:24] = 10'd24;
+    image[43:34] = 10'd64;
+    image[53:44] = 10'd16;
+    image[63:54] = 10'd4;
+    image[79:64] = 16'd32640;
+    image[87:80] = 8'd32;
+    image[93:88] = 6'd48;
+    image[109:94] = 16'd8;
+    return image;
+  endfunction
+
+  function automatic logic same_configuration(input logic [111:0] a, input logic [111:0] b);
+    return a[109:4] == b[109:4];
+  endfunction
+
+  // Case loading
+  task automatic load_case(input string name);
+    int words;
+    case_counts[0] = '0;
+    case_counts[1] = '0;
+    case_counts[2] = '0;
+    $readmemh({"tests/cases/top_", name, "_count.hex"}, case_counts);
+    frames = int'(case_counts[0]);
+    total_words = int'(case_counts[1]);
+    if (frames < 1 || frames > MAX_FRAMES) fail($sformatf("case %s has %0d frames", name, frames));
+    if (total_words < 1 || total_words > MAX_WORDS) fail($sformatf("case %s has %0d words", name, total_words));
+    if (case_counts[2] != case_counts[1]) fail($sformatf("case %s has %0d input and %0d output words", name, case_counts[1], case_counts[2]));
+    $readmemh({"tests/cases/top_", name, "_cfg.hex"}, cfg_images, 0, frames - 1);
+    $readmemh({"tests/cases/top_", name, "_in.hex"}, in_words, 0, total_words - 1);
+    $readmemh({"tests/cases/top_", name, "_out.hex"}, out_words, 0, total_words - 1);
+
+    words = 0;
+    bands = 0;
+    for (int f = 0; f < frames; f++) begin
+      frame_width[f] = int'(cfg_images[f][93:88]);
+      frame_height[f] = int'(cfg_images[f][109:94]);
+      if (frame_width[f] < 8 || frame_width[f] > 48 || frame_height[f] < 1)
+        fail($sformatf("case %s frame %0d has W %0d and H %0d", name, f, frame_width[f], frame_height[f]));
+      frame_start[f] = words;
+      frame_first_band[f] = bands;
+      for (int b = 0; b < frame_height[f]; b++) begin
+        if (bands >= MAX_BANDS) fail("too many bands");
+        band_start[bands] = words + 8 * frame_width[f] * b;
+        band_frame[bands] = f;
+        band_cycle[bands] = -1;
+        bands++;
+      end
+      words += 8 * frame_width[f] * frame_height[f];
+    end
+    frame_start[frames] = words;
+    frame_first_band[frames] = bands;
+    band_start[bands] = words;
+    if (words != total_words) fail($sformatf("case %s frames hold %0d words, counts say %0d", name, words, total_words));
+  endtask
+
+  // Streams, checks and output back-pressure, all on the rising clk edge
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit) fail("watchdog");
+
+    if (rst_n) begin
+      if (out_waiting && (!out_valid || out_data != out_waiting_data))
+        fail("out_valid fell or out_data changed before the word moved");
+
+      if (in_valid && in_ready) begin
+        in_index++;
+        idle_cycles = 0;
+      end
+
+      if (out_valid && out_ready) begin
+        int f;
+        int offset;
+        idle_cycles = 0;
+        if (out_index >= total_words) fail("output word beyond the end of the case");
+        f = band_frame[next_band > 0 ? next_band - 1 : 0];
+        if (next_band < bands && out_index == band_start[next_band]) begin
+          band_cycle[next_band] = cycle;
+          f = band_frame[next_band];
+          next_band++;
+        end
+        if (out_data != out_words[out_index]) begin
+          offset = out_index - frame_start[f];
+          mismatches++;
+          $display("mismatch at word %0d: frame %0d row %0d column %0d, expected %016h, got %016h",
+                   out_index, f, offset / frame_width[f], offset % frame_width[f], out_words[out_index], out_data);
+          if (mismatches >= 8) fail("output words differ from the model");
+        end
+        if (ready_mode == READY_BACKPRESSURE) begin
+          int position;
+          int band;
+          band = next_band - 1;
+          position = out_index - band_start[band];
+          if (band == 6 && position == 32) stall_left = 10000;
+          else if (position % 12 == band % 12) begin
+            stall_left = 1 + stall_count % 16;
+            stall_count++;
+          end
+        end
+        out_index++;
+      end
+
+      out_waiting = out_valid && !out_ready;
+      out_waiting_data = out_data;
+    end else begin
+      out_waiting = 1'b0;
+      if (in_ready || out_valid) fail("in_ready or out_valid high while rst_n is low");
+    end
+
+    // Steady window of the throughput figures
+    if (next_band > 0 && next_band < bands) begin
+      window_cycles++;
+      if (out_ready && !out_valid) window_lost++;
+    end
+
+    if (!out_ready || bench_busy || in_index >= in_limit) idle_cycles = 0;
+    else idle_cycles++;
+    if (idle_cycles > 4000) fail("no transfer for 4000 cycles");
+
+    if (in_index < in_limit) begin
+      in_valid <= 1'b1;
+      in_data <= in_words[in_index];
+    end else begin
+      in_valid <= 1'b0;
+      in_data <= {$urandom, $urandom};
+    end
+
+    if (hold_ready_low) out_ready <= 1'b0;
+    else if (ready_mode == READY_80) out_ready <= (cycle % 5) != 4;
+    else if (stall_left > 0) begin
+      out_ready <= 1'b0;
+      stall_left--;
+    end else out_ready <= 1'b1;
+  end
+
+  // Ring access: every task starts and ends just after a falling ring_clk edge
+  task automatic ring_wait(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_send(input logic [111:0] bits, input int count, input logic update_while_shifting);
+    bench_busy = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_update = update_while_shifting;
+      ring_in = bits[i];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+    bench_busy = 1'b0;
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  // Two idle cycles load the live status, then four shifts bring it out
+  task automatic ring_read_status(output logic [3:0] status);
+    bench_busy = 1'b1;
+    ring_wait(2);
+    for (int i = 0; i < 4; i++) begin
+      status[i] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    bench_busy = 1'b0;
+  endtask
+
+  task automatic expect_status(input logic [3:0] expected, input string what);
+    logic [3:0] status;
+    ring_read_status(status);
+    if (status !== expected)
+      fail($sformatf("ring status after %s is %04b (loaded ignored refused busy), expected %04b", what, status, expected));
+  endtask
+
+  // An update that finds busy still high is sent again, since the spec gives no bound on the handshake
+  task automatic ring_commit(input logic [111:0] image, input string what);
+    logic [3:0] status;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      ring_pulse_update();
+      ring_read_status(status);
+      if (status == STATUS_ACCEPTED) return;
+      if (status[0] !== 1'b1 || status[2] !== 1'b1)
+        fail($sformatf("ring status after %s is %04b, expected %04b", what, status, STATUS_ACCEPTED));
+      ring_retries++;
+      ring_wait(8);
+      ring_send(image, RING_BITS, 1'b0);
+    end
+    fail($sformatf("ring stayed busy through 16 attempts of %s", what));
+  endtask
+
+  task automatic ring_write(input logic [111:0] image, input string what);
+    ring_send(image, RING_BITS, 1'b0);
+    ring_commit(image, what);
+  endtask
+
+  // Ring reset, released in the low half of ring_clk just after a rising edge
+  task automatic ring_reset(input int cycles, input logic hold_update);
+    @(posedge ring_clk);
+    #1.7 ring_rst_n = 1'b0;
+    ring_update = hold_update;
+    repeat (cycles) @(posedge ring_clk);
+    #2.0 ring_rst_n = 1'b1;
+  endtask
+
+  // Word and band pointers restart at a frame after a clk reset
+  task automatic restart_at(input int f);
+    in_index = frame_start[f];
+    in_limit = frame_start[f];
+    out_index = frame_start[f];
+    next_band = frame_first_band[f];
+  endtask
+
+  // rst_n falls at a fraction of the clk period after a rising edge, and the
+  // ports must fall in the same instant
+  task automatic clk_reset(input real fall_phase, input int cycles, input real rise_phase, input int next_frame);
+    @(posedge clk);
+    #(fall_phase * period_ns);
+    rst_n = 1'b0;
+    #0.001;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("in_ready %b and out_valid %b just after rst_n fell at phase %0.2f", in_ready, out_valid, fall_phase));
+    restart_at(next_frame);
+    repeat (cycles) @(posedge clk);
+    #(rise_phase * period_ns);
+    if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("in_ready or out_valid high while rst_n is low");
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_output_started(input int f);
+    wait (out_index > frame_start[f]);
+  endtask
+
+  task automatic wait_output_done(input int f);
+    wait (out_index >= frame_start[f + 1]);
+  endtask
+
+  function automatic int next_change(input int f);
+    for (int g = f + 1; g < frames; g++)
+      if (!same_configuration(cfg_images[g], cfg_images[g - 1])) return g;
+    return frames;
+  endfunction
+
+  // Frames in order, each configuration sent through the ring and the input
+  // held at a frame boundary until its update is accepted. An update waits for
+  // the output stream to start the frame of the previous update, because busy
+  // stays high until then.
+  task automatic run_frames();
+    int last;
+    int f;
+    if (same_configuration(cfg_images[0], default_image())) begin
+      expect_status(4'b0000, "reset");
+    end else begin
+      ring_write(cfg_images[0], "the first update");
+    end
+    last = 0;
+    f = next_change(0);
+    in_limit = frame_start[f];
+    while (f < frames) begin
+      ring_send(cfg_images[f], RING_BITS, 1'b0);
+      wait_output_started(last);
+      ring_wait(4);
+      ring_commit(cfg_images[f], $sformatf("the update of frame %0d", f));
+      last = f;
+      f = next_change(f);
+      in_limit = frame_start[f];
+    end
+    wait_output_done(frames - 1);
+  endtask
+
+  // R4: a ring reset with an accepted update pending, an update while busy
+  // (ignored) and updates with W or H out of range (refused), each followed by
+  // a frame under the configuration it must keep. Frames: A, B, B.
+  task automatic run_ring();
+    logic [3:0] status;
+    logic [111:0] wide_image;
+    logic [111:0] empty_image;
+
+    expect_status(4'b0000, "reset");
+
+    // ring_update is sampled only while ring_shift is low
+    ring_send(cfg_images[0], RING_BITS, 1'b1);
+    ring_commit(cfg_images[0], "the update of frame 0");
+
+    // Ring reset alone after the clk side has taken A
+    ring_reset(3, 1'b0);
+    ring_wait(3);
+    expect_status(4'b0000, "a ring reset");
+    in_limit = frame_start[1];
+
+    // B, then one shift and a second update while B is still busy. The
+    // shifted image has W 40 and H 32768, so taking it would change frame 1.
+    ring_send(cfg_images[1], RING_BITS, 1'b0);
+    wait_output_started(0);
+    ring_wait(4);
+    ring_pulse_update();
+    ring_send({111'b0, 1'b1}, 1, 1'b0);
+    ring_pulse_update();
+    ring_read_status(status);
+    if (status[3:1] !== 3'b110)
+      fail($sformatf("ring status after an update while busy is %04b, expected 110x", status));
+    in_limit = frame_start[2];
+
+    // Out of range while idle: W above, W below and H zero
+    wait_output_started(1);
+    ring_wait(4);
+    wide_image = cfg_images[1];
+    wide_image[93:88] = 6'd49;
+    ring_send(wide_image, RING_BITS, 1'b0);
+    ring_pulse_update();
+    expect_status(4'b1110, "an update with W = 49");
+    wide_image[93:88] = 6'd7;
+    ring_send(wide_image, RING_BITS, 1'b0);
+    ring_pulse_update();
+    expect_status(4'b1110, "an update with W = 7");
+    empty_image = cfg_images[1];
+    empty_image[109:94] = 16'd0;
+    ring_send(empty_image, RING_BITS, 1'b0);
+    ring_pulse_update();
+    expect_status(4'b1110, "an update with H = 0");
+
+    // A clk reset fetches the hold register, which must still hold B
+    wait_output_done(1);
+    clk_reset(0.37, 6, 0.61, 2);
+    in_limit = frame_start[3];
+    wait_output_done(2);
+  endtask
+
+  // R5 and R6 on clk: resets in mid-traffic at several phases, each followed
+  // by a frame from the first cycle that in_ready is high. Frames: defaults
+  // (cut), B (cut), B (cut), C. C is shifted into the ring while the resets
+  // go on.
+  task automatic run_clkreset();
+    logic shifted;
+    if (!same_configuration(cfg_images[0], default_image())) fail("frame 0 of this case must use the defaults");
+    expect_status(4'b0000, "reset");
+    in_limit = frame_start[1];
+
+    ring_send(cfg_images[1], RING_BITS, 1'b0);
+    wait_output_started(0);
+    ring_wait(4);
+    ring_commit(cfg_images[1], "the update of frame 1");
+
+    shifted = 1'b0;
+    fork
+      begin
+        ring_send(cfg_images[3], RING_BITS, 1'b0);
+        shifted = 1'b1;
+      end
+    join_none
+
+    wait (out_index >= frame_start[0] + 40 && in_index < frame_start[1]);
+    clk_reset(0.1, 5, 0.5, 1);
+    in_limit = frame_start[2];
+
+    wait (out_index >= frame_start[1] + 25);
+    clk_reset(0.5, 9, 0.9, 2);
+    in_limit = frame_start[3];
+
+    wait (shifted);
+    wait_output_started(2);
+    ring_wait(4);
+    ring_commit(cfg_images[3], "the update after two clk resets");
+    if (out_index >= frame_start[3] - 100) fail("frame 2 ended before the third reset");
+    clk_reset(0.9, 3, 0.2, 3);
+    in_limit = frame_start[4];
+    wait_output_done(3);
+  endtask
+
+  // R6 on ring_clk: ring resets in mid-traffic. An update held through the
+  // reset and its first two cycles must be ignored. After the second reset a
+  // short shift starts in the first cycle: the two ignored shifts would
+  // otherwise land in w00[7:6]. Frames: A, C with w00[7:0] zero.
+  task automatic run_ringreset();
+    logic [111:0] image;
+
+    ring_write(cfg_images[0], "the update of frame 0");
+    in_limit = frame_start[1];
+    wait_output_started(0);
+    ring_wait(4);
+
+    ring_reset(2, 1'b1);
+    ring_wait(3);
+    ring_update = 1'b0;
+    expect_status(4'b0000, "an update held through a ring reset");
+
+    image = cfg_images[1];
+    if (image[11:4] != 8'h00) fail("frame 1 of this case needs w00[7:0] at zero");
+    ring_reset(3, 1'b0);
+    @(negedge ring_clk);
+    bench_busy = 1'b1;
+    for (int i = 0; i < RING_BITS - 10; i++) begin
+      ring_shift = 1'b1;
+      ring_in = i < 2 ? 1'b1 : image[i + 10];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    bench_busy = 1'b0;
+    ring_commit(image, "the update after a ring reset");
+    in_limit = frame_start[2];
+    wait_output_done(1);
+  endtask
+
+  initial begin
+    logic [3:0] status;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload": begin case_name = "w48"; cycle_limit = 12000; end
+      "w8": begin case_name = "w8"; cycle_limit = 6000; end
+      "w24": begin case_name = "w24"; cycle_limit = 6000; end
+      "h1h4": begin case_name = "h1h4"; cycle_limit = 14000; end
+      "out80": begin case_name = "w48"; cycle_limit = 12000; ready_mode = READY_80; end
+      "backpressure": begin case_name = "w8"; cycle_limit = 20000; ready_mode = READY_BACKPRESSURE; end
+      "cfgmix": begin case_name = "cfgmix"; cycle_limit = 20000; end
+      "ring": begin case_name = "ring"; cycle_limit = 20000; end
+      "clkreset": begin case_name = "clkreset"; cycle_limit = 12000; end
+      "ringreset": begin case_name = "ringreset"; cycle_limit = 10000; end
+      "edges": begin case_name = "edges"; cycle_limit = 8000; end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    load_case(case_name);
+
+    // Both resets at start, ring first
+    repeat (4) @(posedge ring_clk);
+    #2.1 ring_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b1;
+    ring_wait(3);
+
+    case (test)
+      "ring": run_ring();
+      "clkreset": run_clkreset();
+      "ringreset": run_ringreset();
+      default: run_frames();
+    endcase
+
+    // Nothing more may come out
+    repeat (300) @(posedge clk);
+    if (mismatches != 0) fail("output words differ from the model");
+    if (out_index != total_words) fail("output ended early");
+    if (!failed) report_figures();
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // Throughput: the pixels of every band but the last of a group of frames
+  // that share a configuration, over the cycles from the group's first output
+  // word to the first output word of its last band. This is the band period
+  // in steady state, since a band's readout is shorter than the next band's
+  // processing. The lowest group is reported.
+  task automatic report_figures();
+    real lowest;
+    real rate;
+    longint pixels;
+    longint span;
+    int first;
+    int last;
+    $display("FIGURE cycles %0d", cycle);
+    if (ring_retries != 0) $display("ring updates sent again while busy: %0d", ring_retries);
+    if (test != "workload" && test != "w8" && test != "w24" && test != "h1h4" && test != "out80") return;
+    lowest = 1.0e9;
+    first = 0;
+    while (first < frames) begin
+      last = next_change(first);
+      if (frame_first_band[last] - frame_first_band[first] >= 2) begin
+        pixels = 8 * (longint'(band_start[frame_first_band[last] - 1]) - band_start[frame_first_band[first]]);
+        span = band_cycle[frame_first_band[last] - 1] - band_cycle[frame_first_band[first]];
+        rate = real'(pixels) / real'(span);
+        $display("frames %0d to %0d: %0d pixels in %0d cycles", first, last - 1, pixels, span);
+        if (rate < lowest) lowest = rate;
+      end
+      first = last;
+    end
+    if (lowest > 1.0e8) fail("no group of frames spans two bands");
+    if (test == "out80") begin
+      $display("FIGURE out80_pixels_per_cycle %0.3f", lowest);
+      $display("FIGURE out80_stall_cycles %0d", window_lost);
+    end else begin
+      $display("FIGURE pixels_per_cycle %0.3f", lowest);
+    end
+  endtask
+
+endmodule
