@@ -1,0 +1,100 @@
+// Configuration ring on ring_clk.
+// The host shifts 110 bits through ring_sr and pulses ring_update, which
+// checks W and H and copies bits 109:4 into the hold register. An accepted
+// update, or a fetch from the clk side after its own reset, raises a
+// four-phase request that stays up until the clk side acknowledges, and the
+// ring shows busy until that acknowledge has fallen again.
+module epc_ring (
+  input  logic         ring_clk,
+  input  logic         rst_n,
+  input  logic         ring_shift,
+  input  logic         ring_update,
+  input  logic         ring_in,
+  output logic         ring_out,
+  output logic         hold_request,
+  input  logic         hold_ack,
+  input  logic         hold_fetch,
+  output logic [105:0] hold_cfg,
+  output logic         hold_loaded
+);
+
+  logic [109:0] ring_sr;
+  logic         refused;
+  logic         ignored;
+  logic         ack_sync;
+  logic         fetch_sync;
+  logic         busy;
+  logic         update;
+  logic         in_range;
+  logic [5:0]   width;
+  logic [15:0]  height;
+
+  // Handshake from the clk side
+  epc_sync u_ack_sync (
+    .clk      (ring_clk),
+    .data_in  (hold_ack),
+    .data_out (ack_sync)
+  );
+
+  epc_sync u_fetch_sync (
+    .clk      (ring_clk),
+    .data_in  (hold_fetch),
+    .data_out (fetch_sync)
+  );
+
+  // Update checks
+  assign busy     = hold_request | ack_sync;
+  assign update   = ring_update & ~ring_shift;
+  assign width    = ring_sr[93:88];
+  assign height   = ring_sr[109:94];
+  assign in_range = (width >= 6'd8) & (width <= 6'd48) & (height != 16'd0);
+
+  // Shift register and status capture. The reset synchronizer holds rst_n
+  // low for the first two ring_clk edges after ring_rst_n rises, and those
+  // are the two cycles in which ring_shift and ring_update are ignored.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      ring_sr <= '0;
+    end else if (ring_shift) begin
+      ring_sr <= {ring_in, ring_sr[109:1]};
+    end else begin
+      ring_sr[3:0] <= {hold_loaded, ignored, refused, busy};
+    end
+  end
+
+  assign ring_out = ring_sr[0];
+
+  // Hold register and sticky status. A busy ring drops the update before
+  // looking at W and H, so an update can be ignored or refused but not both.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      hold_cfg    <= '0;
+      hold_loaded <= 1'b0;
+      refused     <= 1'b0;
+      ignored     <= 1'b0;
+    end else if (update) begin
+      if (busy) begin
+        ignored <= 1'b1;
+      end else if (!in_range) begin
+        refused <= 1'b1;
+      end else begin
+        hold_cfg    <= ring_sr[109:4];
+        hold_loaded <= 1'b1;
+        refused     <= 1'b0;
+        ignored     <= 1'b0;
+      end
+    end
+  end
+
+  // Four-phase request
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      hold_request <= 1'b0;
+    end else if (!busy && ((update && in_range) || fetch_sync)) begin
+      hold_request <= 1'b1;
+    end else if (ack_sync) begin
+      hold_request <= 1'b0;
+    end
+  end
+
+endmodule
