@@ -4,6 +4,7 @@
 // pend_valid and acknowledge. pend_valid stays up until the input stream, the
 // sequencer and the output stream have all taken the entry, and the
 // acknowledge falls once the request has fallen and the entry is taken.
+// A clk reset raises hold_fetch, which makes the ring request again.
 module epc_config (
   input  logic         clk,
   input  logic         rst_n,
