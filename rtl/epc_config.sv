@@ -2,9 +2,9 @@
 // When the synchronized ring request is high, we copy the ring's hold
 // register (or the defaults if the ring holds none) into pend_cfg, raise
 // pend_valid and acknowledge. pend_valid stays up until the input stream, the
-// sequencer and the output stream have all taken the entry, and the
-// acknowledge falls once the request has fallen and the entry is taken.
-// A clk reset raises hold_fetch, which makes the ring request again.
+// sequencer and the output stream have all taken the entry, and then the
+// acknowledge falls once the request has. A clk reset raises hold_fetch,
+// which makes the ring request again.
 module epc_config (
   input  logic         clk,
   input  logic         rst_n,
