@@ -67,6 +67,8 @@ module epc_instream (
   logic [2:0]  write_ptr;
   logic [2:0]  read_ptr;
   logic [3:0]  count;
+  logic [3:0]  count_kept;
+  logic [3:0]  count_popped;
   logic [3:0]  occupancy;
 
   logic        wr_full;
@@ -187,6 +189,10 @@ module epc_instream (
   assign load    = ~wr_full | granted;
   assign pop     = load & (count != 4'd0);
 
+  // wr_grant arrives late, so it only selects between two ready counts
+  assign count_kept   = count + {3'd0, push};
+  assign count_popped = count_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (push) begin
       queue_data[write_ptr]  <= hold_data;
@@ -209,7 +215,7 @@ module epc_instream (
       if (pop) begin
         read_ptr <= read_ptr + 3'd1;
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      count <= pop ? count_popped : count_kept;
     end
   end
 

@@ -36,6 +36,8 @@ module epc_outstream (
   logic [5:0]  width_last;
   logic [15:0] height_last;
   logic [15:0] band_in_frame;
+  logic [15:0] band_in_frame_next;
+  logic        frame_last_band;
   logic [3:0]  frame;
   logic [1:0]  bands_ready;
   logic [1:0]  bands_after;
@@ -66,8 +68,16 @@ module epc_outstream (
   assign granted    = rd_valid & rd_grant;
   assign row_last   = out_col == width_last;
   assign band_last  = row_last & (out_row == 3'd7);
-  assign frame_last = band_last & (band_in_frame == height_last);
+  assign frame_last = band_last & frame_last_band;
   assign at_start   = (out_col == 6'd0) & (out_row == 3'd0) & (band_in_frame == 16'd0);
+
+  // These follow band_in_frame a cycle late, which is safe because a band
+  // takes at least 64 grants. It keeps the 16-bit compare and increment off
+  // the rd_grant path.
+  always_ff @(posedge clk) begin
+    band_in_frame_next <= band_in_frame + 16'd1;
+    frame_last_band    <= band_in_frame == height_last;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +98,7 @@ module epc_outstream (
           rd_bank   <= '0;
           rd_entry  <= out_band[0] ? HALF0_ENTRY : HALF1_ENTRY;
           row_entry <= out_band[0] ? HALF0_ENTRY : HALF1_ENTRY;
-          band_in_frame <= frame_last ? 16'd0 : band_in_frame + 16'd1;
+          band_in_frame <= frame_last ? 16'd0 : band_in_frame_next;
           if (frame_last) begin
             frame <= frame + 4'd1;
           end
