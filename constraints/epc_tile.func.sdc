@@ -11,8 +11,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# scan_en is held low in functional operation. Shift paths are timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load. The timing views are written with the clock port undriven
+# (views_undriven_clock), because the timing model would count its delay into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the tile's registers
@@ -37,7 +44,7 @@ set control_inputs [get_ports {cfg_load cfg_data rst_n}]
 set_input_delay {*}$outside -max 600 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# Scan ports, left free in this mode so that shift paths get hold repair too
+# Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 600 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -14,8 +14,12 @@ set_timing_derate -late -net_delay 1.05
 # scan_en is held high for the whole shift, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
-# Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# Port drive and load. The timing views are written with the clock port undriven
+# (views_undriven_clock), because the timing model would count its delay into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 # Port budgets, half the shift period on every port

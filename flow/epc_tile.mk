@@ -32,3 +32,28 @@ $(TILE)/2_place.inputs.md5: $(TILE)/1_floorplan.odb $(TILE_SETUP) flow/scan.tcl 
 
 $(TILE)/2_place.odb: $(TILE)/2_place.inputs.md5
 	$(call TILE_RUN,place)
+
+# CI: the tile to placement, which stops on unconstrained endpoints, constraints that
+# match nothing, illegal cells or macros and unconnected supplies
+ci-tile-place: $(TILE)/2_place.odb
+
+.PHONY: check-floorplan-tile tile-early
+check-floorplan-tile: $(TILE)/2_place.odb
+	LEVEL=epc_tile $(OPENROAD) scripts/check_floorplan.tcl
+
+tile-early: $(TILE)/2_place.odb
+	$(SIGNOFF) run signoff/epc_tile.toml --early $(TILE)/2_place.odb
+
+# Views for the top, from the routed tile once it exists, else from the placement
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE)/final.odb),final,2_place)
+TILE_VIEWS := $(TILE)/views/epc_tile.lef $(foreach role,slow typical fast,$(TILE)/views/epc_tile_$(role).lib)
+tile-views: $(TILE_VIEWS)
+
+$(TILE)/views.inputs.md5: STAMP_SETTINGS = $(TILE_VIEW_STAGE)
+$(TILE)/views.inputs.md5: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SETUP) flow/epc_tile/views.tcl
+
+$(TILE)/views/epc_tile_%.lib: $(TILE)/views.inputs.md5
+	@mkdir -p $(TILE)/logs
+	VIEW_ROLE=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -log $(TILE)/logs/views_$*.log flow/epc_tile/views.tcl
+
+$(TILE)/views/epc_tile.lef: $(TILE)/views/epc_tile_slow.lib

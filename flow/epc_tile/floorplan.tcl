@@ -8,7 +8,7 @@ flow_read_liberty
 read_verilog build/$level/synth.v
 link_design $level
 set_dont_use $::kit_dont_use
-read_sdc $sdc
+flow_read_sdc $sdc
 flow_set_rc
 
 # Scan flops before sizing, so the outline counts their area

@@ -12,18 +12,37 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 scan_stitch $scan_chains
 
-# Port buffers and electrical repair
+# Port buffers and electrical repair. buffer_ports skips inputs under case analysis (scan_en),
+# so those get their buffer by hand.
 buffer_ports
+set index 0
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -buffer_name port_buffer$index -net_name port_net$index
+  incr index
+}
 estimate_parasitics -placement
 repair_design
+
+# Setup repair before legalization; SLVT swaps count against the share
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+global_connect
 
 # Legal placement
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 estimate_parasitics -placement
 
 flow_report $level 2_place
 report_checks -path_delay max -group_path_count 10 -format end > build/$level/reports/2_place.paths.rpt
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> build/$level/reports/2_place.paths.rpt
+if {[catch flow_check_placement message]} {
+  flow_save $level 2_place.failed
+  error $message
+}
 flow_save $level 2_place

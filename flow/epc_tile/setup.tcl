@@ -18,3 +18,10 @@ set nonscan_flops {}
 
 # Placement
 set place_density 0.64
+
+# Clock tree and repair
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 10
+set max_utilization 70

@@ -34,13 +34,73 @@ proc flow_set_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# Read constraints and stop on a name that matches nothing
+proc flow_read_sdc {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if {$failed} {
+    error $message
+  }
+  set misses [regexp -all -line {^\[WARNING STA-\d+\].* not found} $output]
+  if {$misses} {
+    error "$sdc: $misses names match nothing"
+  }
+}
+
 # Open a stage's database with the Liberty, the constraints and the wire RC
 proc flow_open {level stage sdc {roles {slow fast}}} {
   read_db build/$level/$stage.odb
   flow_read_liberty $roles
   set_dont_use $::kit_dont_use
-  read_sdc $sdc
+  flow_read_sdc $sdc
   flow_set_rc
+}
+
+# Placement gate: unconstrained endpoints, illegal or unplaced cells and macros,
+# and supply pins off the grid stop the flow
+proc flow_check_placement {} {
+  set failures {}
+  if {![check_setup -verbose]} {
+    lappend failures "timing setup (unconstrained endpoints, unclocked registers or loops)"
+  }
+  if {[catch {check_placement -verbose} illegal] || ($illegal ne "" && $illegal > 0)} {
+    lappend failures "placement: $illegal"
+  }
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+          || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend failures "macro [$inst getName] unplaced or outside the die"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {[catch {check_power_grid -net [$net getName]} message]} {
+        lappend failures "grid of [$net getName]: $message"
+      }
+    }
+  }
+
+  foreach failure [lrange $failures 0 19] {
+    puts "placement gate: $failure"
+  }
+  if {[llength $failures]} {
+    error "placement gate: [llength $failures] failures"
+  }
 }
 
 proc flow_save {level stage} {

@@ -1,0 +1,24 @@
+# epc_tile views for the top: abstract LEF and one Liberty corner per session
+source flow/lib/setup.tcl
+source flow/epc_tile/setup.tcl
+
+# Several corners in one session would give every view the slow clock to output
+set role $::env(VIEW_ROLE)
+set stage $::env(VIEW_STAGE)
+read_db build/$level/$stage.odb
+flow_read_liberty [list $role]
+set ::views_undriven_clock 1
+flow_read_sdc $sdc
+flow_set_rc
+
+if {[file exists build/$level/reports/$stage.spef]} {
+  read_spef build/$level/reports/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+file mkdir build/$level/views
+write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.lib
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
+}
