@@ -6,7 +6,7 @@ TILE_LIB := flow/lib/kit.tcl flow/lib/setup.tcl
 TILE_SETUP := $(TILE_LIB) flow/epc_tile/setup.tcl constraints/epc_tile.func.sdc
 TILE_RUN = $(OPENROAD) -log $(TILE)/logs/$(1).log flow/epc_tile/$(1).tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views ci-tile-place
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-views ci-tile-place
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
@@ -32,6 +32,13 @@ $(TILE)/2_place.inputs.md5: $(TILE)/1_floorplan.odb $(TILE_SETUP) flow/scan.tcl 
 
 $(TILE)/2_place.odb: $(TILE)/2_place.inputs.md5
 	$(call TILE_RUN,place)
+
+# Clock tree and timing repair
+tile-clock: $(TILE)/3_cts.odb
+$(TILE)/3_cts.inputs.md5: $(TILE)/2_place.odb $(TILE_SETUP) flow/epc_tile/clock.tcl
+
+$(TILE)/3_cts.odb: $(TILE)/3_cts.inputs.md5
+	$(call TILE_RUN,clock)
 
 # CI: the tile to placement, which stops on unconstrained endpoints, constraints that
 # match nothing, illegal cells or macros and unconnected supplies
