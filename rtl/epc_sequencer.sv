@@ -3,9 +3,10 @@
 // in raster order to free tiles, and release input rows and announce output
 // bands in order as their windows are read and their results come back.
 // Stream accesses take their bank in the grant cycle itself. Write-backs are
-// planned three cycles ahead and window reads are matched to the remaining
-// banks two cycles ahead, and a window read whose bank a stream takes is
-// cancelled and asked for again.
+// planned five cycles ahead on two ports, one for even and one for odd banks,
+// and window reads are matched to the remaining banks four cycles ahead. A
+// write-back or window read whose bank a stream takes is cancelled and asked
+// for again.
 module epc_sequencer (
   input  logic               clk,
   input  logic               rst_n,
@@ -35,7 +36,7 @@ module epc_sequencer (
   input  logic [11:0]        stage_valid,
   input  logic [11:0][2:0]   stage_row,
   output logic [11:0]        stage_clear,
-  output logic [7:0][11:0]   bank_stage_select,
+  output logic [1:0][11:0]   port_stage_select,
   output logic [7:0]         bank_input_select,
   input  logic [11:0]        win_free,
   output logic [11:0]        win_valid,
@@ -66,7 +67,10 @@ module epc_sequencer (
   // Configuration
   logic [CFG_BITS-1:0] tile_cfg;
   logic [5:0]          width;
+  logic [5:0]          width_last;
   logic [15:0]         height;
+  logic [15:0]         height_last;
+  logic [19:0]         height_rows;
   logic                init_done;
   logic                take;
 
@@ -74,13 +78,19 @@ module epc_sequencer (
   frame_state_t frame_state;
   logic [3:0]   frame;
   logic [19:0]  frame_rows;
+  logic         row_done_q;
+  logic         frame_end_q;
   logic [19:0]  rows_needed;
-  logic [15:0]  band;
+  logic         rows_ok;
+  logic [15:0]  bands_left;
+  logic         band_first;
   logic [5:0]   column;
   logic [4:0]   band_slot;
   logic [2:0]   issue_band;
   logic         band_last;
   logic         column_last;
+  logic         next_band_last;
+  logic         next_column_last;
   logic         frame_end;
   logic         band_end;
   logic         first_block;
@@ -101,58 +111,78 @@ module epc_sequencer (
   logic [TILES-1:0]        stale;
   logic [TILES-1:0]        apply_next;
   logic [TILES-1:0]        assignable;
+  logic [TILES-1:0]        free_q;
   logic [TILES-1:0]        chosen;
 
   // Configuration load rounds
   logic                    load_active;
+  logic                    load_last;
   logic [6:0]              load_count;
   logic [TILES-1:0]        load_members;
   logic [TILES-1:0]        load_candidates;
 
   // Window units
+  logic [4:0]                   start_slot;
+  logic [2:0]                   start_base;
+  logic [7:0][2:0][1:0]         start_pending;
   logic [TILES-1:0]             window_finished;
   logic [TILES-1:0][1:0]        window_tag;
   logic [TILES-1:0][7:0]        window_request;
+  logic [TILES-1:0][7:0]        window_holding;
   logic [TILES-1:0][7:0]        window_grant;
+  logic [TILES-1:0]             window_oldest;
   logic [TILES-1:0][7:0]        read_bank;
-  logic [TILES-1:0][7:0]        read_entry;
+  logic [TILES-1:0][4:0]        read_slot;
   logic [TILES-1:0][5:0]        read_column;
   logic [TILES-1:0][3:0]        read_row;
-  logic [BANKS-1:0]             share_valid;
-  logic [BANKS-1:0][1:0]        share_tag;
-  logic [BANKS-1:0][5:0]        share_column;
-  logic [BANKS-1:0][3:0]        share_row;
-  logic [BANKS-1:0][7:0]        share_entry;
+
+  // Window reads of the next bank grant cycle, by bank
+  logic [BANKS-1:0]             read_valid_next;
+  logic [BANKS-1:0][1:0]        read_tag_next;
+  logic [BANKS-1:0][5:0]        read_column_next;
+  logic [BANKS-1:0][3:0]        read_row_next;
+  logic [BANKS-1:0][4:0]        read_slot_next;
+
+  // Window reads in the bank grant cycle
+  logic [BANKS-1:0]             win_x_valid;
+  logic [BANKS-1:0][7:0]        win_x_entry;
+  logic [BANKS-1:0][1:0]        win_x_tag;
+  logic [BANKS-1:0][5:0]        win_x_column;
+  logic [BANKS-1:0][3:0]        win_x_row;
 
   // Result units
   logic [TILES-1:0]        result_full;
   logic [TILES-1:0]        result_eligible;
-  logic [TILES-1:0][7:0]   result_bank;
+  logic [TILES-1:0][2:0]   result_bank;
   logic [TILES-1:0][7:0]   result_entry;
   logic [TILES-1:0]        result_plan;
   logic [TILES-1:0]        result_settle;
   logic [TILES-1:0]        result_success;
   logic [TILES-1:0]        result_done;
   logic [TILES-1:0][2:0]   result_band;
-  logic [TILES-1:0]        result_counted;
 
-  // Write-back plan, three cycles ahead of the bank grant
-  logic [BANKS-1:0][11:0]  plan_candidates;
-  logic [BANKS-1:0][11:0]  plan_pick;
-  logic [BANKS-1:0][11:0]  plan_above;
-  logic [BANKS-1:0]        wb_a_valid;
-  logic [BANKS-1:0][3:0]   wb_a_tile;
-  logic [BANKS-1:0]        wb_d1_valid;
-  logic [BANKS-1:0][3:0]   wb_d1_tile;
-  logic [BANKS-1:0]        wb_d2_valid;
-  logic [BANKS-1:0][3:0]   wb_d2_tile;
+  // Write-back ports, planned one cycle before the matcher's offers. Port 0
+  // writes even banks and port 1 odd banks.
+  logic [1:0][11:0]        port_candidates;
+  logic [1:0][11:0]        port_pick;
+  logic [1:0][11:0]        port_above;
+  logic [1:0][2:0]         port_pick_bank;
+  logic [1:0]              port_o_valid;
+  logic [1:0][3:0]         port_o_tile;
+  logic [1:0][2:0]         port_o_bank;
+  logic [BANKS-1:0]        port_o_hot;
+  logic [1:0]              port_a_valid;
+  logic [1:0][3:0]         port_a_tile;
+  logic [1:0][2:0]         port_a_bank;
+  logic [1:0]              port_d1_valid;
+  logic [1:0][3:0]         port_d1_tile;
+  logic [1:0][2:0]         port_d1_bank;
+  logic [1:0]              port_d2_valid;
+  logic [1:0][3:0]         port_d2_tile;
+  logic [1:0][2:0]         port_d2_bank;
+  logic [1:0][11:0]        port_x_select;
+  logic [1:0][7:0]         port_x_entry;
   logic [BANKS-1:0]        wb_x_valid;
-  logic [BANKS-1:0][11:0]  wb_x_select;
-  logic [BANKS-1:0][7:0]   wb_x_entry;
-
-  // Window reads in the bank grant cycle
-  logic [BANKS-1:0]        win_x_valid;
-  logic [BANKS-1:0][7:0]   win_x_entry;
 
   // Bank grant cycle
   logic [BANKS-1:0]        out_hit;
@@ -160,6 +190,7 @@ module epc_sequencer (
   logic [BANKS-1:0]        stream_hit;
   logic [BANKS-1:0]        wb_go;
   logic [BANKS-1:0]        win_cancel;
+  logic [BANKS-1:0]        stream_ahead;
 
   // Band tables. Reads are tracked by running band mod 4 and results by
   // running band mod 8.
@@ -173,12 +204,16 @@ module epc_sequencer (
   logic [TILES-1:0]        read_done;
   logic [TILES-1:0][1:0]   read_done_tag;
   logic [TILES-1:0]        read_done_pick;
+  logic                    read_event;
+  logic [1:0]              read_event_tag;
   logic [7:0]              write_valid;
   logic [7:0][5:0]         write_width;
   logic [7:0][5:0]         write_count;
   logic [2:0]              ready_ptr;
   logic                    ready_now;
   logic [TILES-1:0]        block_pick;
+  logic                    block_event;
+  logic [2:0]              block_event_band;
 
   function automatic logic [11:0] before12(input logic [11:0] bits);
     logic [11:0] seen;
@@ -225,23 +260,22 @@ module epc_sequencer (
     if (!rst_n) begin
       seq_took  <= 1'b0;
       init_done <= 1'b0;
-      width     <= 6'd48;
-      height    <= 16'd8;
-    end else begin
-      if (take) begin
-        seq_took  <= 1'b1;
-        init_done <= 1'b1;
-        width     <= pend_cfg[89:84];
-        height    <= pend_cfg[105:90];
-      end else if (!pend_valid) begin
-        seq_took <= 1'b0;
-      end
+    end else if (take) begin
+      seq_took  <= 1'b1;
+      init_done <= 1'b1;
+    end else if (!pend_valid) begin
+      seq_took <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      tile_cfg <= pend_cfg[CFG_BITS-1:0];
+      tile_cfg    <= pend_cfg[CFG_BITS-1:0];
+      width       <= pend_cfg[89:84];
+      width_last  <= pend_cfg[89:84] - 6'd1;
+      height      <= pend_cfg[105:90];
+      height_last <= pend_cfg[105:90] - 16'd1;
+      height_rows <= {1'b0, pend_cfg[105:90], 3'd0};
     end
   end
 
@@ -253,22 +287,24 @@ module epc_sequencer (
     end
   end
 
-  // Frame position
-  assign band_last   = band == height - 16'd1;
-  assign column_last = column == width - 6'd1;
-  assign first_block = column == 6'd0;
-  assign band_end    = issue & column_last;
-  assign frame_end   = band_end & band_last;
+  // Frame position. The row test is registered and is cleared for the
+  // cycle after each band end, when rows_needed moves on. Rows are counted
+  // a cycle late and the frame's rows are taken off a cycle after its end,
+  // which only delays the next frame's start.
+  assign first_block      = column == 6'd0;
+  assign band_end         = issue & column_last;
+  assign frame_end        = band_end & band_last;
+  assign next_column_last = column + 6'd1 == width_last;
+  assign next_band_last   = bands_left == 16'd1;
 
   assign tables_free = ~first_block | (~read_valid[issue_band[1:0]] & ~write_valid[issue_band]);
   assign distance_ok = (issue_band - out_band_q) <= 3'd5;
-  assign block_ready = (frame_state == FRAME_RUN) & (frame_rows >= rows_needed) &
-                       tables_free & distance_ok;
+  assign block_ready = rows_ok & tables_free & distance_ok;
 
   always_comb begin
     if (height == 16'd1) begin
       release_rows = 4'd8;
-    end else if (band == 16'd0) begin
+    end else if (band_first) begin
       release_rows = 4'd6;
     end else if (band_last) begin
       release_rows = 4'd10;
@@ -282,43 +318,54 @@ module epc_sequencer (
       frame_state <= FRAME_START;
       frame       <= '0;
       frame_rows  <= '0;
+      row_done_q  <= 1'b0;
+      frame_end_q <= 1'b0;
       rows_needed <= '0;
-      band        <= '0;
+      rows_ok     <= 1'b0;
+      bands_left  <= '0;
+      band_first  <= 1'b1;
+      band_last   <= 1'b0;
       column      <= '0;
+      column_last <= 1'b0;
       band_slot   <= '0;
       issue_band  <= '0;
     end else begin
-      frame_rows <= frame_rows + 20'(row_done) - (frame_end ? 20'({height, 3'd0}) : 20'd0);
+      row_done_q  <= row_done;
+      frame_end_q <= frame_end;
+      frame_rows  <= frame_rows + 20'(row_done_q) - (frame_end_q ? height_rows : 20'd0);
+      rows_ok    <= (frame_state == FRAME_RUN) & ~band_end & (frame_rows >= rows_needed);
 
       case (frame_state)
         FRAME_START: begin
-          if (init_done && frame_rows != 20'd0 && !load_active) begin
+          if (init_done && !frame_end_q && frame_rows != 20'd0 && !load_active) begin
             frame_state <= FRAME_SETUP;
           end
         end
         FRAME_SETUP: begin
           rows_needed <= (height == 16'd1) ? 20'd8 : 20'd10;
+          bands_left  <= height_last;
+          band_first  <= 1'b1;
+          band_last   <= height == 16'd1;
           frame_state <= FRAME_RUN;
         end
         default: begin
-          if (issue) begin
-            column <= column_last ? 6'd0 : column + 6'd1;
-          end
           if (band_end) begin
-            band_slot  <= (band_slot == 5'd16) ? 5'd0 : band_slot + 5'd8;
-            issue_band <= issue_band + 3'd1;
+            column      <= '0;
+            column_last <= 1'b0;
+            band_slot   <= (band_slot == 5'd16) ? 5'd0 : band_slot + 5'd8;
+            issue_band  <= issue_band + 3'd1;
+            band_first <= band_last;
             if (band_last) begin
-              band        <= '0;
               frame       <= frame + 4'd1;
               frame_state <= FRAME_START;
             end else begin
-              band <= band + 16'd1;
-              if (band + 16'd1 == height - 16'd1) begin
-                rows_needed <= 20'({height, 3'd0});
-              end else begin
-                rows_needed <= rows_needed + 20'd8;
-              end
+              bands_left  <= bands_left - 16'd1;
+              band_last   <= next_band_last;
+              rows_needed <= next_band_last ? height_rows : rows_needed + 20'd8;
             end
+          end else if (issue) begin
+            column      <= column + 6'd1;
+            column_last <= next_column_last;
           end
         end
       endcase
@@ -331,12 +378,17 @@ module epc_sequencer (
     out_col_q  <= out_col;
   end
 
-  // Tile assignment
+  // Tile assignment. win_free is registered because it comes from the far
+  // tiles, and the hold time after a window covers the extra cycle.
+  always_ff @(posedge clk) begin
+    free_q <= win_free;
+  end
+
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      assignable[t] = (tile_state[t] == TILE_IDLE) & win_free[t] & ~stale[t] &
+      assignable[t] = (tile_state[t] == TILE_IDLE) & free_q[t] & ~stale[t] &
                       ~load_members[t] & ~result_full[t] & ~read_done[t];
-      load_candidates[t] = (tile_state[t] == TILE_IDLE) & win_free[t] & stale[t] &
+      load_candidates[t] = (tile_state[t] == TILE_IDLE) & free_q[t] & stale[t] &
                            ~load_members[t];
     end
   end
@@ -372,7 +424,7 @@ module epc_sequencer (
         endcase
         if (chosen[t]) begin
           apply_next[t] <= 1'b0;
-        end else if (load_active && load_count == 7'(CFG_BITS - 1) && load_members[t]) begin
+        end else if (load_last && load_members[t]) begin
           apply_next[t] <= 1'b1;
         end
       end
@@ -381,6 +433,8 @@ module epc_sequencer (
 
   // Configuration load. Tiles that are free and hold an old configuration
   // join a round, which shifts the 84 bits to all of them together.
+  assign load_last = load_active & (load_count == 7'(CFG_BITS - 1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_active  <= 1'b0;
@@ -391,13 +445,13 @@ module epc_sequencer (
     end else begin
       if (take) begin
         stale <= '1;
-      end else if (load_active && load_count == 7'(CFG_BITS - 1)) begin
+      end else if (load_last) begin
         stale <= stale & ~load_members;
       end
 
       if (load_active) begin
         load_count <= load_count + 7'd1;
-        if (load_count == 7'(CFG_BITS - 1)) begin
+        if (load_last) begin
           load_active  <= 1'b0;
           load_members <= '0;
         end
@@ -415,54 +469,82 @@ module epc_sequencer (
     cfg_data <= tile_cfg[load_count];
   end
 
+  // Words of the window being handed out, one tile at a time. The bank of
+  // window word (j, m) is base + j + m, and words outside the frame are
+  // left to the tile's zero walk.
+  assign start_slot = (band_slot == 5'd0) ? 5'd22 : band_slot - 5'd2;
+  assign start_base = start_slot[2:0] + column[2:0] - 3'd1;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int h = 0; h < 2; h++) begin
+          logic [2:0] offset;
+          logic [3:0] row;
+          offset = 3'(b) - start_base - 3'(m);
+          row    = {1'(h), offset};
+          start_pending[b][m][h] = (row <= 4'd11) &&
+                                   !(band_first && (row < 4'd2)) &&
+                                   !(band_last && (row > 4'd9)) &&
+                                   !(first_block && (m == 0)) &&
+                                   !(column_last && (m == 2));
+        end
+      end
+    end
+  end
+
   // Window units
   for (genvar t = 0; t < TILES; t++) begin : g_window
     epc_sequencer_window u_window (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .start        (chosen[t]),
-      .start_slot   ((band_slot == 5'd0) ? 5'd22 : band_slot - 5'd2),
-      .start_column (column),
-      .start_tag    (issue_band[1:0]),
-      .start_apply  (apply_next[t]),
-      .start_top    (band == 16'd0),
-      .start_bottom (band_last),
-      .start_left   (first_block),
-      .start_right  (column_last),
-      .finished     (window_finished[t]),
-      .tag          (window_tag[t]),
-      .request      (window_request[t]),
-      .grant        (window_grant[t]),
-      .read_bank    (read_bank[t]),
-      .read_entry   (read_entry[t]),
-      .read_column  (read_column[t]),
-      .read_row     (read_row[t]),
-      .share_valid  (share_valid),
-      .share_tag    (share_tag),
-      .share_column (share_column),
-      .share_row    (share_row),
-      .cancel       (win_cancel),
-      .win_valid    (win_valid[t]),
-      .win_index    (win_index[t]),
-      .win_apply    (win_apply[t]),
-      .win_select   (win_select[t])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .start         (chosen[t]),
+      .start_slot    (start_slot),
+      .start_column  (column),
+      .start_base    (start_base),
+      .start_pending (start_pending),
+      .start_tag     (issue_band[1:0]),
+      .start_apply   (apply_next[t]),
+      .start_top     (band_first),
+      .start_bottom  (band_last),
+      .start_left    (first_block),
+      .start_right   (column_last),
+      .finished      (window_finished[t]),
+      .tag           (window_tag[t]),
+      .request       (window_request[t]),
+      .holding       (window_holding[t]),
+      .grant         (window_grant[t]),
+      .read_bank     (read_bank[t]),
+      .read_slot     (read_slot[t]),
+      .read_column   (read_column[t]),
+      .read_row      (read_row[t]),
+      .share_valid   (win_x_valid),
+      .share_tag     (win_x_tag),
+      .share_column  (win_x_column),
+      .share_row     (win_x_row),
+      .cancel        (win_cancel),
+      .win_valid     (win_valid[t]),
+      .win_index     (win_index[t]),
+      .win_apply     (win_apply[t]),
+      .win_select    (win_select[t])
     );
   end
 
-  // Reads planned for the next bank grant cycle, seen by every tile
+  // Reads of the next bank grant cycle, gathered by bank for the address
+  // and for the tiles that may share them
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      share_valid[b]  = 1'b0;
-      share_tag[b]    = '0;
-      share_column[b] = '0;
-      share_row[b]    = '0;
-      share_entry[b]  = '0;
+      read_valid_next[b]  = 1'b0;
+      read_tag_next[b]    = '0;
+      read_column_next[b] = '0;
+      read_row_next[b]    = '0;
+      read_slot_next[b]   = '0;
       for (int t = 0; t < TILES; t++) begin
-        share_valid[b]  = share_valid[b] | read_bank[t][b];
-        share_tag[b]    = share_tag[b] | (read_bank[t][b] ? window_tag[t] : 2'd0);
-        share_column[b] = share_column[b] | (read_bank[t][b] ? read_column[t] : 6'd0);
-        share_row[b]    = share_row[b] | (read_bank[t][b] ? read_row[t] : 4'd0);
-        share_entry[b]  = share_entry[b] | (read_bank[t][b] ? read_entry[t] : 8'd0);
+        read_valid_next[b]  = read_valid_next[b] | read_bank[t][b];
+        read_tag_next[b]    = read_tag_next[b] | (read_bank[t][b] ? window_tag[t] : 2'd0);
+        read_column_next[b] = read_column_next[b] | (read_bank[t][b] ? read_column[t] : 6'd0);
+        read_row_next[b]    = read_row_next[b] | (read_bank[t][b] ? read_row[t] : 4'd0);
+        read_slot_next[b]   = read_slot_next[b] | (read_bank[t][b] ? read_slot[t] : 5'd0);
       end
     end
   end
@@ -471,12 +553,34 @@ module epc_sequencer (
     if (!rst_n) begin
       win_x_valid <= '0;
     end else begin
-      win_x_valid <= share_valid;
+      win_x_valid <= read_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    win_x_entry <= share_entry;
+    for (int b = 0; b < BANKS; b++) begin
+      win_x_entry[b] <= 8'(read_slot_next[b]) * 8'd6 + 8'(read_column_next[b][5:3]);
+    end
+    win_x_tag    <= read_tag_next;
+    win_x_column <= read_column_next;
+    win_x_row    <= read_row_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      window_oldest[t] <= window_tag[t] == release_ptr;
+    end
+  end
+
+  // Streams that are running now will most likely be five banks on when the
+  // offers made next cycle reach the banks, so those banks are not offered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_ahead <= '0;
+    end else begin
+      stream_ahead <= (rd_valid ? 8'(1) << 3'(rd_bank + 3'd5) : 8'd0) |
+                      (wr_valid ? 8'(1) << 3'(wr_bank + 3'd5) : 8'd0);
+    end
   end
 
   // Matcher, on the banks that no write-back holds
@@ -484,7 +588,9 @@ module epc_sequencer (
     .clk       (clk),
     .rst_n     (rst_n),
     .request   (window_request),
-    .bank_open (~wb_a_valid),
+    .bank_open (~port_o_hot & ~stream_ahead),
+    .holding   (window_holding),
+    .oldest    (window_oldest),
     .grant     (window_grant)
   );
 
@@ -510,50 +616,66 @@ module epc_sequencer (
       .success     (result_success[t]),
       .block_done  (result_done[t]),
       .block_band  (result_band[t]),
-      .counted     (result_counted[t])
+      .counted     (block_pick[t])
     );
   end
 
   // Write-back plan
   always_comb begin
-    result_plan = '0;
-    for (int b = 0; b < BANKS; b++) begin
+    result_plan    = '0;
+    port_pick_bank = '0;
+    for (int p = 0; p < 2; p++) begin
       for (int t = 0; t < TILES; t++) begin
-        plan_candidates[b][t] = result_eligible[t] & result_bank[t][b];
+        port_candidates[p][t] = result_eligible[t] & (result_bank[t][0] == 1'(p));
       end
-      plan_pick[b] = round_robin12(plan_candidates[b], plan_above[b]);
-      result_plan  = result_plan | plan_pick[b];
+      port_pick[p] = round_robin12(port_candidates[p], port_above[p]);
+      result_plan  = result_plan | port_pick[p];
+      for (int t = 0; t < TILES; t++) begin
+        port_pick_bank[p] = port_pick_bank[p] | (port_pick[p][t] ? result_bank[t] : 3'd0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_above  <= '1;
-      wb_a_valid  <= '0;
-      wb_d1_valid <= '0;
-      wb_d2_valid <= '0;
-      wb_x_valid  <= '0;
+      port_above    <= '1;
+      port_o_valid  <= '0;
+      port_o_hot    <= '0;
+      port_a_valid  <= '0;
+      port_d1_valid <= '0;
+      port_d2_valid <= '0;
+      wb_x_valid    <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (|plan_pick[b]) begin
-          plan_above[b] <= before12(plan_pick[b]);
+      port_o_hot <= '0;
+      for (int p = 0; p < 2; p++) begin
+        if (|port_pick[p]) begin
+          port_above[p] <= before12(port_pick[p]);
+          port_o_hot[port_pick_bank[p]] <= 1'b1;
         end
-        wb_a_valid[b] <= |plan_pick[b];
+        port_o_valid[p] <= |port_pick[p];
       end
-      wb_d1_valid <= wb_a_valid;
-      wb_d2_valid <= wb_d1_valid;
-      wb_x_valid  <= wb_d2_valid;
+      port_a_valid  <= port_o_valid;
+      port_d1_valid <= port_a_valid;
+      port_d2_valid <= port_d1_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        wb_x_valid[b] <= port_d2_valid[b % 2] & (port_d2_bank[b % 2] == 3'(b));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      wb_a_tile[b]   <= encode12(plan_pick[b]);
-      wb_x_select[b] <= wb_d2_valid[b] ? 12'(1) << wb_d2_tile[b] : 12'd0;
-      wb_x_entry[b]  <= result_entry[wb_d2_tile[b]];
+    for (int p = 0; p < 2; p++) begin
+      port_o_tile[p]   <= encode12(port_pick[p]);
+      port_o_bank[p]   <= port_pick_bank[p];
+      port_x_select[p] <= port_d2_valid[p] ? 12'(1) << port_d2_tile[p] : 12'd0;
+      port_x_entry[p]  <= result_entry[port_d2_tile[p]];
     end
-    wb_d1_tile <= wb_a_tile;
-    wb_d2_tile <= wb_d1_tile;
+    port_a_tile  <= port_o_tile;
+    port_a_bank  <= port_o_bank;
+    port_d1_tile <= port_a_tile;
+    port_d1_bank <= port_a_bank;
+    port_d2_tile <= port_d1_tile;
+    port_d2_bank <= port_d1_bank;
   end
 
   // Bank grant cycle. The output stream always gets its bank and the input
@@ -576,7 +698,7 @@ module epc_sequencer (
   assign bank_access       = stream_hit | wb_x_valid | win_x_valid;
   assign bank_write        = in_hit | wb_go;
   assign bank_input_select = in_hit;
-  assign bank_stage_select = wb_x_select;
+  assign port_stage_select = port_x_select;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -585,7 +707,7 @@ module epc_sequencer (
       end else if (in_hit[b]) begin
         bank_address[b] = wr_entry;
       end else if (wb_x_valid[b]) begin
-        bank_address[b] = wb_x_entry[b];
+        bank_address[b] = port_x_entry[b % 2];
       end else begin
         bank_address[b] = win_x_entry[b];
       end
@@ -593,22 +715,25 @@ module epc_sequencer (
   end
 
   always_comb begin
-    result_settle  = '0;
+    result_settle  = port_x_select[0] | port_x_select[1];
     result_success = '0;
     for (int b = 0; b < BANKS; b++) begin
-      result_settle  = result_settle | wb_x_select[b];
-      result_success = result_success | (wb_go[b] ? wb_x_select[b] : 12'd0);
+      result_success = result_success | (wb_go[b] ? port_x_select[b % 2] : 12'd0);
     end
   end
 
   assign stage_clear = result_success;
 
   // Windows read, counted one tile per cycle
+  assign read_done_pick = lowest12(read_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_done <= '0;
+      read_done  <= '0;
+      read_event <= 1'b0;
     end else begin
-      read_done <= (read_done & ~read_done_pick) | window_finished;
+      read_done  <= (read_done & ~read_done_pick) | window_finished;
+      read_event <= |read_done_pick;
     end
   end
 
@@ -618,10 +743,15 @@ module epc_sequencer (
         read_done_tag[t] <= window_tag[t];
       end
     end
+    read_event_tag <= '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (read_done_pick[t]) begin
+        read_event_tag <= read_done_tag[t];
+      end
+    end
   end
 
-  assign read_done_pick = lowest12(read_done);
-  assign release_now    = read_valid[release_ptr] & (read_count[release_ptr] == read_width[release_ptr]);
+  assign release_now = read_valid[release_ptr] & (read_count[release_ptr] == read_width[release_ptr]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -635,10 +765,8 @@ module epc_sequencer (
         read_valid[issue_band[1:0]] <= 1'b1;
         read_count[issue_band[1:0]] <= '0;
       end
-      for (int t = 0; t < TILES; t++) begin
-        if (read_done_pick[t]) begin
-          read_count[read_done_tag[t]] <= read_count[read_done_tag[t]] + 6'd1;
-        end
+      if (read_event) begin
+        read_count[read_event_tag] <= read_count[read_event_tag] + 6'd1;
       end
       if (release_now) begin
         read_valid[release_ptr] <= 1'b0;
@@ -658,25 +786,33 @@ module epc_sequencer (
   end
 
   // Blocks written back, counted one tile per cycle
-  assign block_pick     = lowest12(result_done);
-  assign result_counted = block_pick;
-  assign ready_now      = write_valid[ready_ptr] & (write_count[ready_ptr] == write_width[ready_ptr]);
+  assign block_pick = lowest12(result_done);
+  assign ready_now  = write_valid[ready_ptr] & (write_count[ready_ptr] == write_width[ready_ptr]);
+
+  always_ff @(posedge clk) begin
+    block_event_band <= '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (block_pick[t]) begin
+        block_event_band <= result_band[t];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      block_event <= 1'b0;
       write_valid <= '0;
       write_count <= '0;
       ready_ptr   <= '0;
       band_ready  <= 1'b0;
     end else begin
+      block_event <= |block_pick;
       if (issue && first_block) begin
         write_valid[issue_band] <= 1'b1;
         write_count[issue_band] <= '0;
       end
-      for (int t = 0; t < TILES; t++) begin
-        if (block_pick[t]) begin
-          write_count[result_band[t]] <= write_count[result_band[t]] + 6'd1;
-        end
+      if (block_event) begin
+        write_count[block_event_band] <= write_count[block_event_band] + 6'd1;
       end
       if (ready_now) begin
         write_valid[ready_ptr] <= 1'b0;

@@ -1,18 +1,24 @@
-// Window read matcher: one round of bank grants and tile accepts.
-// Every open bank offers itself to one requesting tile, and every tile
-// accepts one offer. Both sides pick round-robin and move their pointer only
-// when an offer is accepted, so the banks drift onto different tiles under
-// load.
+// Window read matcher: one round of bank offers and tile accepts.
+// Every open bank offers itself to one requesting tile, and in the next cycle
+// every tile accepts one of its offers for a bank in which it still has a
+// word. Both sides pick round-robin and move their pointer only when an
+// offer is accepted, so the banks drift onto different tiles under load.
+// Tiles that load a window of the oldest band go first, since that band's
+// input rows are released only when all its windows are read.
 module epc_sequencer_match (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [11:0][7:0] request,
   input  logic [7:0]       bank_open,
+  input  logic [11:0]      oldest,
+  input  logic [11:0][7:0] holding,
   output logic [11:0][7:0] grant
 );
 
   logic [7:0][11:0] bank_request;
+  logic [7:0][11:0] bank_first;
   logic [7:0][11:0] bank_offer;
+  logic [7:0][11:0] offer_q;
   logic [7:0][11:0] bank_above;
   logic [11:0][7:0] tile_offer;
   logic [11:0][7:0] tile_above;
@@ -60,15 +66,25 @@ module epc_sequencer_match (
       for (int t = 0; t < 12; t++) begin
         bank_request[b][t] = request[t][b] & bank_open[b];
       end
-      bank_offer[b] = round_robin12(bank_request[b], bank_above[b]);
+      bank_first[b] = bank_request[b] & oldest;
+      bank_offer[b] = round_robin12(|bank_first[b] ? bank_first[b] : bank_request[b], bank_above[b]);
     end
   end
 
-  // Tile accepts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_q <= '0;
+    end else begin
+      offer_q <= bank_offer;
+    end
+  end
+
+  // Tile accepts. An offer made on a request of two cycles ago is taken only
+  // if the tile still holds a word in that bank.
   always_comb begin
     for (int t = 0; t < 12; t++) begin
       for (int b = 0; b < 8; b++) begin
-        tile_offer[t][b] = bank_offer[b][t];
+        tile_offer[t][b] = offer_q[b][t] & holding[t][b];
       end
       grant[t] = round_robin8(tile_offer[t], tile_above[t]);
     end
@@ -89,7 +105,7 @@ module epc_sequencer_match (
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (bank_taken[b]) begin
-          bank_above[b] <= before12(bank_offer[b]);
+          bank_above[b] <= before12(offer_q[b]);
         end
       end
       for (int t = 0; t < 12; t++) begin

@@ -12,7 +12,7 @@ module epc_sequencer_result (
   input  logic [2:0] out_row,
   input  logic [5:0] out_col,
   output logic       eligible,
-  output logic [7:0] bank,
+  output logic [2:0] bank,
   output logic [7:0] entry,
   input  logic       plan,
   input  logic       settle,
@@ -33,6 +33,7 @@ module epc_sequencer_result (
   logic            in_flight;
   logic [2:0]      distance;
   logic            passed;
+  logic            eligible_q;
 
   // Block queue, one entry per block from assignment to its last result row
   assign pop         = success & (stage_row == 3'd7);
@@ -68,10 +69,24 @@ module epc_sequencer_result (
   assign distance = head_band - out_band;
   assign passed   = (distance < 3'd2) ||
                     ((distance == 3'd2) && ({out_row, out_col} > {stage_row, head_column}));
-  assign eligible = stage_valid & ~in_flight & ~block_done & (count != 3'd0) & passed;
+
+  // Eligibility and bank are registered to keep the plan shallow. A word that
+  // is planned or written in a cycle is masked by in_flight in the next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_q <= 1'b0;
+    end else begin
+      eligible_q <= stage_valid & ~in_flight & ~block_done & (count != 3'd0) & passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank <= stage_row + head_column[2:0];
+  end
+
+  assign eligible = eligible_q & ~in_flight;
 
   // Address in the output half
-  assign bank  = 8'(1) << (stage_row + head_column[2:0]);
   assign entry = 8'd144 + (head_band[0] ? 8'd48 : 8'd0) + 8'(stage_row) * 8'd6 + 8'(head_column[5:3]);
 
   // Plan to bank grant, and the count of finished blocks

@@ -3,43 +3,46 @@
 // by bank, ask the matcher for one bank a cycle and pass each granted word
 // down a fixed pipeline that meets the bank read register three cycles after
 // the bank grant. Words outside the frame are walked in index order and sent
-// as zeros in cycles without a bank word. A tile with nothing of its own in
-// a cycle also takes a word that another tile of the same band reads then.
+// as zeros ahead of the bank words. A tile with no word of its own in a
+// bank grant cycle also takes a word that another tile of the same band
+// reads in that cycle.
 module epc_sequencer_window (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            start,
-  input  logic [4:0]      start_slot,
-  input  logic [5:0]      start_column,
-  input  logic [1:0]      start_tag,
-  input  logic            start_apply,
-  input  logic            start_top,
-  input  logic            start_bottom,
-  input  logic            start_left,
-  input  logic            start_right,
-  output logic            finished,
-  output logic [1:0]      tag,
-  output logic [7:0]      request,
-  input  logic [7:0]      grant,
-  output logic [7:0]      read_bank,
-  output logic [7:0]      read_entry,
-  output logic [5:0]      read_column,
-  output logic [3:0]      read_row,
-  input  logic [7:0]      share_valid,
-  input  logic [7:0][1:0] share_tag,
-  input  logic [7:0][5:0] share_column,
-  input  logic [7:0][3:0] share_row,
-  input  logic [7:0]      cancel,
-  output logic            win_valid,
-  output logic [5:0]      win_index,
-  output logic            win_apply,
-  output logic [7:0]      win_select
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic [4:0]           start_slot,
+  input  logic [5:0]           start_column,
+  input  logic [2:0]           start_base,
+  input  logic [7:0][2:0][1:0] start_pending,
+  input  logic [1:0]           start_tag,
+  input  logic                 start_apply,
+  input  logic                 start_top,
+  input  logic                 start_bottom,
+  input  logic                 start_left,
+  input  logic                 start_right,
+  output logic                 finished,
+  output logic [1:0]           tag,
+  output logic [7:0]           request,
+  output logic [7:0]           holding,
+  input  logic [7:0]           grant,
+  output logic [7:0]           read_bank,
+  output logic [4:0]           read_slot,
+  output logic [5:0]           read_column,
+  output logic [3:0]           read_row,
+  input  logic [7:0]           share_valid,
+  input  logic [7:0][1:0]      share_tag,
+  input  logic [7:0][5:0]      share_column,
+  input  logic [7:0][3:0]      share_row,
+  input  logic [7:0]           cancel,
+  output logic                 win_valid,
+  output logic [5:0]           win_index,
+  output logic                 win_apply,
+  output logic [7:0]           win_select
 );
 
   // Words of bank b are pending[b][m][h], window row 8h + ((b - base - m) mod 8)
   // and window word column m, where base is the bank of window word 0.
   logic [7:0][2:0][1:0] pending;
-  logic [7:0][2:0][1:0] fresh;
   logic [7:0][2:0][1:0] own_clear;
   logic [7:0][2:0][1:0] share_clear;
   logic [7:0][2:0][1:0] restore;
@@ -49,14 +52,17 @@ module epc_sequencer_window (
   logic       active;
   logic [4:0] slot;
   logic [5:0] column_before;
+  logic [5:0] column_after;
+  logic [5:0] column_own;
   logic [2:0] base;
   logic       top;
   logic       bottom;
   logic       left;
   logic       right;
-  logic [2:0] start_base;
+  logic       apply;
 
   // Request registers
+  logic [7:0] held;
   logic [7:0] request_q;
   logic [7:0] mask_q;
 
@@ -68,7 +74,7 @@ module epc_sequencer_window (
   logic       walk_step;
   logic       zero_send;
 
-  // Match stage
+  // Accept stage
   logic       granted;
   logic [5:0] own_word;
   logic [2:0] grant_bank;
@@ -94,15 +100,6 @@ module epc_sequencer_window (
   logic [5:0] d2_column;
   logic [4:0] d2_slot;
 
-  // Shared reads
-  logic [7:0]      share_hit;
-  logic [7:0][1:0] share_word;
-  logic [7:0]      share_first;
-  logic            share_take;
-  logic [2:0]      share_bank;
-  logic [1:0]      share_take_word;
-  logic [3:0]      share_take_row;
-
   // Bank grant stage
   logic       x_valid;
   logic       x_zero;
@@ -110,6 +107,15 @@ module epc_sequencer_window (
   logic [1:0] x_word;
   logic [3:0] x_row;
   logic       x_cancel;
+
+  // Shared reads in the bank grant cycle
+  logic [7:0]      share_hit;
+  logic [7:0][2:0][1:0] share_match;
+  logic [7:0][2:0][1:0] share_chosen;
+  logic [7:0]      share_first;
+  logic            share_take;
+  logic [1:0]      share_take_word;
+  logic [3:0]      share_take_row;
 
   // Delivery
   logic       p1_valid;
@@ -119,7 +125,6 @@ module epc_sequencer_window (
   logic       p2_valid;
   logic [7:0] p2_select;
   logic [5:0] p2_index;
-  logic       apply;
 
   function automatic logic outside(input logic [3:0] row, input logic [1:0] word,
                                    input logic is_top, input logic is_bottom,
@@ -170,27 +175,12 @@ module epc_sequencer_window (
   endfunction
 
   // Window start
-  assign start_base = start_slot[2:0] + start_column[2:0] - 3'd1;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int m = 0; m < 3; m++) begin
-        for (int h = 0; h < 2; h++) begin
-          logic [2:0] offset;
-          logic [3:0] row;
-          offset = 3'(b) - start_base - 3'(m);
-          row    = {1'(h), offset};
-          fresh[b][m][h] = (row <= 4'd11) &&
-                           !outside(row, 2'(m), start_top, start_bottom, start_left, start_right);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (start) begin
       slot          <= start_slot;
       column_before <= start_column - 6'd1;
+      column_own    <= start_column;
+      column_after  <= start_column + 6'd1;
       base          <= start_base;
       tag           <= start_tag;
       apply         <= start_apply;
@@ -203,19 +193,25 @@ module epc_sequencer_window (
 
   // Requests. A word cleared in the last cycle is still in request_q, so
   // the bank it came from is masked for one cycle.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      held[b] = |pending[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
+      mask_q    <= '0;
     end else begin
-      for (int b = 0; b < 8; b++) begin
-        request_q[b] <= |pending[b];
-      end
+      request_q <= held;
+      mask_q    <= grant | share_first;
     end
   end
 
   assign request = request_q & ~mask_q;
 
-  // Match stage
+  // Accept stage
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       first_word[b] = lowest6(pending[b]);
@@ -233,10 +229,12 @@ module epc_sequencer_window (
     end
   end
 
-  // Zero walk
+  // Zero walk. A zero word takes the cycle before any bank word, so the
+  // walk never waits for the matcher and no accept is taken in its cycles.
   assign walk_zero = outside(walk_row, walk_word, top, bottom, left, right);
-  assign walk_step = active & ~walk_done & (~walk_zero | ~granted);
-  assign zero_send = active & ~walk_done & walk_zero & ~granted;
+  assign walk_step = active & ~walk_done;
+  assign zero_send = walk_step & walk_zero;
+  assign holding   = held & {8{~zero_send}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +266,7 @@ module epc_sequencer_window (
   end
 
   always_ff @(posedge clk) begin
-    d1_zero     <= ~granted;
+    d1_zero     <= zero_send;
     d1_bank     <= grant_bank;
     d1_word     <= granted ? {own_word[5] | own_word[4], own_word[3] | own_word[2]} : walk_word;
     d1_high     <= own_word[5] | own_word[3] | own_word[1];
@@ -299,75 +297,24 @@ module epc_sequencer_window (
   end
 
   assign read_bank   = (d2_valid & ~d2_zero) ? 8'(1) << d2_bank : 8'd0;
-  assign read_entry  = 8'(d2_slot) * 8'd6 + 8'(d2_column[5:3]);
+  assign read_slot   = d2_slot;
   assign read_column = d2_column;
   assign read_row    = d2_row;
-
-  // Shared reads. The same band means the same rows, so a word of another
-  // tile's read is ours when its column falls in our three and its bit is
-  // still pending. A share on the bank that the matcher grants us in this
-  // cycle is dropped, since that grant may carry the same word.
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [5:0] offset;
-      offset        = share_column[b] - column_before;
-      share_word[b] = offset[1:0];
-      share_hit[b]  = active & ~d2_valid & share_valid[b] & (share_tag[b] == tag) &
-                      (offset < 6'd3) & pick_pending(pending[b], offset[1:0], share_row[b][3]);
-    end
-  end
-
-  assign share_first = lowest8(share_hit);
-  assign share_take  = |share_first & ~|(share_first & grant);
-  assign share_bank  = encode8(share_first);
-
-  always_comb begin
-    share_take_word = '0;
-    share_take_row  = '0;
-    for (int b = 0; b < 8; b++) begin
-      if (share_first[b]) begin
-        share_take_word = share_take_word | share_word[b];
-        share_take_row  = share_take_row | share_row[b];
-      end
-    end
-  end
-
-  always_comb begin
-    share_clear = '0;
-    if (share_take) begin
-      share_clear[share_bank][share_take_word][share_take_row[3]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mask_q <= '0;
-    end else begin
-      mask_q <= grant | (share_take ? share_first : 8'd0);
-    end
-  end
 
   // Bank grant stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= d2_valid | share_take;
+      x_valid <= d2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d2_valid) begin
-      x_zero <= d2_zero;
-      x_bank <= d2_bank;
-      x_word <= d2_word;
-      x_row  <= d2_row;
-    end else begin
-      x_zero <= 1'b0;
-      x_bank <= share_bank;
-      x_word <= share_take_word;
-      x_row  <= share_take_row;
-    end
+    x_zero <= d2_zero;
+    x_bank <= d2_bank;
+    x_word <= d2_word;
+    x_row  <= d2_row;
   end
 
   // A read that loses its bank to a stream goes back into pending
@@ -380,11 +327,52 @@ module epc_sequencer_window (
     end
   end
 
+  // Shared reads. The same band means the same rows, so a word that another
+  // tile reads now is ours when its column is one of our three and its bit
+  // is still pending. A share on the bank that the matcher grants us in this
+  // cycle is dropped, since that grant may carry the same word, and so is a
+  // share whose read loses its bank to a stream. Both tests come last because
+  // they arrive late.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] word_hot;
+      logic [1:0] high_hot;
+      word_hot = {share_column[b] == column_after, share_column[b] == column_own,
+                  share_column[b] == column_before};
+      high_hot = {share_row[b][3], ~share_row[b][3]};
+      for (int m = 0; m < 3; m++) begin
+        for (int h = 0; h < 2; h++) begin
+          share_match[b][m][h] = word_hot[m] & high_hot[h] & pending[b][m][h];
+        end
+      end
+      share_hit[b] = active & ~x_valid & share_valid[b] & (share_tag[b] == tag) & |share_match[b];
+    end
+  end
+
+  assign share_first = lowest8(share_hit);
+  assign share_take  = |share_first & ~|(share_first & grant) & ~|(share_first & cancel);
+
+  always_comb begin
+    share_take_word = '0;
+    share_take_row  = '0;
+    for (int b = 0; b < 8; b++) begin
+      share_chosen[b] = share_first[b] ? share_match[b] : '0;
+      share_take_word = share_take_word | {share_chosen[b][2][0] | share_chosen[b][2][1],
+                                           share_chosen[b][1][0] | share_chosen[b][1][1]};
+      if (share_first[b]) begin
+        share_take_row = share_take_row | share_row[b];
+      end
+    end
+  end
+
+  assign share_clear = share_take ? share_chosen : '0;
+
+  // Pending words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else if (start) begin
-      pending <= fresh;
+      pending <= start_pending;
     end else begin
       pending <= (pending & ~own_clear & ~share_clear) | restore;
     end
@@ -410,16 +398,22 @@ module epc_sequencer_window (
       p2_valid  <= 1'b0;
       win_valid <= 1'b0;
     end else begin
-      p1_valid  <= x_valid & ~x_cancel;
+      p1_valid  <= (x_valid & ~x_cancel) | share_take;
       p2_valid  <= p1_valid;
       win_valid <= p2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    p1_select  <= (x_valid & ~x_cancel & ~x_zero) ? 8'(1) << x_bank : 8'd0;
-    p1_row     <= x_row;
-    p1_word    <= x_word;
+    if (x_valid) begin
+      p1_select <= (x_cancel | x_zero) ? 8'd0 : 8'(1) << x_bank;
+      p1_row    <= x_row;
+      p1_word   <= x_word;
+    end else begin
+      p1_select <= share_first & {8{share_take}};
+      p1_row    <= share_take_row;
+      p1_word   <= share_take_word;
+    end
     p2_select  <= p1_select;
     p2_index   <= 6'(p1_row) * 6'd3 + 6'(p1_word);
     win_select <= p2_select;

@@ -9,7 +9,7 @@ module epc_wbnet (
   output logic [11:0]       stage_valid,
   output logic [11:0][2:0]  stage_row,
   input  logic [11:0]       stage_clear,
-  input  logic [7:0][11:0]  bank_stage_select,
+  input  logic [1:0][11:0]  port_stage_select,
   input  logic [7:0]        bank_input_select,
   input  logic [63:0]       wr_data,
   output logic [7:0][63:0]  bank_wdata
@@ -17,6 +17,7 @@ module epc_wbnet (
 
   logic [11:0][63:0] stage_data;
   logic [11:0]       stage_load;
+  logic [1:0][63:0]  port_data;
 
   // Staging. wb_ready comes straight from a register because the tiles are
   // up to 330 um away.
@@ -40,17 +41,21 @@ module epc_wbnet (
     end
   end
 
-  // Bank write data. The stage select comes from a register, the input
-  // stream select arrives late in the cycle and goes last.
+  // Bank write data. Port 0 writes even banks and port 1 odd banks. The
+  // port selects come from registers, the input stream select arrives late
+  // in the cycle and goes last.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      port_data[port] = '0;
+      for (int tile = 0; tile < 12; tile++) begin
+        port_data[port] = port_data[port] | ({64{port_stage_select[port][tile]}} & stage_data[tile]);
+      end
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_wdata[bank] = '0;
-      for (int tile = 0; tile < 12; tile++) begin
-        bank_wdata[bank] = bank_wdata[bank] | ({64{bank_stage_select[bank][tile]}} & stage_data[tile]);
-      end
-      if (bank_input_select[bank]) begin
-        bank_wdata[bank] = wr_data;
-      end
+      bank_wdata[bank] = bank_input_select[bank] ? wr_data : port_data[bank % 2];
     end
   end
 

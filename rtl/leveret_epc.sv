@@ -66,7 +66,7 @@ module leveret_epc (
   logic [7:0][7:0]   bank_address;
   logic [7:0][63:0]  bank_wdata;
   logic [7:0][63:0]  bank_rdata;
-  logic [7:0][11:0]  bank_stage_select;
+  logic [1:0][11:0]  port_stage_select;
   logic [7:0]        bank_input_select;
 
   // Tiles
@@ -213,7 +213,7 @@ module leveret_epc (
     .stage_valid       (stage_valid),
     .stage_row         (stage_row),
     .stage_clear       (stage_clear),
-    .bank_stage_select (bank_stage_select),
+    .port_stage_select (port_stage_select),
     .bank_input_select (bank_input_select),
     .win_free          (win_free),
     .win_valid         (win_valid),
@@ -306,7 +306,7 @@ module leveret_epc (
     .stage_valid       (stage_valid),
     .stage_row         (stage_row),
     .stage_clear       (stage_clear),
-    .bank_stage_select (bank_stage_select),
+    .port_stage_select (port_stage_select),
     .bank_input_select (bank_input_select),
     .wr_data           (wr_data),
     .bank_wdata        (bank_wdata)
