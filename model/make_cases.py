@@ -43,7 +43,7 @@ TOP_CASES = [
         ("random", {}),
         ("random", dict(KERNEL_WIDE, W=48, H=2)),
         ("random", dict(KERNEL_NARROW, W=8, H=1)),
-        ("random", {"W": 24, "H": 1, "T": 30000, "G": 200}),
+        ("random", {"W": 13, "H": 2, "T": 30000, "G": 200}),
         ("random", {"W": 48, "H": 1}),
     ]),
     ("ring", 31, [
@@ -55,11 +55,11 @@ TOP_CASES = [
         ("random", {}),
         ("random", dict(KERNEL_NARROW, W=24, H=5)),
         ("random", dict(KERNEL_NARROW, W=24, H=5)),
-        ("random", dict(KERNEL_WIDE, W=16, H=2)),
+        ("random", dict(KERNEL_WIDE, W=16, H=2, T=0)),
     ]),
     ("ringreset", 53, [
         ("random", {"W": 24, "H": 3}),
-        ("random", dict(KERNEL_WIDE, W=8, H=2)),
+        ("random", dict(KERNEL_WIDE, W=8, H=2, T=65535, G=255)),
     ]),
     ("edges", 7, [
         ("edges", {"W": 8, "H": 2}),

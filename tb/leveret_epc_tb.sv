@@ -106,14 +106,13 @@ module leveret_epc_tb;
   int ready_mode = 0;
   int stall_left = 0;
   int stall_count = 0;
-  logic hold_ready_low = 1'b0;
   longint idle_cycles = 0;
   logic bench_busy = 1'b0;
-  longint window_cycles = 0;
   longint window_lost = 0;
   int ring_retries = 0;
+  logic in_gaps = 1'b0;
+  int in_gap_left = 0;
 
-  localparam int READY_ALWAYS = 0;
   localparam int READY_80 = 1;
   localparam int READY_BACKPRESSURE = 2;
 
@@ -198,6 +197,7 @@ module leveret_epc_tb;
       if (in_valid && in_ready) begin
         in_index++;
         idle_cycles = 0;
+        if (in_gaps && $urandom % 4 == 0) in_gap_left = 1 + int'($urandom % 6);
       end
 
       if (out_valid && out_ready) begin
@@ -239,9 +239,8 @@ module leveret_epc_tb;
       if (in_ready || out_valid) fail("in_ready or out_valid high while rst_n is low");
     end
 
-    // Steady window of the throughput figures
+    // Output slots lost in the steady window
     if (next_band > 0 && next_band < bands) begin
-      window_cycles++;
       if (out_ready && !out_valid) window_lost++;
     end
 
@@ -249,16 +248,17 @@ module leveret_epc_tb;
     else idle_cycles++;
     if (idle_cycles > 4000) fail("no transfer for 4000 cycles");
 
-    if (in_index < in_limit) begin
+    // Input gaps start only after a word has moved
+    if (in_index < in_limit && in_gap_left == 0) begin
       in_valid <= 1'b1;
       in_data <= in_words[in_index];
     end else begin
       in_valid <= 1'b0;
       in_data <= {$urandom, $urandom};
+      if (in_gap_left > 0) in_gap_left--;
     end
 
-    if (hold_ready_low) out_ready <= 1'b0;
-    else if (ready_mode == READY_80) out_ready <= (cycle % 5) != 4;
+    if (ready_mode == READY_80) out_ready <= (cycle % 5) != 4;
     else if (stall_left > 0) begin
       out_ready <= 1'b0;
       stall_left--;
@@ -550,12 +550,12 @@ module leveret_epc_tb;
       "w24": begin case_name = "w24"; cycle_limit = 6000; end
       "h1h4": begin case_name = "h1h4"; cycle_limit = 14000; end
       "out80": begin case_name = "w48"; cycle_limit = 12000; ready_mode = READY_80; end
-      "backpressure": begin case_name = "w8"; cycle_limit = 20000; ready_mode = READY_BACKPRESSURE; end
+      "backpressure": begin case_name = "w8"; cycle_limit = 20000; ready_mode = READY_BACKPRESSURE; in_gaps = 1'b1; end
       "cfgmix": begin case_name = "cfgmix"; cycle_limit = 20000; end
       "ring": begin case_name = "ring"; cycle_limit = 20000; end
       "clkreset": begin case_name = "clkreset"; cycle_limit = 12000; end
       "ringreset": begin case_name = "ringreset"; cycle_limit = 10000; end
-      "edges": begin case_name = "edges"; cycle_limit = 8000; end
+      "edges": begin case_name = "edges"; cycle_limit = 8000; in_gaps = 1'b1; end
       default: fail($sformatf("unknown test %s", test));
     endcase
     load_case(case_name);
@@ -612,6 +612,10 @@ module leveret_epc_tb;
       first = last;
     end
     if (lowest > 1.0e8) fail("no group of frames spans two bands");
+    if (test == "workload") begin
+      $display("FIGURE steady_from_ns %0.1f", real'(band_cycle[0]) * period_ns);
+      $display("FIGURE steady_to_ns %0.1f", real'(band_cycle[bands - 1]) * period_ns);
+    end
     if (test == "out80") begin
       $display("FIGURE out80_pixels_per_cycle %0.3f", lowest);
       $display("FIGURE out80_stall_cycles %0d", window_lost);
