@@ -124,7 +124,7 @@ module epc_sequencer (
   // Window units
   logic [4:0]                   start_slot;
   logic [2:0]                   start_base;
-  logic [7:0][2:0][1:0]         start_pending;
+  logic [47:0]                  start_pending;
   logic [TILES-1:0]             window_finished;
   logic [TILES-1:0][1:0]        window_tag;
   logic [TILES-1:0][7:0]        window_request;
@@ -137,6 +137,10 @@ module epc_sequencer (
   logic [TILES-1:0][3:0]        read_row;
 
   // Window reads of the next bank grant cycle, by bank
+  logic [TILES-1:0][5:0]        tag_wide;
+  logic [TILES-1:0][5:0]        bank_wide;
+  logic [TILES-1:0][5:0]        row_wide;
+  logic [TILES-1:0][5:0]        slot_wide;
   logic [BANKS-1:0]             read_valid_next;
   logic [BANKS-1:0][1:0]        read_tag_next;
   logic [BANKS-1:0][5:0]        read_column_next;
@@ -235,6 +239,16 @@ module epc_sequencer (
       return lowest12(upper);
     end
     return lowest12(bits);
+  endfunction
+
+  function automatic logic [5:0] select_field(input logic [11:0] select,
+                                              input logic [11:0][5:0] field);
+    logic [5:0] value;
+    value = '0;
+    for (int t = 0; t < 12; t++) begin
+      value = value | (select[t] ? field[t] : 6'd0);
+    end
+    return value;
   endfunction
 
   function automatic logic [3:0] encode12(input logic [11:0] hot);
@@ -475,20 +489,18 @@ module epc_sequencer (
   assign start_slot = (band_slot == 5'd0) ? 5'd22 : band_slot - 5'd2;
   assign start_base = start_slot[2:0] + column[2:0] - 3'd1;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int m = 0; m < 3; m++) begin
-        for (int h = 0; h < 2; h++) begin
-          logic [2:0] offset;
-          logic [3:0] row;
-          offset = 3'(b) - start_base - 3'(m);
-          row    = {1'(h), offset};
-          start_pending[b][m][h] = (row <= 4'd11) &&
-                                   !(band_first && (row < 4'd2)) &&
-                                   !(band_last && (row > 4'd9)) &&
-                                   !(first_block && (m == 0)) &&
-                                   !(column_last && (m == 2));
-        end
+  for (genvar b = 0; b < BANKS; b++) begin : g_start
+    for (genvar m = 0; m < 3; m++) begin : g_word
+      for (genvar h = 0; h < 2; h++) begin : g_high
+        logic [2:0] offset;
+        logic [3:0] row;
+        assign offset = 3'(b) - start_base - 3'(m);
+        assign row    = {1'(h), offset};
+        assign start_pending[b*6 + m*2 + h] = (row <= 4'd11) &&
+                                              !(band_first && (row < 4'd2)) &&
+                                              !(band_last && (row > 4'd9)) &&
+                                              !(first_block && (m == 0)) &&
+                                              !(column_last && (m == 2));
       end
     end
   end
@@ -532,21 +544,23 @@ module epc_sequencer (
 
   // Reads of the next bank grant cycle, gathered by bank for the address
   // and for the tiles that may share them
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      read_valid_next[b]  = 1'b0;
-      read_tag_next[b]    = '0;
-      read_column_next[b] = '0;
-      read_row_next[b]    = '0;
-      read_slot_next[b]   = '0;
-      for (int t = 0; t < TILES; t++) begin
-        read_valid_next[b]  = read_valid_next[b] | read_bank[t][b];
-        read_tag_next[b]    = read_tag_next[b] | (read_bank[t][b] ? window_tag[t] : 2'd0);
-        read_column_next[b] = read_column_next[b] | (read_bank[t][b] ? read_column[t] : 6'd0);
-        read_row_next[b]    = read_row_next[b] | (read_bank[t][b] ? read_row[t] : 4'd0);
-        read_slot_next[b]   = read_slot_next[b] | (read_bank[t][b] ? read_slot[t] : 5'd0);
-      end
+  for (genvar t = 0; t < TILES; t++) begin : g_wide
+    assign bank_wide[t] = 6'(result_bank[t]);
+    assign tag_wide[t]  = 6'(window_tag[t]);
+    assign row_wide[t]  = 6'(read_row[t]);
+    assign slot_wide[t] = 6'(read_slot[t]);
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_read
+    logic [TILES-1:0] reader;
+    for (genvar t = 0; t < TILES; t++) begin : g_tile
+      assign reader[t] = read_bank[t][b];
     end
+    assign read_valid_next[b]  = |reader;
+    assign read_tag_next[b]    = 2'(select_field(reader, tag_wide));
+    assign read_column_next[b] = select_field(reader, read_column);
+    assign read_row_next[b]    = 4'(select_field(reader, row_wide));
+    assign read_slot_next[b]   = 5'(select_field(reader, slot_wide));
   end
 
   always_ff @(posedge clk) begin
@@ -557,10 +571,13 @@ module epc_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : g_entry
+    always_ff @(posedge clk) begin
       win_x_entry[b] <= 8'(read_slot_next[b]) * 8'd6 + 8'(read_column_next[b][5:3]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     win_x_tag    <= read_tag_next;
     win_x_column <= read_column_next;
     win_x_row    <= read_row_next;
@@ -621,20 +638,15 @@ module epc_sequencer (
   end
 
   // Write-back plan
-  always_comb begin
-    result_plan    = '0;
-    port_pick_bank = '0;
-    for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < TILES; t++) begin
-        port_candidates[p][t] = result_eligible[t] & (result_bank[t][0] == 1'(p));
-      end
-      port_pick[p] = round_robin12(port_candidates[p], port_above[p]);
-      result_plan  = result_plan | port_pick[p];
-      for (int t = 0; t < TILES; t++) begin
-        port_pick_bank[p] = port_pick_bank[p] | (port_pick[p][t] ? result_bank[t] : 3'd0);
-      end
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    for (genvar t = 0; t < TILES; t++) begin : g_tile
+      assign port_candidates[p][t] = result_eligible[t] & (result_bank[t][0] == 1'(p));
     end
+    assign port_pick[p] = round_robin12(port_candidates[p], port_above[p]);
+    assign port_pick_bank[p] = 3'(select_field(port_pick[p], bank_wide));
   end
+
+  assign result_plan = port_pick[0] | port_pick[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -700,27 +712,17 @@ module epc_sequencer (
   assign bank_input_select = in_hit;
   assign port_stage_select = port_x_select;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (out_hit[b]) begin
-        bank_address[b] = rd_entry;
-      end else if (in_hit[b]) begin
-        bank_address[b] = wr_entry;
-      end else if (wb_x_valid[b]) begin
-        bank_address[b] = port_x_entry[b % 2];
-      end else begin
-        bank_address[b] = win_x_entry[b];
-      end
-    end
+  for (genvar b = 0; b < BANKS; b++) begin : g_address
+    assign bank_address[b] = out_hit[b]    ? rd_entry :
+                             in_hit[b]     ? wr_entry :
+                             wb_x_valid[b] ? port_x_entry[b % 2] :
+                                             win_x_entry[b];
   end
 
-  always_comb begin
-    result_settle  = port_x_select[0] | port_x_select[1];
-    result_success = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      result_success = result_success | (wb_go[b] ? port_x_select[b % 2] : 12'd0);
-    end
-  end
+  // A port writes at most one bank, so its tile succeeds when that bank goes
+  assign result_settle  = port_x_select[0] | port_x_select[1];
+  assign result_success = (port_x_select[0] & {TILES{|(wb_go & 8'h55)}}) |
+                          (port_x_select[1] & {TILES{|(wb_go & 8'haa)}});
 
   assign stage_clear = result_success;
 

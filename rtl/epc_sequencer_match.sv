@@ -61,14 +61,12 @@ module epc_sequencer_match (
   endfunction
 
   // Bank offers
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int t = 0; t < 12; t++) begin
-        bank_request[b][t] = request[t][b] & bank_open[b];
-      end
-      bank_first[b] = bank_request[b] & oldest;
-      bank_offer[b] = round_robin12(|bank_first[b] ? bank_first[b] : bank_request[b], bank_above[b]);
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    for (genvar t = 0; t < 12; t++) begin : g_tile
+      assign bank_request[b][t] = request[t][b] & bank_open[b];
     end
+    assign bank_first[b] = bank_request[b] & oldest;
+    assign bank_offer[b] = round_robin12(|bank_first[b] ? bank_first[b] : bank_request[b], bank_above[b]);
   end
 
   always_ff @(posedge clk) begin
@@ -81,13 +79,11 @@ module epc_sequencer_match (
 
   // Tile accepts. An offer made on a request of two cycles ago is taken only
   // if the tile still holds a word in that bank.
-  always_comb begin
-    for (int t = 0; t < 12; t++) begin
-      for (int b = 0; b < 8; b++) begin
-        tile_offer[t][b] = offer_q[b][t] & holding[t][b];
-      end
-      grant[t] = round_robin8(tile_offer[t], tile_above[t]);
+  for (genvar t = 0; t < 12; t++) begin : g_tile
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign tile_offer[t][b] = offer_q[b][t] & holding[t][b];
     end
+    assign grant[t] = round_robin8(tile_offer[t], tile_above[t]);
   end
 
   always_comb begin

@@ -13,7 +13,7 @@ module epc_sequencer_window (
   input  logic [4:0]           start_slot,
   input  logic [5:0]           start_column,
   input  logic [2:0]           start_base,
-  input  logic [7:0][2:0][1:0] start_pending,
+  input  logic [47:0]          start_pending,
   input  logic [1:0]           start_tag,
   input  logic                 start_apply,
   input  logic                 start_top,
@@ -40,13 +40,17 @@ module epc_sequencer_window (
   output logic [7:0]           win_select
 );
 
-  // Words of bank b are pending[b][m][h], window row 8h + ((b - base - m) mod 8)
-  // and window word column m, where base is the bank of window word 0.
-  logic [7:0][2:0][1:0] pending;
-  logic [7:0][2:0][1:0] own_clear;
-  logic [7:0][2:0][1:0] share_clear;
-  logic [7:0][2:0][1:0] restore;
-  logic [7:0][5:0]      first_word;
+  // Bit 6b + 2m + h of pending is the word of bank b in window word column m
+  // and window row 8h + ((b - base - m) mod 8), where base is the bank of
+  // window word 0.
+  logic [47:0] pending;
+  logic [47:0] first_word;
+  logic [47:0] own_clear;
+  logic [47:0] share_match;
+  logic [47:0] share_chosen;
+  logic [47:0] share_clear;
+  logic [47:0] restore;
+  logic [5:0]  restore_index;
 
   // Window context
   logic       active;
@@ -110,8 +114,6 @@ module epc_sequencer_window (
 
   // Shared reads in the bank grant cycle
   logic [7:0]      share_hit;
-  logic [7:0][2:0][1:0] share_match;
-  logic [7:0][2:0][1:0] share_chosen;
   logic [7:0]      share_first;
   logic            share_take;
   logic [1:0]      share_take_word;
@@ -162,18 +164,6 @@ module epc_sequencer_window (
     return code;
   endfunction
 
-  function automatic logic pick_pending(input logic [2:0][1:0] group, input logic [1:0] word,
-                                        input logic high);
-    logic bit_value;
-    case (word)
-      2'd0:    bit_value = group[0][high];
-      2'd1:    bit_value = group[1][high];
-      2'd2:    bit_value = group[2][high];
-      default: bit_value = 1'b0;
-    endcase
-    return bit_value;
-  endfunction
-
   // Window start
   always_ff @(posedge clk) begin
     if (start) begin
@@ -193,10 +183,8 @@ module epc_sequencer_window (
 
   // Requests. A word cleared in the last cycle is still in request_q, so
   // the bank it came from is masked for one cycle.
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      held[b] = |pending[b];
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_held
+    assign held[b] = |pending[b*6 +: 6];
   end
 
   always_ff @(posedge clk) begin
@@ -212,10 +200,9 @@ module epc_sequencer_window (
   assign request = request_q & ~mask_q;
 
   // Accept stage
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      first_word[b] = lowest6(pending[b]);
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_accept
+    assign first_word[b*6 +: 6] = lowest6(pending[b*6 +: 6]);
+    assign own_clear[b*6 +: 6]  = grant[b] ? first_word[b*6 +: 6] : 6'd0;
   end
 
   assign granted    = |grant;
@@ -224,8 +211,7 @@ module epc_sequencer_window (
   always_comb begin
     own_word = '0;
     for (int b = 0; b < 8; b++) begin
-      own_clear[b] = grant[b] ? first_word[b] : '0;
-      own_word     = own_word | own_clear[b];
+      own_word = own_word | own_clear[b*6 +: 6];
     end
   end
 
@@ -320,12 +306,8 @@ module epc_sequencer_window (
   // A read that loses its bank to a stream goes back into pending
   assign x_cancel = x_valid & ~x_zero & cancel[x_bank];
 
-  always_comb begin
-    restore = '0;
-    if (x_cancel) begin
-      restore[x_bank][x_word][x_row[3]] = 1'b1;
-    end
-  end
+  assign restore_index = 6'(x_bank) * 6'd6 + 6'(x_word) * 6'd2 + 6'(x_row[3]);
+  assign restore       = x_cancel ? 48'(1) << restore_index : 48'd0;
 
   // Shared reads. The same band means the same rows, so a word that another
   // tile reads now is ours when its column is one of our three and its bit
@@ -333,20 +315,18 @@ module epc_sequencer_window (
   // cycle is dropped, since that grant may carry the same word, and so is a
   // share whose read loses its bank to a stream. Both tests come last because
   // they arrive late.
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [2:0] word_hot;
-      logic [1:0] high_hot;
-      word_hot = {share_column[b] == column_after, share_column[b] == column_own,
-                  share_column[b] == column_before};
-      high_hot = {share_row[b][3], ~share_row[b][3]};
-      for (int m = 0; m < 3; m++) begin
-        for (int h = 0; h < 2; h++) begin
-          share_match[b][m][h] = word_hot[m] & high_hot[h] & pending[b][m][h];
-        end
-      end
-      share_hit[b] = active & ~x_valid & share_valid[b] & (share_tag[b] == tag) & |share_match[b];
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_share
+    logic [2:0] word_hot;
+    logic       high;
+    assign word_hot = {share_column[b] == column_after, share_column[b] == column_own,
+                       share_column[b] == column_before};
+    assign high     = share_row[b][3];
+    assign share_match[b*6 +: 6] = {word_hot[2] & high, word_hot[2] & ~high,
+                                    word_hot[1] & high, word_hot[1] & ~high,
+                                    word_hot[0] & high, word_hot[0] & ~high} & pending[b*6 +: 6];
+    assign share_hit[b] = active & ~x_valid & share_valid[b] & (share_tag[b] == tag) &
+                          |share_match[b*6 +: 6];
+    assign share_chosen[b*6 +: 6] = share_first[b] ? share_match[b*6 +: 6] : 6'd0;
   end
 
   assign share_first = lowest8(share_hit);
@@ -356,12 +336,9 @@ module epc_sequencer_window (
     share_take_word = '0;
     share_take_row  = '0;
     for (int b = 0; b < 8; b++) begin
-      share_chosen[b] = share_first[b] ? share_match[b] : '0;
-      share_take_word = share_take_word | {share_chosen[b][2][0] | share_chosen[b][2][1],
-                                           share_chosen[b][1][0] | share_chosen[b][1][1]};
-      if (share_first[b]) begin
-        share_take_row = share_take_row | share_row[b];
-      end
+      share_take_word = share_take_word | {share_chosen[b*6+5] | share_chosen[b*6+4],
+                                           share_chosen[b*6+3] | share_chosen[b*6+2]};
+      share_take_row  = share_take_row | (share_first[b] ? share_row[b] : 4'd0);
     end
   end
 

@@ -44,19 +44,22 @@ module epc_wbnet (
   // Bank write data. Port 0 writes even banks and port 1 odd banks. The
   // port selects come from registers, the input stream select arrives late
   // in the cycle and goes last.
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      port_data[port] = '0;
-      for (int tile = 0; tile < 12; tile++) begin
-        port_data[port] = port_data[port] | ({64{port_stage_select[port][tile]}} & stage_data[tile]);
-      end
+  function automatic logic [63:0] select_stage(input logic [11:0] select,
+                                               input logic [11:0][63:0] data);
+    logic [63:0] word;
+    word = '0;
+    for (int tile = 0; tile < 12; tile++) begin
+      word = word | ({64{select[tile]}} & data[tile]);
     end
+    return word;
+  endfunction
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    assign port_data[port] = select_stage(port_stage_select[port], stage_data);
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_wdata[bank] = bank_input_select[bank] ? wr_data : port_data[bank % 2];
-    end
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    assign bank_wdata[bank] = bank_input_select[bank] ? wr_data : port_data[bank % 2];
   end
 
 endmodule

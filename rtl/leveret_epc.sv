@@ -530,11 +530,10 @@ module leveret_epc (
     .scan_out  (tile_scan_out[11])
   );
   // Scan outputs, before the top's own registers are stitched in
-  always_comb begin
-    for (int t = 0; t < 12; t++) begin
-      scan_out[t] = tile_scan_out[t][3];
-    end
-    scan_out[12] = 1'b0;
+  for (genvar t = 0; t < 12; t++) begin : g_scan
+    assign scan_out[t] = tile_scan_out[t][3];
   end
+
+  assign scan_out[12] = 1'b0;
 
 endmodule
