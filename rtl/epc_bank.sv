@@ -23,6 +23,8 @@ module epc_bank (
     write_data_q <= write_data;
   end
 
+  // The SRAM's typical view asks 50 ps hold on every input, also at FF, so
+  // its clock pin is taken later than these registers' in the clock tree.
   fakeram_256x64 u_sram (
     .rd_out  (sram_data),
     .addr_in (address_q),

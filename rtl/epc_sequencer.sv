@@ -600,7 +600,7 @@ module epc_sequencer (
     end
   end
 
-  // Matcher, on the banks that no write-back holds
+  // Matcher, on the banks that no write-back or running stream holds
   epc_sequencer_match u_match (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -3,7 +3,7 @@
 // by bank, ask the matcher for one bank a cycle and pass each granted word
 // down a fixed pipeline that meets the bank read register three cycles after
 // the bank grant. Words outside the frame are walked in index order and sent
-// as zeros ahead of the bank words. A tile with no word of its own in a
+// as zeros as the walk reaches them. A tile with no word of its own in a
 // bank grant cycle also takes a word that another tile of the same band
 // reads in that cycle.
 module epc_sequencer_window (
@@ -215,8 +215,8 @@ module epc_sequencer_window (
     end
   end
 
-  // Zero walk. A zero word takes the cycle before any bank word, so the
-  // walk never waits for the matcher and no accept is taken in its cycles.
+  // Zero walk. The tile takes no bank offer in a cycle that sends a zero
+  // word, so the walk never waits for the matcher.
   assign walk_zero = outside(walk_row, walk_word, top, bottom, left, right);
   assign walk_step = active & ~walk_done;
   assign zero_send = walk_step & walk_zero;
