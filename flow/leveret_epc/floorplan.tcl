@@ -1,0 +1,211 @@
+# leveret_epc floorplan
+source flow/leveret_epc/setup.tcl
+source flow/scan.tcl
+
+flow_read_lefs
+read_lef $sram_lef
+read_lef $tile_views/epc_tile.lef
+flow_read_liberty
+top_read_macro_liberty
+read_verilog build/$level/synth.v
+link_design $level
+set_dont_use $::kit_dont_use
+flow_read_sdc $sdc
+flow_set_rc
+
+# Scan flops before placement; the synchronizers keep their kit masters
+scan_swap_flops
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Micrometres to database units on a grid of step micrometres, rounded down
+proc on_grid {microns step} {
+  set step_dbu [expr {round($step * $::dbu)}]
+  return [expr {int(floor($microns * $::dbu / $step_dbu + 1e-6)) * $step_dbu}]
+}
+
+proc common_grid {a b} {
+  set a [expr {round($a * $::dbu)}]
+  set b [expr {round($b * $::dbu)}]
+  set product [expr {$a * $b}]
+  while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+  return [expr {double($product / $a) / $::dbu}]
+}
+
+# Macros by master, ordered by the index in their instance names
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    epc_tile {
+      regexp {u_tile(\d+)$} $name -> index
+      lappend tiles [list $index $inst]
+    }
+    fakeram_256x64 {
+      regexp {u_bank(\d+)} $name -> index
+      lappend srams [list $index $inst]
+    }
+  }
+}
+if {[llength $tiles] != 12 || [llength $srams] != 8} {
+  error "expected 12 epc_tile and 8 fakeram_256x64 instances, found [llength $tiles] and [llength $srams]"
+}
+set tiles [concat {*}[lsort -integer -index 0 $tiles]]
+set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
+
+set tile_master [[lindex $tiles 1] getMaster]
+set sram_master [[lindex $srams 0] getMaster]
+set tile_w [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_h [expr {double([$tile_master getHeight]) / $dbu}]
+set sram_w [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_h [expr {double([$sram_master getHeight]) / $dbu}]
+set site [$tile_master getSite]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::kit_site]
+  if {$found ne "NULL"} { set site $found }
+}
+set row_h [expr {double([$site getHeight]) / $dbu}]
+set site_w [expr {double([$site getWidth]) / $dbu}]
+set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set m5_pitch [expr {double([[$tech findLayer M5] getPitch]) / $dbu}]
+set m6_pitch [expr {double([[$tech findLayer M6] getPitch]) / $dbu}]
+
+# Grids for macro origins. Tile pins stay on M5 tracks and SRAM pins on M4 tracks.
+set x_grid [common_grid $site_w $m5_pitch]
+set y_grid [common_grid $row_h $m4_pitch]
+
+# Spine height
+# The wires that run along the spine past an inner SRAM pair are the data pins of six tiles,
+# the signal pins of four SRAMs and one stream word. Beside the SRAMs they have M4, and over
+# them M6, since the SRAMs block M1 to M4 and the top keeps its M6 straps off them. The spine
+# is made tall enough that these wires take half of those tracks.
+proc signal_pins {master skip} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && ![regexp $skip [$mterm getName]]} { incr count }
+  }
+  return $count
+}
+set tile_wires [signal_pins $tile_master {^(clk|rst_n|scan_)}]
+set sram_wires [signal_pins $sram_master {^clk$}]
+set stream_wires [llength [get_ports in_data*]]
+set spine_wires [expr {6 * $tile_wires + 4 * $sram_wires + $stream_wires}]
+set track_share 0.5
+set spine_h [expr {($spine_wires / $track_share + $sram_h / $m4_pitch) / (1.0 / $m4_pitch + 1.0 / $m6_pitch)}]
+set spine_h [expr {max($spine_h, $sram_h + 8 * $row_h)}]
+
+# Die
+# Two rows of six tiles with plain channels between them and half a channel at the die edge.
+set channel 10.0
+set margin [expr {$channel / 2}]
+set tile_pitch [expr {[on_grid [expr {$tile_w + $channel}] $x_grid] / double($dbu)}]
+set die_w [expr {6 * $tile_pitch}]
+set die_h [expr {[on_grid [expr {2 * ($tile_h + $margin) + $spine_h + $y_grid}] $y_grid] / double($dbu)}]
+set spine_h [expr {$die_h - 2 * ($tile_h + $margin)}]
+set core_inset [expr {2 * $row_h}]
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -site $::kit_site \
+  -core_area [list $core_inset $core_inset [expr {$die_w - $core_inset}] [expr {$die_h - $core_inset}]]
+source $::kit_dir/openRoad/make_tracks.tcl
+
+# Tiles
+# The south row keeps its pins on its north edge and the north row is mirrored about x, so every
+# tile pin faces the spine.
+foreach {index inst} $tiles {
+  set column [expr {$index % 6}]
+  set x [expr {[on_grid [expr {$margin + $column * $tile_pitch}] $x_grid] / double($dbu)}]
+  if {$index < 6} {
+    set y [expr {[on_grid $margin $row_h] / double($dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  } else {
+    set y [expr {[on_grid [expr {$die_h - $margin - $tile_h}] $row_h] / double($dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
+  }
+}
+
+# SRAM pairs
+# The bank read register to tile input path has about 175 ps of repeated wire at SS, which
+# covers 330 um along the spine. The outer pairs sit as far from the centre as that reach
+# allows from the far tiles, and the inner pairs one pair and one channel further in, which
+# leaves the rest of the centre to the network core. In each pair the west SRAM is mirrored
+# so that both pin edges face the 20 um register channel between them.
+set crossing_reach 330.0
+set register_channel 20.0
+set pair_w [expr {2 * $sram_w + $register_channel}]
+set centre_x [expr {$die_w / 2}]
+set far_tile_edge [expr {$channel / 2 + 2 * $tile_pitch}]
+set outer_offset [expr {$crossing_reach - $far_tile_edge}]
+set inner_offset [expr {$outer_offset - $pair_w - $channel}]
+set core_w [expr {2 * $inner_offset - $pair_w}]
+if {$core_w < 2 * $channel} {
+  set core_w [expr {2 * $channel}]
+  set inner_offset [expr {($core_w + $pair_w) / 2}]
+  set outer_offset [expr {$inner_offset + $pair_w + $channel}]
+}
+set sram_y [expr {[on_grid [expr {($die_h - $sram_h) / 2}] $y_grid] / double($dbu)}]
+set pair_centres [list [expr {$centre_x - $outer_offset}] [expr {$centre_x - $inner_offset}] \
+  [expr {$centre_x + $inner_offset}] [expr {$centre_x + $outer_offset}]]
+foreach {west east} $srams pair_centre $pair_centres {
+  set west_x [expr {[on_grid [expr {$pair_centre - $register_channel / 2 - $sram_w}] $x_grid] / double($dbu)}]
+  set east_x [expr {[on_grid [expr {$pair_centre + $register_channel / 2}] $x_grid] / double($dbu)}]
+  place_macro -macro_name [$west getName] -location [list $west_x $sram_y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list $east_x $sram_y] -orientation R0
+}
+foreach inst [concat [dict values $tiles] $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, tile pitch %.3f um" \
+  $die_w $die_h $tile_w $tile_h $tile_pitch]
+puts [format "floorplan: spine %.3f um for %d wires, network core %.1f um wide, SRAM pairs at %.1f and %.1f um from the centre" \
+  $spine_h $spine_wires $core_w $inner_offset $outer_offset]
+
+# Constants get a tie cell each
+foreach tie [list $::kit_tie_low $::kit_tie_high] {
+  lassign $tie cell port
+  set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $lib/$cell/$port
+}
+
+# Keep-outs
+# Rows are cut 2 um around every macro, and a hard blockage over each tile and its halo keeps
+# cells off it. The channels between tiles keep their rows.
+set halo 2.0
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+tapcell -distance 25 -tapcell_master $::kit_tap_cell -endcap_master $::kit_tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# clk enters at the south-west corner beside the clock generator. The streams sit on the spine
+# at the west and east ends, the ring in the south centre channel and rst_n in the first
+# south channel. Scan pins use the south channels, since the tiles block M5 at that edge.
+set spine_low [expr {$margin + $tile_h}]
+set spine_high [expr {$die_h - $margin - $tile_h}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$margin / 2}] 0] -pin_size {0.024 0.4}
+set_io_pin_constraint -region left:$spine_low-$spine_high \
+  -pin_names [lmap port [get_ports {in_valid in_data[*] in_ready}] {get_full_name $port}]
+set_io_pin_constraint -region right:$spine_low-$spine_high \
+  -pin_names [lmap port [get_ports {out_valid out_data[*] out_ready}] {get_full_name $port}]
+set_io_pin_constraint -region bottom:[expr {$centre_x - $channel / 2}]-[expr {$centre_x + $channel / 2}] \
+  -pin_names [lmap port [get_ports ring_*] {get_full_name $port}]
+set_io_pin_constraint -region bottom:[expr {$margin + $tile_w}]-[expr {$tile_pitch + $margin}] -pin_names rst_n
+set_io_pin_constraint -region bottom:* \
+  -pin_names [lmap port [get_ports scan_*] {get_full_name $port}]
+set tile_spans {}
+foreach inst [lrange [dict values $tiles] 0 5] {
+  set box [$inst getBBox]
+  lappend tile_spans -exclude bottom:[expr {double([$box xMin]) / $dbu}]-[expr {double([$box xMax]) / $dbu}]
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$tile_spans
+
+# Power grid
+source flow/leveret_epc/pdn.tcl
+
+flow_save $level 1_floorplan

@@ -1,0 +1,42 @@
+# leveret_epc placement of the top's own cells, with scan chains
+source flow/leveret_epc/setup.tcl
+source flow/scan.tcl
+source flow/lib/top_scan.tcl
+
+top_open 1_floorplan
+
+# Global placement around the fixed tiles and SRAMs
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+top_scan_stitch
+
+# Port buffers and electrical repair
+# Gain buffering gives scan_en, which fans out to every scan flop and tile, a tree rather than
+# a chain of repeaters.
+buffer_ports
+estimate_parasitics -placement
+repair_design -buffer_gain 4.0
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Reports
+flow_report $level 2_place
+set paths build/$level/reports/2_place.paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $paths
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $paths
+
+# Bank read register to tile input, the one-cycle crossing
+report_checks -path_delay max -from [get_cells u_bank*read_data*] -through [get_pins u_tile*/win_data*] \
+  -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $paths
+
+if {[catch flow_check_placement message]} {
+  flow_save $level 2_place.failed
+  error $message
+}
+flow_save $level 2_place
+write_def build/$level/2_place.def

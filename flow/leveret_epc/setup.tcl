@@ -1,0 +1,42 @@
+# leveret_epc settings by stage
+source flow/lib/setup.tcl
+
+set level leveret_epc
+set sdc constraints/leveret_epc.func.sdc
+
+# Macro views. TILE_VIEWS may point at another abstract of the tile.
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/epc_tile/views"}]
+set sram_lef $::kit_dir/lef/fakeram_256x64.lef
+set sram_lib $::kit_dir/lib/NLDM/fakeram_256x64.lib
+
+# Scan: chains 0 to 11 run through their tile's chains, chain 12 holds the ring_clk flops.
+# The synchronizers stay off the chains.
+set scan_chains 13
+set nonscan_flops {u_reset_sync.* u_ring_reset_sync.* *_sync.u_stage*}
+
+# Routing
+set min_layer M2
+set top_layer M7
+set clock_min_layer M4
+
+# Placement
+set place_density 0.6
+
+# Tile and SRAM timing at each corner the flow reads. The SRAM has its typical view only.
+proc top_read_macro_liberty {} {
+  foreach role $::flow_roles {
+    read_liberty -corner $role $::sram_lib
+    read_liberty -corner $role $::tile_views/epc_tile_$role.lib
+  }
+}
+
+# Open a stage's database with kit and macro timing, constraints and wire RC
+proc top_open {stage} {
+  read_db build/$::level/$stage.odb
+  flow_read_liberty
+  top_read_macro_liberty
+  set_dont_use $::kit_dont_use
+  flow_read_sdc $::sdc
+  flow_set_rc
+  set_routing_layers -signal $::min_layer-$::top_layer -clock $::clock_min_layer-$::top_layer
+}

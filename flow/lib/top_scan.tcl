@@ -1,0 +1,94 @@
+# Scan chains of the top: chain t runs through tile t's own chains and then a share of the
+# top's clk flops, chain 12 holds the ring_clk flops. Needs flow/scan.tcl for scan_order.
+
+# Scan flops clocked by one clock, as database instances
+proc top_scan_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Thread flops from the net on start to the port end, which is moved off its present driver
+proc top_scan_thread {start flops end} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set previous $start
+  foreach flop $flops {
+    [$flop findITerm SE] connect $enable
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_net_[$flop getName]"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # A tie cell left on the port by synthesis goes with it
+  set bterm [$block findBTerm $end]
+  set old [$bterm getNet]
+  $bterm disconnect
+  foreach iterm [$old getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+  $bterm connect $previous
+}
+
+# Stitch after global placement. The top's clk flops are cut into six columns west to east and
+# each column into a south and a north half, so a tile's chain picks up the flops nearest to it.
+proc top_scan_stitch {} {
+  set block [ord::get_db_block]
+
+  set flops {}
+  foreach flop [top_scan_flops clk] {
+    lappend flops [list [lindex [$flop getLocation] 0] $flop]
+  }
+  set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+  set count [llength $flops]
+  if {$count < 12} {
+    error "top scan: $count clk scan flops for twelve chains"
+  }
+  for {set column 0} {$column < 6} {incr column} {
+    set first [expr {$column * $count / 6}]
+    set last [expr {($column + 1) * $count / 6 - 1}]
+    set by_height {}
+    foreach flop [lrange $flops $first $last] {
+      lappend by_height [list [lindex [$flop getLocation] 1] $flop]
+    }
+    set by_height [lmap entry [lsort -integer -index 0 $by_height] {lindex $entry 1}]
+    set half [expr {[llength $by_height] / 2}]
+    set shares [list $column [lrange $by_height 0 [expr {$half - 1}]] \
+      [expr {$column + 6}] [lrange $by_height $half end]]
+    foreach {chain share} $shares {
+      # The chain enters the top's flops where tile t's last chain leaves it
+      set end "scan_out\[$chain\]"
+      set start [[$block findBTerm $end] getNet]
+      top_scan_thread $start [scan_order $share] $end
+      puts "top scan: chain $chain takes [llength $share] top flops after tile $chain"
+    }
+  }
+
+  set ring_flops [top_scan_flops ring_clk]
+  if {![llength $ring_flops]} {
+    error "top scan: no ring_clk scan flops for chain 12"
+  }
+  set scan_in [$block findBTerm "scan_in\[12\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[12\]"]
+  }
+  top_scan_thread [$scan_in getNet] [scan_order $ring_flops] "scan_out\[12\]"
+  puts "top scan: chain 12 has [llength $ring_flops] ring_clk flops"
+}
