@@ -60,7 +60,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=w8",

@@ -22,7 +22,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 5,
     "plusargs": [
       "+test=stream",
       "+test=wbstall",

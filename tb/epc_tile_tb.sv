@@ -364,13 +364,13 @@ module epc_tile_tb;
   endtask
 
   // Blocks in order. The reset run cuts a window in mid-load, a block in
-  // mid-compute, results waiting in the output buffer and the first block
-  // after a one-cycle reset, and each time resends from the oldest block whose
-  // result has not come back.
+  // mid-compute, results waiting in the output buffer, the first block after
+  // a one-cycle reset and a block in its last iteration, and each time resends
+  // from the oldest block whose result has not come back.
   task automatic run_blocks();
     int k;
     int first;
-    logic [3:0] done_cut;
+    logic [4:0] done_cut;
     first = done_count;
     k = 0;
     done_cut = '0;
@@ -403,6 +403,12 @@ module epc_tile_tb;
         end else if (k == 120 && !done_cut[3]) begin
           done_cut[3] = 1'b1;
           tile_reset(1);
+          resume = 1'b1;
+        end else if (k == 150 && !done_cut[4]) begin
+          // The first result row of a block comes out in its last iteration
+          done_cut[4] = 1'b1;
+          while (!wb_valid) idle_cycle();
+          tile_reset(2);
           resume = 1'b1;
         end
         if (resume) begin
