@@ -21,6 +21,16 @@ KERNEL_SMALL = {"w00": 3, "w01": 1, "w02": 0, "w11": 1, "w12": 0, "w22": 0,
 KERNEL_LARGE = {"w00": 400, "w01": 200, "w02": 100, "w11": 150, "w12": 30, "w22": 25,
                 "T": 60000, "G": 10}
 
+# Sixteen random configurations with kernel sums of a few hundred to a few
+# thousand, cut into blocks by the tile testbench
+_CONFIG_RNG = random.Random(61)
+RANDOM_CONFIGS = [
+    dict({name: _CONFIG_RNG.randrange(1024) >> _CONFIG_RNG.randrange(10)
+          for name in ("w00", "w01", "w02", "w11", "w12", "w22")},
+         T=_CONFIG_RNG.randrange(65536), G=_CONFIG_RNG.randrange(256))
+    for _ in range(16)
+]
+
 TOP_CASES = [
     ("w8", 8, [
         ("random", {"W": 8, "H": 12}),
@@ -61,6 +71,7 @@ TOP_CASES = [
         ("random", {"W": 24, "H": 3}),
         ("random", dict(KERNEL_WIDE, W=8, H=2, T=65535, G=255)),
     ]),
+    ("tilecfg", 61, [("random", dict(cfg, W=8, H=1)) for cfg in RANDOM_CONFIGS]),
     ("edges", 7, [
         ("edges", {"W": 8, "H": 2}),
         ("random", {"W": 8, "H": 2}),

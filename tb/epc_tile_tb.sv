@@ -90,13 +90,14 @@ module epc_tile_tb;
   // $finish ends the run only at the end of the time step, so the pass line checks failed
   logic failed = 1'b0;
 
-  // Blocks cut from the first two frames of a top case, with the model's
-  // output rows of that frame as results. These add kernels with very small
-  // and very large sums to the tile's own vectors.
-  localparam int FRAME_WORDS = 512;
+  // Blocks cut from the frames of a top case, with the model's output rows of
+  // that frame as results. These add kernels with very small and very large
+  // sums and sixteen random configurations to the tile's own vectors.
+  localparam int FRAME_WORDS = 2048;
+  localparam int FRAMES = 16;
   logic [63:0] frame_in [FRAME_WORDS];
   logic [63:0] frame_out [FRAME_WORDS];
-  logic [111:0] frame_cfg [4];
+  logic [111:0] frame_cfg [FRAMES];
   logic [31:0] frame_counts [3];
 
   task automatic add_frame_blocks(input string name, input int count);
@@ -105,7 +106,7 @@ module epc_tile_tb;
     frame_counts[0] = '0;
     frame_counts[1] = '0;
     $readmemh({"tests/cases/top_", name, "_count.hex"}, frame_counts);
-    if (frame_counts[0] < count || frame_counts[1] > FRAME_WORDS) fail($sformatf("case %s does not fit", name));
+    if (frame_counts[0] < count || count > FRAMES || frame_counts[1] > FRAME_WORDS) fail($sformatf("case %s does not fit", name));
     $readmemh({"tests/cases/top_", name, "_cfg.hex"}, frame_cfg, 0, frame_counts[0] - 1);
     $readmemh({"tests/cases/top_", name, "_in.hex"}, frame_in, 0, frame_counts[1] - 1);
     $readmemh({"tests/cases/top_", name, "_out.hex"}, frame_out, 0, frame_counts[1] - 1);
@@ -439,6 +440,7 @@ module epc_tile_tb;
     if (blocks < STEADY_BLOCKS || blocks > MAX_BLOCKS) fail($sformatf("tile_count.hex gives %0d blocks", blocks));
     $readmemh("tests/cases/tile_blocks.hex", block_lines, 0, blocks * LINES - 1);
     add_frame_blocks("ring", 2);
+    add_frame_blocks("tilecfg", 16);
     for (int k = 0; k < STEADY_BLOCKS; k++)
       if (block_shadow(k) != block_shadow(0)) fail("the first blocks must share one configuration");
 
