@@ -11,6 +11,7 @@ export THREADS
 YOSYS := yosys -q
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 SIGNOFF := signoff
+PYTHON_EXE ?= python3
 
 .PHONY: all FORCE
 all: tile-place

@@ -28,9 +28,10 @@ set outside [at_mean_arrival clk]
 
 # The bank read register reaches win_* in one cycle: 85 ps clock to output, 60 ps select and up to 175 ps of
 # repeated wire at SS, with OCV, 100 ps of skew and margin, leave the tile about 290 ps of the 889 ps.
+# At FF the register and the select alone take at least 40 ps, which spares the inputs hold buffers.
 set window_inputs [get_ports {win_valid win_index[*] win_data[*] win_apply}]
 set_input_delay {*}$outside -max 600 $window_inputs
-set_input_delay {*}$outside -min 0 $window_inputs
+set_input_delay {*}$outside -min 40 $window_inputs
 
 # Write-back and window handshake, registered on the top side with the same distance
 set writeback_outputs [get_ports {wb_valid wb_row[*] wb_data[*] win_free}]

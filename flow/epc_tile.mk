@@ -6,7 +6,7 @@ TILE_LIB := flow/lib/kit.tcl flow/lib/setup.tcl
 TILE_SETUP := $(TILE_LIB) flow/epc_tile/setup.tcl constraints/epc_tile.func.sdc
 TILE_RUN = $(OPENROAD) -log $(TILE)/logs/$(1).log flow/epc_tile/$(1).tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-views ci-tile-place
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route tile-finish tile-views ci-tile-place
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
@@ -39,6 +39,23 @@ $(TILE)/3_cts.inputs.md5: $(TILE)/2_place.odb $(TILE_SETUP) flow/epc_tile/clock.
 
 $(TILE)/3_cts.odb: $(TILE)/3_cts.inputs.md5
 	$(call TILE_RUN,clock)
+
+# Global and detailed routing
+tile-route: $(TILE)/4_route.odb
+$(TILE)/4_route.inputs.md5: $(TILE)/3_cts.odb $(TILE_SETUP) flow/epc_tile/route.tcl
+
+$(TILE)/4_route.odb: $(TILE)/4_route.inputs.md5
+	$(call TILE_RUN,route)
+
+# Fill, final database and GDS
+tile-finish: $(TILE)/final.gds
+$(TILE)/final.inputs.md5: $(TILE)/4_route.odb $(TILE_SETUP) flow/epc_tile/finish.tcl flow/lib/def2gds.py
+
+$(TILE)/final.odb: $(TILE)/final.inputs.md5
+	$(call TILE_RUN,finish)
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(PYTHON_EXE) flow/lib/def2gds.py epc_tile $(TILE)/final.def $@
 
 # CI: the tile to placement, which stops on unconstrained endpoints, constraints that
 # match nothing, illegal cells or macros and unconnected supplies

@@ -5,8 +5,10 @@ source flow/epc_tile/setup.tcl
 flow_open $level 2_place $sdc
 set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
 
-# Tree on M5 wire RC (flow_set_rc), through the clock gates
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Tree on M5 wire RC (flow_set_rc), through the clock gates. Dummy loads are left out because
+# the builder picks CKINVDCx6p67 for them and then finds no master for it (CTS-0118).
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  {*}$clock_tree_args -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

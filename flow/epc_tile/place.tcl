@@ -12,22 +12,13 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 scan_stitch $scan_chains
 
-# Port buffers and electrical repair. buffer_ports skips inputs under case analysis (scan_en),
-# so those get their buffer by hand.
+# Port buffers and electrical repair. Both skip nets under case analysis, so scan_en is
+# released for them, since shift needs its tree too.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
-set index 0
-foreach port [all_inputs -no_clocks] {
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-    -buffer_name port_buffer$index -net_name port_net$index
-  incr index
-}
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair before legalization; SLVT swaps count against the share
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
