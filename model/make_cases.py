@@ -51,7 +51,7 @@ TOP_CASES = [
     ]),
     ("cfgmix", 99, [
         ("random", {}),
-        ("random", dict(KERNEL_WIDE, W=48, H=2)),
+        ("random", dict(KERNEL_WIDE, W=40, H=2)),
         ("random", dict(KERNEL_NARROW, W=8, H=1)),
         ("random", {"W": 13, "H": 2, "T": 30000, "G": 200}),
         ("random", {"W": 48, "H": 1}),
