@@ -6,8 +6,10 @@ TOP_BLACKBOXES := epc_tile fakeram_256x64
 TOP_PERIOD_PS := 889
 TOP_THREADS := 4
 TOP_TILE_VIEWS ?= build/epc_tile/views
+# The tile's views count by content only, so that a top stage never starts a tile build
 TOP_VIEWS := $(TOP_TILE_VIEWS)/epc_tile.lef $(foreach role,slow fast,$(TOP_TILE_VIEWS)/epc_tile_$(role).lib)
-TOP_SETUP := flow/lib/kit.tcl flow/lib/setup.tcl flow/leveret_epc/setup.tcl constraints/leveret_epc.func.sdc $(TOP_VIEWS)
+TOP_VIEWS_HASH = $(shell cat $(TOP_VIEWS) | md5sum)
+TOP_SETUP := flow/lib/kit.tcl flow/lib/setup.tcl flow/leveret_epc/setup.tcl constraints/leveret_epc.func.sdc
 TOP_RUN = THREADS=$(TOP_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log flow/leveret_epc/$(1).tcl
 
@@ -34,6 +36,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs.md5
 	@awk '/ cells$$/ {printf "top synthesis: %d cells against the 17,000 estimate\n", $$1; exit}' $(TOP)/synth_stat.txt
 
 # Floorplan: die, macros, keep-outs, taps, pins, scan flops and power grid
+$(TOP)/1_floorplan.inputs.md5 $(TOP)/2_place.inputs.md5 $(TOP)/2_grt.inputs.md5: STAMP_SETTINGS = $(TOP_VIEWS_HASH)
 $(TOP)/1_floorplan.inputs.md5: $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/leveret_epc/floorplan.tcl \
   flow/leveret_epc/pdn.tcl
 

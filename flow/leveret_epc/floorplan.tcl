@@ -62,10 +62,9 @@ set tile_w [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_h [expr {double([$tile_master getHeight]) / $dbu}]
 set sram_w [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_h [expr {double([$sram_master getHeight]) / $dbu}]
-set site [$tile_master getSite]
 foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $::kit_site]
-  if {$found ne "NULL"} { set site $found }
+  set site [$lib findSite $::kit_site]
+  if {$site ne "NULL"} break
 }
 set row_h [expr {double([$site getHeight]) / $dbu}]
 set site_w [expr {double([$site getWidth]) / $dbu}]
@@ -129,8 +128,10 @@ foreach {index inst} $tiles {
 # The bank read register to tile input path has about 175 ps of repeated wire at SS, which
 # covers 330 um along the spine. The outer pairs sit as far from the centre as that reach
 # allows from the far tiles, and the inner pairs one pair and one channel further in, which
-# leaves the rest of the centre to the network core. In each pair the west SRAM is mirrored
-# so that both pin edges face the 20 um register channel between them.
+# leaves the rest of the centre to the network core. The core keeps at least the width of a
+# pair for the selects and the write-back staging, even where that stretches the reach. In
+# each pair the west SRAM is mirrored so that both pin edges face the 20 um register channel
+# between them.
 set crossing_reach 330.0
 set register_channel 20.0
 set pair_w [expr {2 * $sram_w + $register_channel}]
@@ -139,9 +140,9 @@ set far_tile_edge [expr {$channel / 2 + 2 * $tile_pitch}]
 set outer_offset [expr {$crossing_reach - $far_tile_edge}]
 set inner_offset [expr {$outer_offset - $pair_w - $channel}]
 set core_w [expr {2 * $inner_offset - $pair_w}]
-if {$core_w < 2 * $channel} {
-  set core_w [expr {2 * $channel}]
-  set inner_offset [expr {($core_w + $pair_w) / 2}]
+if {$core_w < $pair_w} {
+  set core_w $pair_w
+  set inner_offset [expr {$pair_w}]
   set outer_offset [expr {$inner_offset + $pair_w + $channel}]
 }
 set sram_y [expr {[on_grid [expr {($die_h - $sram_h) / 2}] $y_grid] / double($dbu)}]
@@ -161,6 +162,8 @@ puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, tile pitch %.3
   $die_w $die_h $tile_w $tile_h $tile_pitch]
 puts [format "floorplan: spine %.3f um for %d wires, network core %.1f um wide, SRAM pairs at %.1f and %.1f um from the centre" \
   $spine_h $spine_wires $core_w $inner_offset $outer_offset]
+puts [format "floorplan: farthest bank register to tile edge %.1f um along the spine (reach %.0f um)" \
+  [expr {$far_tile_edge + $outer_offset}] $crossing_reach]
 
 # Constants get a tie cell each
 foreach tie [list $::kit_tie_low $::kit_tie_high] {

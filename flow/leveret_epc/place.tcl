@@ -12,11 +12,9 @@ global_placement -timing_driven -density $place_density
 top_scan_stitch
 
 # Port buffers and electrical repair
-# Gain buffering gives scan_en, which fans out to every scan flop and tile, a tree rather than
-# a chain of repeaters.
 buffer_ports
 estimate_parasitics -placement
-repair_design -buffer_gain 4.0
+repair_design
 global_connect
 
 # Legal placement

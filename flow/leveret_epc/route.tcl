@@ -7,9 +7,12 @@ top_open 2_place
 # Global route
 set reports build/$level/reports
 file mkdir $reports
-# The clock is still one net with a sink on every flop, so it is left to the tree.
+# The clock is still one net with a sink on every flop, so it is left to the tree. Ten rounds
+# of rip-up show where the placement overflows, and more only add run time at this stage.
 set_global_routing_layer_adjustment $min_layer-$top_layer 0.25
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $reports/2_grt.congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 10 -skip_large_fanout_nets 1000 \
+  -congestion_report_file $reports/2_grt.congestion.rpt
+flow_save $level 2_grt
 
 # Use at the network core and across the inner SRAM pairs
 # The core lies between the inner pairs, over the spine between the tile rows.
@@ -34,14 +37,14 @@ set regions [list \
   "east inner pair" [list [lindex $srams 4 0] $spine_low [lindex $srams 5 1] $spine_high]]
 set channel [open $reports/2_grt.layers.rpt w]
 foreach {name box} $regions {
-  puts $channel [format "%s: x %.1f to %.1f um, y %.1f to %.1f um" $name {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  lassign [lmap value $box {expr {double($value) / $dbu}}] x_low y_low x_high y_high
+  puts $channel [format "%s: x %.1f to %.1f um, y %.1f to %.1f um" $name $x_low $x_high $y_low $y_high]
   dict for {layer use} [top_region_use $box] {
     lassign $use usage capacity overflow
-    puts $channel [format "  %-3s usage %7d of %7d (%5.1f%%), %d gcells over" $layer $usage $capacity \
+    puts $channel [format "  %-3s usage %9.0f of %9.0f (%5.1f%%), %d gcells over" $layer $usage $capacity \
       [expr {100.0 * $usage / max($capacity, 1)}] $overflow]
   }
 }
 close $channel
 puts [exec cat $reports/2_grt.layers.rpt]
 top_congestion_png build/$level/congestion.png
-flow_save $level 2_grt

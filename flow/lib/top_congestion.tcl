@@ -22,8 +22,8 @@ proc top_region_use {box} {
         if {$y < $y_low || $y > $y_high} continue
         set used [$grid getUsage $layer $i $j]
         set available [$grid getCapacity $layer $i $j]
-        incr usage $used
-        incr capacity $available
+        set usage [expr {$usage + $used}]
+        set capacity [expr {$capacity + $available}]
         if {$used > $available} { incr overflow }
       }
     }
@@ -39,8 +39,8 @@ proc top_gcell_index {coordinate edges} {
   return $index
 }
 
-# A PNG of the die, one pixel a gcell: the worst usage over capacity of any routing layer,
-# green below 70%, yellow to 100%, red above. Macros are outlined in grey.
+# A PNG of the die, one pixel a gcell: usage over capacity summed over the routing layers,
+# white to green up to 70%, yellow above, red where any layer overflows. Tiles are grey.
 proc top_congestion_png {file} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -55,22 +55,19 @@ proc top_congestion_png {file} {
     }
   }
 
-  # Macro outlines
-  array set outline {}
+  # Macro areas
+  array set covered {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ne "epc_tile"} continue
     set box [$inst getBBox]
     set left [top_gcell_index [$box xMin] $xs]
     set right [top_gcell_index [expr {[$box xMax] - 1}] $xs]
     set bottom [top_gcell_index [$box yMin] $ys]
     set top [top_gcell_index [expr {[$box yMax] - 1}] $ys]
     for {set i $left} {$i <= $right} {incr i} {
-      set outline($i,$bottom) 1
-      set outline($i,$top) 1
-    }
-    for {set j $bottom} {$j <= $top} {incr j} {
-      set outline($left,$j) 1
-      set outline($right,$j) 1
+      for {set j $bottom} {$j <= $top} {incr j} {
+        set covered($i,$j) 1
+      }
     }
   }
 
@@ -78,21 +75,25 @@ proc top_congestion_png {file} {
   for {set j [expr {$height - 1}]} {$j >= 0} {incr j -1} {
     set row [binary format c 0]
     for {set i 0} {$i < $width} {incr i} {
-      set worst 0.0
+      set used 0.0
+      set available 0.0
+      set over 0
       foreach layer $layers {
-        set available [$grid getCapacity $layer $i $j]
-        if {$available > 0} {
-          set worst [expr {max($worst, double([$grid getUsage $layer $i $j]) / $available)}]
-        }
+        set layer_used [$grid getUsage $layer $i $j]
+        set layer_available [$grid getCapacity $layer $i $j]
+        set used [expr {$used + $layer_used}]
+        set available [expr {$available + $layer_available}]
+        if {$layer_used > $layer_available} { set over 1 }
       }
-      if {[info exists outline($i,$j)]} {
-        set colour {128 128 128}
-      } elseif {$worst > 1.0} {
+      set share [expr {$available > 0 ? $used / $available : 0.0}]
+      if {$over} {
         set colour {220 30 30}
-      } elseif {$worst > 0.7} {
+      } elseif {[info exists covered($i,$j)]} {
+        set colour {170 170 170}
+      } elseif {$share > 0.7} {
         set colour {240 200 40}
       } else {
-        set shade [expr {int(255 - 160 * $worst / 0.7)}]
+        set shade [expr {int(255 - 160 * $share / 0.7)}]
         set colour [list $shade 255 $shade]
       }
       append row [binary format c3 $colour]
