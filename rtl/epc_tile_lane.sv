@@ -72,13 +72,21 @@ module epc_tile_lane (
   logic [6:0][14:0] partial_low;
   logic [6:0][14:0] partial_high;
 
+  logic [6:0][4:0] class_low;
+  logic [6:0][4:0] class_high;
+
   assign class_weight = {weight_22, weight_12, weight_12, weight_11, weight_02, weight_01, weight_00};
   assign class_sum = {class_22, class_12_columns, class_12_rows, class_11, class_02, class_01, 10'(class_00)};
 
+  for (genvar term = 0; term < 7; term++) begin : class_split
+    assign class_low[term] = class_sum[term][4:0];
+    assign class_high[term] = class_sum[term][9:5];
+  end
+
   always_ff @(posedge clk) begin
     for (int term = 0; term < 7; term++) begin
-      partial_low[term] <= 15'(class_weight[term]) * 15'(class_sum[term][4:0]);
-      partial_high[term] <= 15'(class_weight[term]) * 15'(class_sum[term][9:5]);
+      partial_low[term] <= 15'(class_weight[term]) * 15'(class_low[term]);
+      partial_high[term] <= 15'(class_weight[term]) * 15'(class_high[term]);
     end
   end
 

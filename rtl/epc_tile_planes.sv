@@ -96,10 +96,9 @@ module epc_tile_planes #(
       end
       intensity_aperture[2] <= intensity_plane[entry_row];
     end else begin
-      for (int row = 1; row < 3; row++) begin
-        for (int column = 0; column < 8; column++) begin
-          intensity_aperture[row][column] <= intensity_aperture[row][(column + LANES) % 8];
-        end
+      for (int column = 0; column < 8; column++) begin
+        intensity_aperture[1][column] <= intensity_aperture[1][(column + LANES) % 8];
+        intensity_aperture[2][column] <= intensity_aperture[2][(column + LANES) % 8];
       end
     end
 

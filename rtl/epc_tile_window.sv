@@ -138,9 +138,7 @@ module epc_tile_window #(
   always_comb begin
     entry_row = compute_buffer[entry_index];
     if (!first_iteration && centre_row <= 3'd4) begin
-      for (int column = 0; column < 8; column++) begin
-        entry_row[column + 2] = dose_plane[entry_plane_row][column];
-      end
+      entry_row[9:2] = dose_plane[entry_plane_row];
     end
   end
 
@@ -149,11 +147,9 @@ module epc_tile_window #(
 
   always_comb begin
     restart_rows = compute_buffer[4:0];
-    for (int row = 2; row < 5; row++) begin
-      for (int column = 0; column < 8; column++) begin
-        restart_rows[row][column + 2] = dose_plane[row - 2][column];
-      end
-    end
+    restart_rows[2][9:2] = dose_plane[0];
+    restart_rows[3][9:2] = dose_plane[1];
+    restart_rows[4][9:2] = dose_plane[2];
   end
 
   // Aperture
@@ -172,17 +168,20 @@ module epc_tile_window #(
     end else if (restart_next) begin
       aperture <= restart_rows;
     end else if (advance) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 12; column++) begin
-          aperture[row][column] <= aperture[row + 1][(column + REALIGN) % 12];
-        end
+      for (int column = 0; column < 12; column++) begin
+        aperture[0][column] <= aperture[1][(column + REALIGN) % 12];
+        aperture[1][column] <= aperture[2][(column + REALIGN) % 12];
+        aperture[2][column] <= aperture[3][(column + REALIGN) % 12];
+        aperture[3][column] <= aperture[4][(column + REALIGN) % 12];
       end
       aperture[4] <= entry_row;
     end else begin
-      for (int row = 0; row < 5; row++) begin
-        for (int column = 0; column < 12; column++) begin
-          aperture[row][column] <= aperture[row][(column + LANES) % 12];
-        end
+      for (int column = 0; column < 12; column++) begin
+        aperture[0][column] <= aperture[0][(column + LANES) % 12];
+        aperture[1][column] <= aperture[1][(column + LANES) % 12];
+        aperture[2][column] <= aperture[2][(column + LANES) % 12];
+        aperture[3][column] <= aperture[3][(column + LANES) % 12];
+        aperture[4][column] <= aperture[4][(column + LANES) % 12];
       end
     end
   end
