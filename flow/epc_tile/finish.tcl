@@ -14,3 +14,9 @@ check_placement
 flow_save $level final
 write_def build/$level/final.def
 write_verilog build/$level/final.v
+
+# Parasitics for the timing views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+write_spef build/$level/reports/final.spef
+flow_report $level final
