@@ -10,9 +10,9 @@ runs three correction iterations and returns the corrected block to the
 banks, and the output stream reads the corrected rows back in raster order.
 The block is an ASAP7 hard macro closed at 1.125 GHz.
 
-The reference model ``model/epc_model.py`` implements every rule below bit
-for bit. Where this text and the model disagree, the disagreement is a fault
-in one of them and is fixed, not tolerated.
+The reference model ``model/epc_model.py`` implements every rule of the
+function bit for bit. Where this text and the model disagree, the
+disagreement is a fault in one of them and is fixed, not tolerated.
 
 Frames
 ------
@@ -25,9 +25,10 @@ other with no gap, so a frame boundary is found only by counting words with
 the geometry that the frame carries. The output carries the same number of
 words in the same raster order.
 
-Every frame carries the configuration that was active at the input stream
-when its first word arrived. Pixels outside the frame read as dose 0, also
-when the neighbouring frame's rows are still in the banks.
+Every frame carries the configuration that the input stream held when it
+counted the frame's first word (see `Configuration ring`_). Pixels outside
+the frame read as dose 0, also when the neighbouring frame's rows are still
+in the banks.
 
 Correction function
 -------------------
@@ -141,33 +142,35 @@ While ``ring_shift`` is high it shifts by one bit each cycle,
 While ``ring_shift`` is low, bits 3:0 load the live status every cycle, so a
 host that shifts the ring out reads the status first.
 
-===== ============ =====================================================
-bits  field        meaning
-===== ============ =====================================================
-0     ``busy``     an update is being taken into the ``clk`` side
-1     ``refused``  the last update had ``W`` or ``H`` out of range
-2     ``ignored``  an update arrived while ``busy`` and was dropped
-3     ``loaded``   the hold register holds an accepted configuration
-13:4  ``w00``
-23:14 ``w01``
-33:24 ``w02``
-43:34 ``w11``
-53:44 ``w12``
-63:54 ``w22``
-79:64 ``T``
-87:80 ``G``
-93:88 ``W``        8 to 48
-109:94 ``H``       1 to 65,535
-===== ============ =====================================================
+====== ============ ====================================================
+bits   field        meaning
+====== ============ ====================================================
+0      ``busy``     an update or a fetch is being taken into the ``clk`` side
+1      ``refused``  the last update had ``W`` or ``H`` out of range
+2      ``ignored``  an update arrived while ``busy`` and was dropped
+3      ``loaded``   the hold register holds an accepted configuration
+13:4   ``w00``
+23:14  ``w01``
+33:24  ``w02``
+43:34  ``w11``
+53:44  ``w12``
+63:54  ``w22``
+79:64  ``T``
+87:80  ``G``
+93:88  ``W``        8 to 48
+109:94 ``H``        1 to 65,535
+====== ============ ====================================================
 
 A host writes a configuration by shifting 110 bits in, least significant bit
 first, and then holding ``ring_update`` high for one ``ring_clk`` cycle with
-``ring_shift`` low. The update is accepted when ``busy`` is low and ``W`` and
-``H`` are in range. It then copies bits 109:4 into the hold register, sets
-``loaded`` and ``busy``, and clears ``refused`` and ``ignored``. An update
-with ``W`` or ``H`` out of range sets ``refused`` and changes nothing else.
-An update while ``busy`` sets ``ignored`` and changes nothing else.
-``ring_update`` is sampled only while ``ring_shift`` is low.
+``ring_shift`` low. ``ring_update`` is sampled only while ``ring_shift`` is
+low. The update is accepted when ``busy`` is low and ``W`` and ``H`` are in
+range. It then copies bits 109:4 into the hold register, sets ``loaded`` and
+``busy``, and clears ``refused`` and ``ignored``. An update with ``W`` or
+``H`` out of range sets ``refused`` and changes nothing else. An update while
+``busy`` sets ``ignored`` and changes nothing else, and this holds even when
+its ``W`` or ``H`` is also out of range, because a busy ring drops the update
+before it looks at the geometry.
 
 An accepted update raises a four-phase request to the ``clk`` side. Within a
 few ``clk`` cycles the ``clk`` side copies the hold register into its pending
@@ -176,13 +179,24 @@ the acknowledge once the pending entry has become active in the input
 stream, the sequencer and the output stream. ``busy`` clears when the
 acknowledge has fallen.
 
-The input stream takes the pending entry when it starts its next frame, or at
-once when it is between frames, and notes the number of that frame. The
-sequencer and the output stream each take the pending entry when they start
-that same frame, so all three switch on one frame whatever their distance.
-Frames are numbered by a running count that starts at 0 after a ``clk``
-reset. The sequencer loads each tile's shadow configuration before it gives
-that tile its first block of the new configuration.
+The input stream takes the pending entry in the cycle after the ``clk`` side
+copies it. If it has not yet counted a word of the current frame, the entry
+applies to that frame, and otherwise to the next one. The input stream notes
+the number of that frame. The sequencer takes the entry as soon as it waits
+at the start of that frame, and it need not wait for a row of the frame to
+arrive. The output stream takes it when its read pointer stands at the start
+of that frame. So all three switch on one frame whatever their distance, and
+when the design is idle all three take the entry within a few cycles. Frames
+are numbered by a running count that starts at 0 after a ``clk`` reset. The
+sequencer loads each tile's shadow configuration before it gives that tile
+its first block of the new configuration.
+
+After a ``clk`` reset the ``clk`` side fetches the hold register through the
+same request and acknowledge. The fetch copies the hold register when
+``loaded`` is high and the defaults otherwise. ``busy`` is high for the fetch
+as for an update, so an update that arrives during the fetch is ignored. A
+fetch made while the ring is itself in reset takes the defaults at once,
+without a request, since the ring's reset clears the hold register anyway.
 
 Defaults
 ~~~~~~~~
@@ -207,26 +221,106 @@ field     default
 
 The kernel sums to 1,024.
 
-Resets
-------
+Top units and data flow
+-----------------------
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are asynchronous and active low. Each passes through a reset
-synchronizer whose output falls at once and rises on the second clock edge
-after the input rises.
+A dose word enters at the west end, where the input stream numbers it by
+column, row and frame and writes it into the input ring of the banks. When
+the ten rows that a band's windows need are in (eight for the last band of a
+frame), the sequencer hands the band's blocks in raster order to free tiles.
+For each tile it reads the 36 words of the window from the banks, and the
+read network carries each word from a bank's read register to the tile in
+one cycle. The tile returns eight result words, which wait in a staging
+register of the write-back network until the sequencer writes them into the
+output area. Once every block of a band is back, the output stream reads the
+band row by row into its FIFO and sends it from the east end.
 
-A ``clk`` reset alone drops every frame in flight, empties the banks' ring and
-output area, and keeps the ring. ``in_ready`` and ``out_valid`` fall in the
-same instant as ``rst_n``. When the reset ends, the ``clk`` side asks the ring
-for the hold register (or takes the defaults when ``loaded`` is low), loads
-every tile, and only then raises ``in_ready``. The next word is the first word
-of a frame.
+=========================== ============================================================
+unit                        what it does
+=========================== ============================================================
+``epc_instream``            port register, an 8-word queue with bank and entry of each
+                            word, the frame count and the frame geometry
+``epc_bank`` (8)            ``fakeram_256x64`` with its address, write data and read
+                            registers
+``epc_sequencer``           row and band bookkeeping, tile assignment, configuration
+                            load of the tiles, bank arbitration
+``epc_sequencer_window``    the words of one tile's window still to be read, and their
+                            delivery pipeline (12 instances)
+``epc_sequencer_match``     offers of free banks to the tiles that still need a word there
+``epc_sequencer_result``    up to four blocks of one tile awaiting write-back, and the
+                            output area address of its staged word (12 instances)
+``epc_readnet``             twelve one-hot 8-to-1 selects from the bank read registers
+``epc_wbnet``               a staging register per tile and the write data of each bank
+``epc_outstream``           raster reads of the output area into an 8-word FIFO and the
+                            output register
+``epc_ring``                ``ring_clk`` shift register, hold register and status
+``epc_config``              request and acknowledge with the ring, the pending entry and
+                            the defaults
+``epc_reset_sync``,         wrappers round the kit's reset synchronizer, synchronizer and
+``epc_sync``,               clock gate cells
+``epc_clock_gate``
+=========================== ============================================================
 
-A ``ring_clk`` reset alone clears ``ring_sr``, the hold register and the
-status, and cancels a request that the ``clk`` side has not acknowledged. The
-pending and active configurations and every frame in flight are kept. The
-ring ignores ``ring_shift`` and ``ring_update`` for the first two ``ring_clk``
-cycles after ``ring_rst_n`` rises.
+Input and output streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``in_ready`` comes from a register and keeps one word of slack in the queue,
+so it never depends on ``in_valid``, which arrives late from the far west.
+The head of the queue asks for its bank every cycle. The first word of a row
+asks only while one of the 24 input row slots is free, so the input waits
+when it runs 24 rows ahead of the oldest band whose windows are not yet all
+read.
+
+The output stream asks for a bank read only when its FIFO has an entry free
+for it, counting the reads in flight, because a read arrives three cycles
+after its grant. Its FIFO holds eight words behind the output register.
+
+Sequencer
+~~~~~~~~~
+
+A block is issued when its rows are in, its band has a free entry in the read
+and write tables, and its band is at most five bands ahead of the band that
+the output stream reads. It goes to the lowest-numbered tile that is free,
+holds the current configuration and has room in its result queue. A tile
+is free when its ``win_free``, registered once more in the sequencer, is high
+and 12 cycles have passed since the last read of its previous window. The
+wait covers the delivery pipeline and the extra register.
+
+Every cycle each bank can serve one access, and the accesses are ranked
+in this order:
+
+1. The output stream's read, which is never refused.
+2. The input stream's write, unless the output stream holds that bank.
+3. Write-backs, planned five cycles ahead on two ports (port 0 writes even
+   banks and port 1 odd banks). Each port picks a tile round-robin.
+4. Window reads, matched four cycles ahead to the banks that no write-back
+   and no running stream is expected to hold.
+
+A write-back or window read whose bank is taken by a stream in the grant
+cycle is cancelled and asked for again. Streams are predicted five banks on
+from their present bank, since a row visits the banks in turn, which keeps
+most cancellations away.
+
+The matcher works in two steps. Every open bank offers itself to one tile
+that holds a word in it, preferring tiles that load a window of the oldest
+band because that band's rows are released only when all its windows are
+read. In the next cycle every tile accepts one of its offers. Both sides
+choose round-robin and move their pointer only on an accepted offer. A
+granted read goes to its own tile, and any other tile of the same band that
+needs the same word and has no word of its own in that cycle takes it as
+well, since every select can pick any bank. Words outside the frame are
+walked in index order and sent as zeros with an all-zero select and no bank
+read.
+
+Input rows are released when all windows of their band have been read: six
+rows after the first band of a frame, eight after a middle band, ten after
+the last, and eight when ``H`` = 1. A band is announced to the output stream
+when all of its blocks have been written back.
+
+The sequencer loads the tiles' shadow configurations in rounds. Every free
+tile that holds an old configuration joins a round, which shifts the 84 bits
+to all of its members together over one shared ``cfg_data`` line. Each tile's
+next window then carries ``win_apply``.
 
 Memory map
 ----------
@@ -240,37 +334,392 @@ entry ``6s + c/8``. Input row ``r`` of the running row count (which runs on
 across frames) goes to slot ``r mod 24``. Result row ``i`` of a block in
 running band ``B`` goes to slot ``24 + 8 * (B mod 2) + i``.
 
-Tile interface
---------------
+A row written or read in order visits the banks in turn, and the 36 words of
+a window fall on all eight banks, at most six of them in one bank.
 
-A window is sent as 36 words in any order, one per cycle at most. Word
-``win_index = 3 * j + m`` (``j`` 0 to 11, ``m`` 0 to 2) is frame row
-``8b - 2 + j`` and word column ``c - 1 + m``. Window columns 0 and 1 are
-pixels 6 and 7 of word ``m`` = 0, columns 2 to 9 are word ``m`` = 1, and
-columns 10 and 11 are pixels 0 and 1 of word ``m`` = 2. Words outside the
-frame are sent as zeros. ``win_apply`` is the same on every word of a window.
+Tile
+----
 
-``win_free`` is high while the tile's loading window buffer is empty. The
-sender may start a window only while ``win_free`` is high, and must treat
-``win_free`` as unknown from a window's first word until 8 cycles after its
-last word reached the tile.
+A tile holds two window buffers. Words arrive into the loading buffer in any
+order, each word behind its own clock gate, and the whole window is copied
+into the compute buffer on the edge where its block starts. The next window
+can then load while the block computes.
 
-A tile returns a block as eight words, ``wb_row`` 0 to 7 in order, each row's
-lowest column in bits 7:0, on a valid/ready handshake. A word moves on a
-cycle with ``wb_valid`` and ``wb_ready`` both high. ``wb_valid`` never falls
-before its word has moved, and the word does not change while it waits.
+The lanes never address the window. Instead a dose aperture of five window
+rows, each 12 pixels wide, sits around the centre row and rotates by
+``LANES`` pixels every cycle, so every lane finds its 5x5 neighbourhood on
+fixed taps. At the end of a block row the aperture moves up by one row and
+takes the next window row at the bottom. From the second iteration on, the
+block part of that row comes from the dose plane of the previous iteration.
+An intensity aperture of three rows of eight rotates with it and gives each
+lane the previous intensity of its pixel and of the four neighbours. A
+multiplexer that picked any 5x5 neighbourhood of the 64 block pixels would
+cost about 12,000 cells a lane, which the rotation avoids.
 
-The shadow configuration is 84 bits, loaded one bit per cycle while
-``cfg_load`` is high, ``shadow <= {cfg_data, shadow[83:1]}``, least
-significant bit first. The fields are ``w00`` (9:0), ``w01`` (19:10), ``w02``
-(29:20), ``w11`` (39:30), ``w12`` (49:40), ``w22`` (59:50), ``T`` (75:60) and
-``G`` (83:76). The sender loads the shadow only while ``win_free`` is high.
-A window sent with ``win_apply`` high copies the shadow into the working
-configuration when its block starts.
+Each lane (``epc_tile_lane``) takes one block pixel per cycle through 12
+register stages:
 
-Throughput
-----------
+====== ==============================================================
+stage  work
+====== ==============================================================
+1      kernel class sums of the 5x5 doses, side of the pixel and of its
+       four neighbours
+2      partial products of the class sums and weights, steps to the
+       neighbours on the other side
+3, 4   product sums, intensities of the pixel and of the deciding
+       neighbour taken from ``D0``
+5      intensity ``I(k, p)``, written to the intensity plane
+6      slope and threshold error ``T - I``
+7      leading one, reciprocal, gain times error in two halves
+8      gain times error
+9, 10  product with the reciprocal, rounding
+11     shift and clamp of the step
+12     new dose, saturated to 0..255
+====== ==============================================================
 
-A tile takes one block at most every 120 cycles. Twelve tiles then give
+The planes hold the block's doses (8x8 of 8 bits) and intensities (8x8 of 16
+bits). Both are written in place, one group of ``LANES`` pixels at a time
+behind a clock gate. This is safe for the Jacobi step because iteration
+``k+1`` reads a block row only after iteration ``k`` has written it, which
+holds for every accepted ``LANES`` without a pause between iterations.
+Intensities taken from ``D0`` (every pixel in iteration 1 and the halo in
+every iteration) are not stored. The lane compares the dose with a dose
+threshold derived from ``T`` and the kernel sum and scales only the one
+neighbour that can set the slope.
+
+The output buffer takes the results of iteration 3 and sends them as eight
+words, row 0 first, on the ``wb_*`` handshake. The third iteration of a
+block starts only when the output buffer is empty, so a write-back stall
+holds the tile.
+
+The configuration has a shadow register, loaded serially by the top, and a
+working register that the lanes read. From the shadow the tile derives the
+kernel sum and the dose threshold within 12 cycles of the last loaded bit. A
+block whose window was sent with ``win_apply`` copies the shadow and the
+derived values into the working register when it starts.
+
+Cycles per block
+~~~~~~~~~~~~~~~~
+
+An iteration steps the centre row from 0 to 7 and, within a row, the
+``8 / LANES`` pixel groups (rounded up), one group a cycle. The next
+iteration, or the next block, starts on the cycle after the last group
+when its window is loaded.
+
+======================================== ============= ======================
+case                                     ``LANES`` = 2 any ``LANES``
+======================================== ============= ======================
+block after block, one configuration     96            ``24 * ceil(8/LANES)``
+block sent with ``win_apply``            109           13 more
+======================================== ============= ======================
+
+A block sent with ``win_apply`` waits until 13 cycles after the last group of
+the previous block, so that every pixel of that block has left the 12 lane
+stages before the working configuration changes. With one lane a block
+takes 192 cycles, which misses the target of 120, so only two and three
+lanes meet the throughput.
+
+Crossings and latency
+---------------------
+
+A window word takes five edges from the bank's address register to the
+tile's window buffer. The sequencer's matching and delivery pipeline runs
+ahead of edge 0 and carries the select and index alongside, so that they meet
+the word at the bank read register.
+
+====== ====================== =============================================
+edge   register               path into it
+====== ====================== =============================================
+0      bank address register  the sequencer's grant-cycle address
+                              (``epc_bank``)
+1      SRAM                   captures the address and drives its output
+2      bank read register     SRAM output (``epc_bank``)
+3      tile input register    one-hot 8-to-1 select and up to 330 um of
+                              repeated wire along the spine
+                              (``epc_readnet``)
+4      window buffer          inside the tile (``epc_tile_window``)
+====== ====================== =============================================
+
+The crossing from edge 2 to edge 3 is a plain one-cycle path with no
+exception, and nothing but the select may be added to it. At SS the plan
+gives it 85 ps clock to output, 60 ps of select, 130 to 175 ps of repeated
+wire, 20 ps setup, 27 ps uncertainty, up to 100 ps of skew and 5% OCV, about
+570 ps of the 889 ps cycle (planned). The tile's share of this path is
+derived under `Main sizes and margins`_.
+
+The write-back, the input stream and the output stream are pipelined as the
+floorplan needs. The write-back staging register sits in the network core,
+and ``wb_ready`` comes straight from it.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ================================ ============
+clock        port         ``func``                         ``shift``
+============ ============ ================================ ============
+``clk``      ``clk``      0.889 ns (1.125 GHz)             5.0 ns
+``ring_clk`` ``ring_clk`` 10 ns, asynchronous to ``clk``   5.0 ns
+============ ============ ================================ ============
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock, and OCV is
+5%. Setup is signed off at SS with maximum RC, hold at SS and FF. The SRAM
+has only a typical Liberty view, so its delays carry a 10% derate and every
+figure that rests on it is an estimate.
+
+The request, the acknowledge and the fetch cross between ``clk`` and
+``ring_clk`` through two-flop synchronizers (``epc_sync``), and the hold
+register is stable while the request is up. The ring's synchronized reset
+also reaches the ``clk`` side, to cancel a request and to let a fetch take
+the defaults, and in the present RTL it does so without a synchronizer of its
+own, which is an open point. Paths between the two clocks are bounded to one
+``clk`` period with clock latency ignored and have no hold check.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are asynchronous and active low. Each passes through a reset
+synchronizer of two non-scan ``DFFASRHQNx1`` cells, whose output falls at
+once and rises on the second clock edge after the input rises. The flops
+behind it use synchronous resets, since ASAP7's scan flops have none.
+``in_ready`` and ``out_valid`` are gated directly by the synchronizer output,
+so no stream port accepts or offers a transfer while the logic behind it is
+in reset. Each tile's ``rst_n`` comes through a plain register of its own,
+placed near the tile so that the reset net does not cross the die in one
+cycle, and the tiles enter and leave reset one cycle after the top.
+
+A ``clk`` reset alone drops every frame in flight and empties the banks'
+input ring and output area, but keeps the ring and its hold register. When
+it ends, the ``clk`` side fetches the hold register (or the defaults, see
+`Configuration ring`_), loads every tile's shadow configuration, and only
+then raises ``in_ready``. The next word is the first word of a frame, and
+frames are counted from 0 again.
+
+A ``ring_clk`` reset alone clears ``ring_sr``, the hold register and the
+status, and cancels a request that the ``clk`` side has not acknowledged.
+The status reads 0000 during the reset. Afterwards ``refused``, ``ignored``
+and ``loaded`` are 0, and ``busy`` is 0 as well unless the ``clk`` side had
+already acknowledged an update that is not yet active everywhere. In that
+case ``busy`` stays 1 until that update is active, and the update completes.
+The pending and active configurations and every frame in flight are kept.
+The ring ignores ``ring_shift`` and ``ring_update`` on the first two
+``ring_clk`` edges after ``ring_rst_n`` rises, because the synchronizer
+still holds its reset there.
+
+Scan
+~~~~
+
+Scan is full, with mux-D flops (``SDFHx*``) swapped in for every inferred
+flop before placement. The tile has four chains of equal length (within one
+flop). The top has 13 chains. Chain ``t`` (0 to 11) enters at
+``scan_in[t]``, runs through the four chains of tile ``t`` in series and then
+through the top's ``clk`` flops nearest to that tile, and leaves at
+``scan_out[t]``. Chain 12 holds the ``ring_clk`` flops, so no chain mixes
+clocks and no lockup latch is needed. The reset synchronizers and the
+clock-domain synchronizers keep their kit cells and are on no chain.
+
+``scan_en`` selects the scan input of every flop and is the test enable of
+every clock gate, so all gated clocks run during the shift. The ``shift``
+mode times the chains at 200 MHz on both clocks. In ``func`` ``scan_en`` is
+held low.
+
+Floorplan
+---------
+
+The die is landscape. Two rows of six tiles flank a horizontal spine that
+holds the SRAMs, the networks and the control. Tiles 0 to 5 form the south
+row and tiles 6 to 11 the north row, each numbered west to east. The north
+row is mirrored about the x axis (``MX``), so every tile's pin edge faces the
+spine. Channels between tiles are 10 um wide, with half a channel at the die
+edge.
+
+The eight SRAMs sit on the spine's centre line as one row of four pairs, two
+pairs each side of the network core, which holds the twelve selects and the
+write-back staging. In each pair the west SRAM is mirrored in y (``MY``) so
+that both pin edges face the 20 um register channel between them, where the
+bank registers are placed. The SRAMs block M1 to M4 over their 42 um height,
+so the spine leaves M4 clear beside them and M6 over them, and the top's M6
+power straps stay off the SRAM columns. The outer pairs are placed as far
+from the centre as the 330 um reach of the crossing allows from the far
+tiles, and the inner pairs one pair and one channel further in, with at least
+a pair's width left for the core.
+
+The script sets no region for the top's own cells. The placer draws the
+input stream to the west end of the spine and the output stream to the east
+end by their pins, and the ring to the south centre channel.
+
+========================= ============ ===================================
+pins                      edge         place
+========================= ============ ===================================
+``clk``                   south        the south-west corner (M5)
+``rst_n``                 south        the first channel, between tiles 0
+                                       and 1
+``in_*``                  west         on the spine
+``out_*``                 east         on the spine
+``ring_*``                south        the centre channel
+``scan_*``                south        the channels between tiles
+========================= ============ ===================================
+
+Every tile pin lies on the tile's north edge as drawn. The clock pin is at
+the middle of that edge. West of it are the control and scan pins, and east
+of it the write-back pins and then the window bus at the east end. Pins use
+M4 on the left and right edges and M5 on the top and bottom edges.
+
+Signals route on M2 to M6 in the tile and M2 to M7 on the top, and clocks
+from M4 up. M1 carries the rails and the cell pins, and M8 and M9 carry power.
+The tile's grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch,
+with its supply pins on M6. The top adds M7 straps, joins the tiles through
+them, and has M8 and M9 straps of 1.6 um at a 10.8 um pitch with its supply
+pins on M9. Over the SRAMs, whose supply pins are on M4, M5 straps rise to M8
+through short via stacks. Rows are cut 2 um around every macro, and a
+blockage over each tile and its halo keeps the top's cells off it.
+
+Both outlines are computed by the floorplan scripts from the netlist and the
+macros' sizes, so they follow the design. Their sizes are derived under
+`Main sizes and margins`_.
+
+With the tile at 110.16 um, the floorplan step leaves a network core of
+53.4 um and finds the farthest tile edge 362 um along the spine from the
+outer pair, beyond the 330 um that the crossing budget assumes. The crossing
+is therefore read on the placed top before the budget is relied on.
+
+Main sizes and margins
+----------------------
+
+Throughput and bank traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile must take a block at least every 120 cycles. Twelve tiles then give
 ``12 * 64 / 120`` = 6.4 pixels per cycle, which is the design's throughput
-target at every width.
+target at every width. At 96 cycles per block the tiles could give 8.0, the
+same as the input stream at one word per cycle.
+
+At 6.4 pixels per cycle the banks see 0.8 input writes, 3.6 window reads (36
+words for every 64 pixels), 0.8 write-backs and 0.8 output reads per cycle,
+6.0 of their 8 accesses. Zero words outside the frame and shared reads lower
+the window reads further. At ``W`` = 48 a row slot uses six entries of a
+bank, so the 40 slots use 240 of its 256 entries.
+
+Tile area
+~~~~~~~~~
+
+The plan counted about 6,000 scan flops at 0.3645 um2 and 20,000 other cells
+at about 0.09 um2, about 4,000 um2, and left the final size to the first
+synthesis. That synthesis gives 45,550 cells with 7,901 flops in 5,991 um2,
+and the scan flops raise it to 6,567 um2. The floorplan adds 4% for port
+buffers, repair and taps and sizes a square core for 58% utilization::
+
+    core side = sqrt(6,567 um2 * 1.04 / 0.58) = 108.5 um
+
+With a 1.08 um margin on each side, rounded to a multiple of 2.16 um (so that
+mirrored tiles stay on the top's tracks), the tile is 110.16 um square with a
+108.0 um core. Placement reports 46,829 cells at 58.1%.
+
+Die size
+~~~~~~~~
+
+The die is six tile pitches wide. A pitch is the tile and one 10 um channel,
+rounded to the site and M5 grid, 120.096 um, so the die is 720.576 um wide.
+
+The spine carries about 1,480 wires past an inner SRAM pair: 144 signal pins
+of each of six tiles, 138 of each of four SRAMs and the 64-bit stream. Beside
+the SRAMs they have M4, and over them M6. The spine is made tall enough that
+these wires take half of those tracks, which gives 106.64 um after rounding.
+The height is then two tiles, two half channels at the edges and the spine,
+336.960 um, so the outline is about 2.1:1.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is at most 595 ps from the ``clk`` pin to any register and skew at
+most 100 ps, both on the flat design across the hierarchy. We give the tile
+200 ps, since its tree is the tight share, and the top 380 ps, which leaves
+15 ps. The farthest tile clock pin (``u_tile11``) lies about 880 um from the
+corner pin by a trunk to the spine's centre and along the spine. At the
+plan's rate of about 290 ps for 700 um at SS this is about 365 ps (planned).
+The top's tree is to balance its registers against the tile pin arrival
+plus the tile's own latency from the tile's timing view (planned). The SRAM clock pins are to be taken
+about 30 ps after their registers (planned), because the SRAM's view asks
+50 ps of hold on every input at FF.
+
+IR drop
+~~~~~~~
+
+Static IR drop is at most 3% of the supply on each rail. Drops of the levels
+add, so the top gets 2.0% and each tile 1.0%. Each SRAM is counted at 3 mW,
+an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays count from the mean clock arrival at the block's own
+registers, so the insertion delay does not eat into them. After the 27 ps of
+setup uncertainty the block keeps the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left
+   * - ``in_valid``, ``in_data`` (west)
+     - ``clk``
+     - 445 ps input
+     - 417 ps
+   * - ``in_ready`` (west)
+     - ``clk``
+     - 445 ps output
+     - 417 ps
+   * - ``out_valid``, ``out_data`` (east)
+     - ``clk``
+     - 320 ps output
+     - 542 ps
+   * - ``out_ready`` (east)
+     - ``clk``
+     - 320 ps input
+     - 542 ps
+   * - ``ring_shift``, ``ring_update``, ``ring_in``, ``ring_out`` (south)
+     - ``ring_clk``
+     - 5 ns
+     - 4.97 ns
+   * - ``scan_*`` in ``func``
+     - the chain's clock
+     - 445 ps
+     - 417 ps
+   * - every port in ``shift``
+     - its clock
+     - 2.5 ns
+     - 2.47 ns
+
+After the registers' own delays this leaves about 370 ps of wire and buffers
+for the west input, whose source is the distant rasterizer, and about 430 ps
+for the east output, whose formatter is adjacent. The external driver is
+``BUFx4_ASAP7_75t_L`` and the load 10 fF.
+
+The tile's ports are budgeted from the crossing. The top's side of the path
+(bank read register, select, up to 175 ps of wire, OCV, skew and margin) is
+given 600 ps, so the tile keeps 289 ps, or 262 ps after the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - max delay
+     - min delay
+   * - ``win_valid``, ``win_index``, ``win_data``, ``win_apply``
+     - 600 ps input
+     - 40 ps input
+   * - ``wb_valid``, ``wb_row``, ``wb_data``, ``win_free``, ``scan_out``
+     - 600 ps output
+     - 0
+   * - ``wb_ready``, ``cfg_load``, ``cfg_data``, ``rst_n``, ``scan_en``,
+       ``scan_in``
+     - 600 ps input
+     - 0
+
+The 40 ps minimum on the window inputs is the bank read register and select
+at FF, which spares the tile hold buffers on its 72 window inputs.
+``rst_n`` and ``ring_rst_n`` of the top are bounded to one period of their
+clock with clock latency ignored and have no removal check, because their
+synchronizers take the release to the clock.
