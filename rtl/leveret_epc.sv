@@ -25,6 +25,7 @@ module leveret_epc (
   // Resets
   logic rst_sync_n;
   logic ring_rst_sync_n;
+  logic ring_live_n;
   logic [11:0] tile_rst_n;
 
   // Ring and configuration
@@ -99,6 +100,15 @@ module leveret_epc (
     .rst_sync_n  (ring_rst_sync_n)
   );
 
+  // The clk side sees a ring reset through its own synchronizer, so it stops
+  // copying the hold register at once and leaves the reset on a clk edge,
+  // two edges after the ring itself has left it.
+  epc_reset_sync u_ring_reset_clk_sync (
+    .clk         (clk),
+    .rst_async_n (ring_rst_sync_n),
+    .rst_sync_n  (ring_live_n)
+  );
+
   // The tiles take their reset through one plain register each, placed near
   // the tile, so the reset net does not cross the die in one cycle. They
   // enter and leave reset one cycle after the top.
@@ -124,7 +134,7 @@ module leveret_epc (
   epc_config u_config (
     .clk          (clk),
     .rst_n        (rst_sync_n),
-    .ring_live_n  (ring_rst_sync_n),
+    .ring_live_n  (ring_live_n),
     .hold_request (hold_request),
     .hold_cfg     (hold_cfg),
     .hold_loaded  (hold_loaded),
