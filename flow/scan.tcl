@@ -1,7 +1,8 @@
 # Mux-D scan for ASAP7: DFFHQN flops become SDFH, then chains are stitched by location
 
 # Swap every flop that synthesis inferred for its SDFH twin of the same drive and flavour.
-# Kit flops that the RTL instantiates (synchronizers) keep their masters and stay off the chains.
+# Inferred flops carry Yosys's cell type in their names ($_DFF_P_ and the like). Kit flops that
+# the RTL instantiates (synchronizers) have plain names, keep their masters and stay off the chains.
 proc scan_swap_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -33,11 +34,10 @@ proc scan_swap_flops {} {
   return $swapped
 }
 
-# Scan flops in a serpentine over the placement: rows of flops one cell row high at a time,
-# alternately west to east and back, so that neighbours in a chain are neighbours on the die.
+# Scan flops in a serpentine over the placement: bands four cell rows high, taken alternately
+# west to east and back, so that neighbours in a chain are neighbours on the die.
 proc scan_order {flops} {
-  set row_height [[lindex [[ord::get_db_block] getRows] 0] getSite]
-  set row_height [$row_height getHeight]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
