@@ -60,7 +60,7 @@ $(TOP)/2_grt.odb: $(TOP)/2_grt.inputs.md5
 # Layout picture of the placement
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(KIT_LEF)/fakeram_256x64.lef $(TOP_TILE_VIEWS)/epc_tile.lef
+  $(KIT_LEF)/fakeram_256x64.lef $(abspath $(TOP_TILE_VIEWS)/epc_tile.lef)
 $(TOP)/place.png: $(TOP)/2_place.odb flow/leveret_epc/picture.py
 	klayout -zz -r flow/leveret_epc/picture.py -rd def_file=$(TOP)/2_place.def -rd png=$@ -rd lefs="$(TOP_LEFS)"
 
