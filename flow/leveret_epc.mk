@@ -24,11 +24,11 @@ top-picture: $(TOP)/place.png
 # Synthesis with the tiles and SRAMs as black boxes. Yosys keeps the models' parameters on
 # the black-box instances, which OpenROAD's netlist reader refuses, so they are dropped.
 $(TOP)/synth.inputs.md5: STAMP_SETTINGS = $(TOP_PERIOD_PS) $(TOP_BLACKBOXES)
-$(TOP)/synth.inputs.md5: $(TOP_RTL) $(TOP_MODELS) flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script | $(LIBERTY)
+$(TOP)/synth.inputs.md5: $(TOP_RTL) $(TOP_MODELS) flow/synth.tcl flow/lib/kit.tcl flow/lib/abc_area.script flow/lib/dff_polarity.v | $(LIBERTY)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs.md5
 	@mkdir -p $(TOP)/logs
-	LEVEL=leveret_epc PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	LEVEL=leveret_epc SYNTH_MAPPING=area PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
 	  SYNTH_FILES="$(TOP_RTL) $(TOP_MODELS)" $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
 	for macro in $(TOP_BLACKBOXES); do \
 	  sed -E -i "/^  $$macro #\($$/,/^  \) /{/^  $$macro #\($$/d;/^    \./d;s/^  \) /  $$macro /}" $@; \

@@ -4,6 +4,9 @@ source flow/lib/kit.tcl
 
 set top $::env(LEVEL)
 set out_dir build/$top
+if {[info exists ::env(OUT_DIR)]} {
+  set out_dir $::env(OUT_DIR)
+}
 set period_ps $::env(PERIOD_PS)
 file mkdir $out_dir
 
@@ -37,6 +40,19 @@ set dont_use_args {}
 foreach pattern $::kit_dont_use {
   lappend dont_use_args -dont_use $pattern
 }
+# SYNTH_MAPPING=area (the top, whose logic is shallow) stores each register
+# inverted and maps logic for area, since the QN inverters alone were a sixth
+# of its cells.
+set mapping delay
+if {[info exists ::env(SYNTH_MAPPING)]} {
+  set mapping $::env(SYNTH_MAPPING)
+}
+if {$mapping eq "area"} {
+  dfflegalize -cell \$_DFF_P_ x
+  techmap -max_iter 1 -map flow/lib/dff_polarity.v
+  simplemap
+  opt_expr
+}
 dfflibmap -liberty [lindex [kit_liberty SS LVT] end] {*}$dont_use_args
 opt
 setundef -zero
@@ -51,7 +67,11 @@ set lib_args {}
 foreach lib [kit_liberty SS {LVT RVT}] {
   lappend lib_args -liberty $lib
 }
-abc -script flow/lib/abc.script {*}$lib_args {*}$dont_use_args -constr $abc_constraints -D $period_ps
+set abc_script flow/lib/abc.script
+if {$mapping eq "area"} {
+  set abc_script flow/lib/abc_area.script
+}
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $abc_constraints -D $period_ps
 
 # Netlist clean-up
 splitnets

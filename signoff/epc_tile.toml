@@ -15,3 +15,28 @@ sdc = ["constraints/epc_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/epc_tile.shift.sdc"]
+
+# Port budgets, derived from the top's one-cycle bank-to-tile crossing
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+input_ns = [0.04, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
