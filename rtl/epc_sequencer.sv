@@ -78,6 +78,8 @@ module epc_sequencer (
   frame_state_t frame_state;
   logic [3:0]   frame;
   logic [19:0]  frame_rows;
+  logic [19:0]  frame_rows_kept;
+  logic [19:0]  frame_rows_left;
   logic         row_done_q;
   logic         frame_end_q;
   logic [19:0]  rows_needed;
@@ -129,6 +131,7 @@ module epc_sequencer (
   logic [TILES-1:0][1:0]        window_tag;
   logic [TILES-1:0][7:0]        window_request;
   logic [TILES-1:0][7:0]        window_holding;
+  logic [TILES-1:0][7:0]        window_offer;
   logic [TILES-1:0][7:0]        window_grant;
   logic [TILES-1:0]             window_oldest;
   logic [TILES-1:0][7:0]        read_bank;
@@ -150,9 +153,8 @@ module epc_sequencer (
   // Window reads in the bank grant cycle
   logic [BANKS-1:0]             win_x_valid;
   logic [BANKS-1:0][7:0]        win_x_entry;
-  logic [BANKS-1:0][1:0]        win_x_tag;
-  logic [BANKS-1:0][5:0]        win_x_column;
   logic [BANKS-1:0][3:0]        win_x_row;
+  logic [BANKS-1:0]             read_high_next;
 
   // Result units
   logic [TILES-1:0]        result_full;
@@ -219,11 +221,12 @@ module epc_sequencer (
   logic                    block_event;
   logic [2:0]              block_event_band;
 
+  // Each position ORs all lower bits on its own, so the mapper builds a
+  // tree per position instead of one ripple chain.
   function automatic logic [11:0] before12(input logic [11:0] bits);
     logic [11:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < 12; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    for (int i = 0; i < 12; i++) begin
+      seen[i] = |(bits & ((12'd1 << i) - 12'd1));
     end
     return seen;
   endfunction
@@ -315,6 +318,9 @@ module epc_sequencer (
   assign distance_ok = (issue_band - out_band_q) <= 3'd5;
   assign block_ready = rows_ok & tables_free & distance_ok;
 
+  assign frame_rows_kept = frame_rows + 20'(row_done_q);
+  assign frame_rows_left = frame_rows_kept - height_rows;
+
   always_comb begin
     if (height == 16'd1) begin
       release_rows = 4'd8;
@@ -346,7 +352,7 @@ module epc_sequencer (
     end else begin
       row_done_q  <= row_done;
       frame_end_q <= frame_end;
-      frame_rows  <= frame_rows + 20'(row_done_q) - (frame_end_q ? height_rows : 20'd0);
+      frame_rows  <= frame_end_q ? frame_rows_left : frame_rows_kept;
       rows_ok    <= (frame_state == FRAME_RUN) & ~band_end & (frame_rows >= rows_needed);
 
       case (frame_state)
@@ -408,7 +414,7 @@ module epc_sequencer (
   end
 
   assign chosen = lowest12(assignable) & {TILES{block_ready}};
-  assign issue  = |chosen;
+  assign issue  = |assignable & block_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -508,37 +514,39 @@ module epc_sequencer (
   // Window units
   for (genvar t = 0; t < TILES; t++) begin : g_window
     epc_sequencer_window u_window (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .start         (chosen[t]),
-      .start_slot    (start_slot),
-      .start_column  (column),
-      .start_base    (start_base),
-      .start_pending (start_pending),
-      .start_tag     (issue_band[1:0]),
-      .start_apply   (apply_next[t]),
-      .start_top     (band_first),
-      .start_bottom  (band_last),
-      .start_left    (first_block),
-      .start_right   (column_last),
-      .finished      (window_finished[t]),
-      .tag           (window_tag[t]),
-      .request       (window_request[t]),
-      .holding       (window_holding[t]),
-      .grant         (window_grant[t]),
-      .read_bank     (read_bank[t]),
-      .read_slot     (read_slot[t]),
-      .read_column   (read_column[t]),
-      .read_row      (read_row[t]),
-      .share_valid   (win_x_valid),
-      .share_tag     (win_x_tag),
-      .share_column  (win_x_column),
-      .share_row     (win_x_row),
-      .cancel        (win_cancel),
-      .win_valid     (win_valid[t]),
-      .win_index     (win_index[t]),
-      .win_apply     (win_apply[t]),
-      .win_select    (win_select[t])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .start              (chosen[t]),
+      .start_slot         (start_slot),
+      .start_column       (column),
+      .start_base         (start_base),
+      .start_pending      (start_pending),
+      .start_tag          (issue_band[1:0]),
+      .start_apply        (apply_next[t]),
+      .start_top          (band_first),
+      .start_bottom       (band_last),
+      .start_left         (first_block),
+      .start_right        (column_last),
+      .finished           (window_finished[t]),
+      .tag                (window_tag[t]),
+      .request            (window_request[t]),
+      .holding            (window_holding[t]),
+      .offer              (window_offer[t]),
+      .grant              (window_grant[t]),
+      .read_bank          (read_bank[t]),
+      .read_slot          (read_slot[t]),
+      .read_column        (read_column[t]),
+      .read_row           (read_row[t]),
+      .share_ahead_valid  (read_valid_next),
+      .share_ahead_tag    (read_tag_next),
+      .share_ahead_column (read_column_next),
+      .share_ahead_high   (read_high_next),
+      .share_row          (win_x_row),
+      .cancel             (win_cancel),
+      .win_valid          (win_valid[t]),
+      .win_index          (win_index[t]),
+      .win_apply          (win_apply[t]),
+      .win_select         (win_select[t])
     );
   end
 
@@ -561,6 +569,7 @@ module epc_sequencer (
     assign read_column_next[b] = select_field(reader, read_column);
     assign read_row_next[b]    = 4'(select_field(reader, row_wide));
     assign read_slot_next[b]   = 5'(select_field(reader, slot_wide));
+    assign read_high_next[b]   = read_row_next[b][3];
   end
 
   always_ff @(posedge clk) begin
@@ -578,9 +587,7 @@ module epc_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    win_x_tag    <= read_tag_next;
-    win_x_column <= read_column_next;
-    win_x_row    <= read_row_next;
+    win_x_row <= read_row_next;
   end
 
   always_ff @(posedge clk) begin
@@ -608,6 +615,7 @@ module epc_sequencer (
     .bank_open (~port_o_hot & ~stream_ahead),
     .holding   (window_holding),
     .oldest    (window_oldest),
+    .offer     (window_offer),
     .grant     (window_grant)
   );
 

@@ -12,6 +12,7 @@ module epc_sequencer_match (
   input  logic [7:0]       bank_open,
   input  logic [11:0]      oldest,
   input  logic [11:0][7:0] holding,
+  output logic [11:0][7:0] offer,
   output logic [11:0][7:0] grant
 );
 
@@ -24,20 +25,20 @@ module epc_sequencer_match (
   logic [11:0][7:0] tile_above;
   logic [7:0]       bank_taken;
 
+  // Each position ORs all lower bits on its own, so the mapper builds a
+  // tree per position instead of one ripple chain.
   function automatic logic [11:0] before12(input logic [11:0] bits);
     logic [11:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < 12; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    for (int i = 0; i < 12; i++) begin
+      seen[i] = |(bits & ((12'd1 << i) - 12'd1));
     end
     return seen;
   endfunction
 
   function automatic logic [7:0] before8(input logic [7:0] bits);
     logic [7:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    for (int i = 0; i < 8; i++) begin
+      seen[i] = |(bits & ((8'd1 << i) - 8'd1));
     end
     return seen;
   endfunction
@@ -60,13 +61,19 @@ module epc_sequencer_match (
     return bits & ~before8(bits);
   endfunction
 
-  // Bank offers
+  // Bank offers. bank_open comes late from the write-back plan, and a closed
+  // bank has no request to pick from, so we pick on all requests and gate the
+  // offer with bank_open last.
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [11:0] pick_first;
+    logic [11:0] pick_any;
     for (genvar t = 0; t < 12; t++) begin : g_tile
-      assign bank_request[b][t] = request[t][b] & bank_open[b];
+      assign bank_request[b][t] = request[t][b];
     end
     assign bank_first[b] = bank_request[b] & oldest;
-    assign bank_offer[b] = round_robin12(|bank_first[b] ? bank_first[b] : bank_request[b], bank_above[b]);
+    assign pick_first    = round_robin12(bank_first[b], bank_above[b]);
+    assign pick_any      = round_robin12(bank_request[b], bank_above[b]);
+    assign bank_offer[b] = {12{bank_open[b]}} & (|bank_first[b] ? pick_first : pick_any);
   end
 
   always_ff @(posedge clk) begin
@@ -81,6 +88,7 @@ module epc_sequencer_match (
   // if the tile still holds a word in that bank.
   for (genvar t = 0; t < 12; t++) begin : g_tile
     for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign offer[t][b]      = offer_q[b][t];
       assign tile_offer[t][b] = offer_q[b][t] & holding[t][b];
     end
     assign grant[t] = round_robin8(tile_offer[t], tile_above[t]);

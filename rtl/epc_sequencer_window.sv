@@ -24,14 +24,16 @@ module epc_sequencer_window (
   output logic [1:0]           tag,
   output logic [7:0]           request,
   output logic [7:0]           holding,
+  input  logic [7:0]           offer,
   input  logic [7:0]           grant,
   output logic [7:0]           read_bank,
   output logic [4:0]           read_slot,
   output logic [5:0]           read_column,
   output logic [3:0]           read_row,
-  input  logic [7:0]           share_valid,
-  input  logic [7:0][1:0]      share_tag,
-  input  logic [7:0][5:0]      share_column,
+  input  logic [7:0]           share_ahead_valid,
+  input  logic [7:0][1:0]      share_ahead_tag,
+  input  logic [7:0][5:0]      share_ahead_column,
+  input  logic [7:0]           share_ahead_high,
   input  logic [7:0][3:0]      share_row,
   input  logic [7:0]           cancel,
   output logic                 win_valid,
@@ -47,6 +49,7 @@ module epc_sequencer_window (
   logic [47:0] first_word;
   logic [47:0] own_clear;
   logic [47:0] share_match;
+  logic [47:0] share_match_q;
   logic [47:0] share_chosen;
   logic [47:0] share_clear;
   logic [47:0] restore;
@@ -75,6 +78,8 @@ module epc_sequencer_window (
   logic [1:0] walk_word;
   logic       walk_done;
   logic       walk_zero;
+  logic [3:0] walk_next_row;
+  logic [1:0] walk_next_word;
   logic       walk_step;
   logic       zero_send;
 
@@ -137,18 +142,16 @@ module epc_sequencer_window (
 
   function automatic logic [5:0] lowest6(input logic [5:0] bits);
     logic [5:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < 6; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    for (int i = 0; i < 6; i++) begin
+      seen[i] = |(bits & ((6'd1 << i) - 6'd1));
     end
     return bits & ~seen;
   endfunction
 
   function automatic logic [7:0] lowest8(input logic [7:0] bits);
     logic [7:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      seen[i] = seen[i-1] | bits[i-1];
+    for (int i = 0; i < 8; i++) begin
+      seen[i] = |(bits & ((8'd1 << i) - 8'd1));
     end
     return bits & ~seen;
   endfunction
@@ -216,28 +219,33 @@ module epc_sequencer_window (
   end
 
   // Zero walk. The tile takes no bank offer in a cycle that sends a zero
-  // word, so the walk never waits for the matcher.
-  assign walk_zero = outside(walk_row, walk_word, top, bottom, left, right);
+  // word, so the walk never waits for the matcher. walk_zero is registered
+  // for the position the walk moves to, because holding feeds the matcher's
+  // accept.
   assign walk_step = active & ~walk_done;
   assign zero_send = walk_step & walk_zero;
   assign holding   = held & {8{~zero_send}};
+
+  assign walk_next_row  = (walk_word == 2'd2) ? walk_row + 4'd1 : walk_row;
+  assign walk_next_word = (walk_word == 2'd2) ? 2'd0 : walk_word + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_row  <= '0;
       walk_word <= '0;
       walk_done <= 1'b1;
+      walk_zero <= 1'b0;
     end else if (start) begin
       walk_row  <= '0;
       walk_word <= '0;
       walk_done <= ~(start_top | start_bottom | start_left | start_right);
+      walk_zero <= outside(4'd0, 2'd0, start_top, start_bottom, start_left, start_right);
     end else if (walk_step) begin
+      walk_row  <= walk_next_row;
+      walk_word <= walk_next_word;
+      walk_zero <= outside(walk_next_row, walk_next_word, top, bottom, left, right);
       if (walk_word == 2'd2) begin
-        walk_word <= '0;
-        walk_row  <= walk_row + 4'd1;
         walk_done <= walk_row == 4'd11;
-      end else begin
-        walk_word <= walk_word + 2'd1;
       end
     end
   end
@@ -311,26 +319,38 @@ module epc_sequencer_window (
 
   // Shared reads. The same band means the same rows, so a word that another
   // tile reads now is ours when its column is one of our three and its bit
-  // is still pending. A share on the bank that the matcher grants us in this
-  // cycle is dropped, since that grant may carry the same word, and so is a
-  // share whose read loses its bank to a stream. Both tests come last because
-  // they arrive late.
+  // is still pending. The column and tag compares are made a cycle ahead on
+  // the reads of the next bank grant cycle, and cleared on a window start,
+  // when our own column changes. A share on a bank that the matcher offers us
+  // in this cycle is passed over, since an accepted offer may carry the same
+  // word. A share whose read loses its bank to a stream is dropped, and that
+  // test comes last because it arrives late.
   for (genvar b = 0; b < 8; b++) begin : g_share
     logic [2:0] word_hot;
     logic       high;
-    assign word_hot = {share_column[b] == column_after, share_column[b] == column_own,
-                       share_column[b] == column_before};
-    assign high     = share_row[b][3];
-    assign share_match[b*6 +: 6] = {word_hot[2] & high, word_hot[2] & ~high,
+    logic       same_band;
+    assign word_hot  = {share_ahead_column[b] == column_after, share_ahead_column[b] == column_own,
+                        share_ahead_column[b] == column_before};
+    assign high      = share_ahead_high[b];
+    assign same_band = share_ahead_valid[b] & (share_ahead_tag[b] == tag);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start) begin
+        share_match_q[b*6 +: 6] <= '0;
+      end else begin
+        share_match_q[b*6 +: 6] <= {word_hot[2] & high, word_hot[2] & ~high,
                                     word_hot[1] & high, word_hot[1] & ~high,
-                                    word_hot[0] & high, word_hot[0] & ~high} & pending[b*6 +: 6];
-    assign share_hit[b] = active & ~x_valid & share_valid[b] & (share_tag[b] == tag) &
-                          |share_match[b*6 +: 6];
+                                    word_hot[0] & high, word_hot[0] & ~high} & {6{same_band}};
+      end
+    end
+
+    assign share_match[b*6 +: 6]  = share_match_q[b*6 +: 6] & pending[b*6 +: 6];
+    assign share_hit[b]           = active & ~x_valid & ~offer[b] & |share_match[b*6 +: 6];
     assign share_chosen[b*6 +: 6] = share_first[b] ? share_match[b*6 +: 6] : 6'd0;
   end
 
   assign share_first = lowest8(share_hit);
-  assign share_take  = |share_first & ~|(share_first & grant) & ~|(share_first & cancel);
+  assign share_take  = |share_first & ~|(share_first & cancel);
 
   always_comb begin
     share_take_word = '0;
