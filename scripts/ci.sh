@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI steps: model checks, testbenches and mutants at both levels, the tile
+# CI steps: model checks, testbenches, coverage and mutants at both levels, the tile
 # through global placement, early sign-off of both levels, floorplan checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -23,8 +23,8 @@ step() {
 }
 
 step model python3 tests/test_model.py
-step tile_function signoff run -j 4 signoff/epc_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function &
-step top_function signoff run -j 5 signoff/leveret_epc.toml --only lock,design,bench,mutants --out build/ci/top_function &
+step tile_function signoff run -j 4 signoff/epc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function &
+step top_function signoff run -j 5 signoff/leveret_epc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function &
 step tile_place make ci-tile-place &
 wait
 
