@@ -470,8 +470,9 @@ The request, the acknowledge and the fetch cross between ``clk`` and
 ``ring_clk`` through two-flop synchronizers (``epc_sync``), and the hold
 register is stable while the request is up. The ring's synchronized reset
 also reaches the ``clk`` side, to cancel a request and to let a fetch take
-the defaults, and in the present RTL it does so without a synchronizer of its
-own, which is an open point. Paths between the two clocks are bounded to one
+the defaults. It passes a reset synchronizer of its own there, so the
+``clk`` side sees a ring reset at once and leaves it two ``clk`` edges after
+the ring has left it. Paths between the two clocks are bounded to one
 ``clk`` period with clock latency ignored and have no hold check.
 
 Resets
