@@ -33,6 +33,8 @@ module epc_instream (
 
   logic        ready_seen;
   logic        ready_q;
+  logic        ready_hold;
+  logic        valid_hold;
   logic        hold_valid;
   logic [63:0] hold_data;
 
@@ -83,23 +85,27 @@ module epc_instream (
   logic [4:0]  open_after;
 
   // Port register. in_ready leaves a word of slack so that it never depends
-  // on in_valid, which arrives late from the west edge.
-  assign occupancy = count + {3'd0, wr_full} + {3'd0, hold_valid} + {3'd0, ready_q};
+  // on in_valid, which arrives late from the west edge. in_valid and in_data
+  // go straight into plain flops, and the handshake is completed with a copy
+  // of in_ready after them.
+  assign occupancy  = count + {3'd0, wr_full} + {3'd0, hold_valid} + {3'd0, ready_q};
+  assign hold_valid = valid_hold & ready_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
       ready_q    <= 1'b0;
-      hold_valid <= 1'b0;
+      ready_hold <= 1'b0;
     end else begin
       ready_seen <= ready_seen | cfg_ready;
       ready_q    <= ready_seen & (occupancy <= 4'(DEPTH));
-      hold_valid <= in_valid & ready_q;
+      ready_hold <= ready_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    hold_data <= in_data;
+    valid_hold <= in_valid;
+    hold_data  <= in_data;
   end
 
   assign in_ready = ready_q & rst_live_n;

@@ -187,6 +187,8 @@ module epc_sequencer (
   logic [1:0][3:0]         port_d2_tile;
   logic [1:0][2:0]         port_d2_bank;
   logic [1:0][11:0]        port_x_select;
+  logic [1:0][2:0]         port_x_bank;
+  logic [1:0]              port_x_lost;
   logic [1:0][7:0]         port_x_entry;
   logic [BANKS-1:0]        wb_x_valid;
 
@@ -688,6 +690,7 @@ module epc_sequencer (
       port_o_tile[p]   <= encode12(port_pick[p]);
       port_o_bank[p]   <= port_pick_bank[p];
       port_x_select[p] <= port_d2_valid[p] ? 12'(1) << port_d2_tile[p] : 12'd0;
+      port_x_bank[p]   <= port_d2_bank[p];
       port_x_entry[p]  <= result_entry[port_d2_tile[p]];
     end
     port_a_tile  <= port_o_tile;
@@ -727,10 +730,17 @@ module epc_sequencer (
                                              win_x_entry[b];
   end
 
-  // A port writes at most one bank, so its tile succeeds when that bank goes
+  // A port writes at most one bank, so its tile succeeds unless a stream
+  // takes that bank. The stream banks are compared with the port's bank
+  // directly, because the streams sit at the ends of the spine.
+  for (genvar p = 0; p < 2; p++) begin : g_port_lost
+    assign port_x_lost[p] = (rd_valid & (rd_bank == port_x_bank[p])) |
+                            (wr_valid & (wr_bank == port_x_bank[p]));
+  end
+
   assign result_settle  = port_x_select[0] | port_x_select[1];
-  assign result_success = (port_x_select[0] & {TILES{|(wb_go & 8'h55)}}) |
-                          (port_x_select[1] & {TILES{|(wb_go & 8'haa)}});
+  assign result_success = (port_x_select[0] & {TILES{~port_x_lost[0]}}) |
+                          (port_x_select[1] & {TILES{~port_x_lost[1]}});
 
   assign stage_clear = result_success;
 

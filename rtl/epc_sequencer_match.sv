@@ -23,6 +23,8 @@ module epc_sequencer_match (
   logic [7:0][11:0] bank_above;
   logic [11:0][7:0] tile_offer;
   logic [11:0][7:0] tile_above;
+  logic [11:0][7:0] grant_q;
+  logic [7:0][11:0] bank_accepted;
   logic [7:0]       bank_taken;
 
   // Each position ORs all lower bits on its own, so the mapper builds a
@@ -94,14 +96,25 @@ module epc_sequencer_match (
     assign grant[t] = round_robin8(tile_offer[t], tile_above[t]);
   end
 
-  always_comb begin
-    bank_taken = '0;
-    for (int t = 0; t < 12; t++) begin
-      bank_taken = bank_taken | grant[t];
+  // Pointers, kept as the set of positions after the last accepted one.
+  // They move a cycle after the accept, from a copy of the grants, because
+  // the grant ends a long path from the window's pending words. The next
+  // round then still sees the old pointers, which only shifts the rotation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+    end else begin
+      grant_q <= grant;
     end
   end
 
-  // Pointers, kept as the set of positions after the last accepted one
+  for (genvar b = 0; b < 8; b++) begin : g_accepted
+    for (genvar t = 0; t < 12; t++) begin : g_tile
+      assign bank_accepted[b][t] = grant_q[t][b];
+    end
+    assign bank_taken[b] = |bank_accepted[b];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_above <= '1;
@@ -109,12 +122,12 @@ module epc_sequencer_match (
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (bank_taken[b]) begin
-          bank_above[b] <= before12(offer_q[b]);
+          bank_above[b] <= before12(bank_accepted[b]);
         end
       end
       for (int t = 0; t < 12; t++) begin
-        if (|grant[t]) begin
-          tile_above[t] <= before8(grant[t]);
+        if (|grant_q[t]) begin
+          tile_above[t] <= before8(grant_q[t]);
         end
       end
     end
