@@ -305,10 +305,12 @@ The matcher works in two steps. Every open bank offers itself to one tile
 that holds a word in it, preferring tiles that load a window of the oldest
 band because that band's rows are released only when all its windows are
 read. In the next cycle every tile accepts one of its offers. Both sides
-choose round-robin and move their pointer only on an accepted offer. A
-granted read goes to its own tile, and any other tile of the same band that
-needs the same word and has no word of its own in that cycle takes it as
-well, since every select can pick any bank. Words outside the frame are
+choose round-robin, and a pointer moves in the cycle after an accepted
+offer. A granted read goes to its own tile, and any other tile of the same
+band that needs the same word takes it as well, since every select can pick
+any bank. A tile takes no shared word on a bank that offers itself to that
+tile in the same cycle, nor in the first cycle of its window. These cases
+only lose chances to share, and the order of a window's words is free. Words outside the frame are
 walked in index order and sent as zeros with an all-zero select and no bank
 read.
 
