@@ -19,16 +19,7 @@ set nonscan_flops {}
 # Placement
 set place_density 0.64
 
-# Clock tree and repair
-set clock_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_tree_args {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+# Timing repair
 set setup_margin 10
 set hold_margin 10
 set max_utilization 70
-
-# Routing
-set layer_adjustment 0.25
-
-# Finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -103,6 +103,17 @@ proc flow_check_placement {} {
   }
 }
 
+# Clock latency and skew, one corner at a time
+proc flow_clock_report {level stage} {
+  set report build/$level/reports/$stage.clock.rpt
+  file mkdir [file dirname $report]
+  file delete $report
+  foreach role $::flow_roles {
+    report_clock_latency -scenes $role >> $report
+    report_clock_skew -setup -scenes $role >> $report
+  }
+}
+
 proc flow_save {level stage} {
   write_db build/$level/$stage.odb
 }
