@@ -43,6 +43,10 @@ proc top_scan_thread {start flops end} {
   }
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
+  } else {
+    # The net keeps driving the first top flop. It loses the port's name, which
+    # a written netlist would otherwise read as a second driver of the port.
+    $old rename "[regsub -all {[^A-Za-z0-9]+} $end _]chain"
   }
   $bterm connect $previous
 }
