@@ -41,3 +41,4 @@ FORCE:
 
 include flow/epc_tile.mk
 -include flow/leveret_epc.mk
+-include flow/checks.mk
