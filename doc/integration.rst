@@ -131,10 +131,10 @@ selects the scan inputs and opens every clock gate. Shift runs at 200 MHz on
 both clocks, with 2.5 ns budgets on every scan port, and in the functional
 mode ``scan_en`` must be held low.
 
-Each tile chain holds 1,975 or 1,976 flops, as the tile's placement reports,
-so chains 0 to 11 hold about 7,900 tile flops each plus the top's share. The
-top's shares are set when the top is placed. The synchronizers are on no
-chain.
+Each tile chain holds 1,974 flops in the placement that the scan shift check
+(``scripts/scan_shift.sh``) last traced, so chains 0 to 11 hold 7,896 tile
+flops each plus the top's share. The top's shares are set when the top is
+placed. The synchronizers are on no chain.
 
 Hand-off views
 --------------
