@@ -144,6 +144,10 @@ module epc_tile_tb;
     end
   endtask
 
+  // Counters that fail reports
+  longint edge_count = 0;
+  int done_count = 0;
+
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (cycle %0d, %0d blocks back)", test, message, edge_count, done_count);
     failed = 1'b1;
@@ -151,7 +155,6 @@ module epc_tile_tb;
   endtask
 
   // Edge count and the reset seen by the last edge
-  longint edge_count = 0;
   logic reset_edge = 1'b1;
   always @(posedge clk) begin
     edge_count++;
@@ -163,7 +166,6 @@ module epc_tile_tb;
   // rising edge when wb_ready is set now
   int expected[$];
   int row = 0;
-  int done_count = 0;
   int mismatches = 0;
   longint row0_edge [MAX_BLOCKS * 2];
   logic waiting = 1'b0;
