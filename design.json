@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=w8",
       "+test=w24",
+      "+test=w16",
       "+test=h1h4",
       "+test=out80",
       "+test=backpressure",

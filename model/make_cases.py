@@ -38,6 +38,17 @@ TOP_CASES = [
     ("w24", 24, [
         ("random", {"W": 24, "H": 6}),
     ]),
+    # The update lands in mid-frame, so tiles change configuration back to back
+    ("w16", 16, [
+        ("random", {"W": 16, "H": 9}),
+        ("random", dict(KERNEL_WIDE, W=16, H=3)),
+    ]),
+    # The long stall in band 6 holds the write-backs of bands 8 and 9, so
+    # stalled tiles take windows of band 10 with the new configuration
+    ("backpressure", 10, [
+        ("random", {"W": 8, "H": 10}),
+        ("random", dict(KERNEL_WIDE, W=8, H=2)),
+    ]),
     ("w48", 48, [
         ("random", {}),
     ]),

@@ -550,9 +550,10 @@ module leveret_epc_tb;
       "workload": begin case_name = "w48"; cycle_limit = 12000; end
       "w8": begin case_name = "w8"; cycle_limit = 6000; end
       "w24": begin case_name = "w24"; cycle_limit = 6000; end
+      "w16": begin case_name = "w16"; cycle_limit = 8000; end
       "h1h4": begin case_name = "h1h4"; cycle_limit = 14000; end
       "out80": begin case_name = "w48"; cycle_limit = 12000; ready_mode = READY_80; end
-      "backpressure": begin case_name = "w8"; cycle_limit = 20000; ready_mode = READY_BACKPRESSURE; in_gaps = 1'b1; end
+      "backpressure": begin case_name = "backpressure"; cycle_limit = 20000; ready_mode = READY_BACKPRESSURE; in_gaps = 1'b1; end
       "cfgmix": begin case_name = "cfgmix"; cycle_limit = 20000; end
       "ring": begin case_name = "ring"; cycle_limit = 20000; end
       "clkreset": begin case_name = "clkreset"; cycle_limit = 12000; end
@@ -599,7 +600,7 @@ module leveret_epc_tb;
     int last;
     $display("FIGURE cycles %0d", cycle);
     if (ring_retries != 0) $display("ring updates sent again while busy: %0d", ring_retries);
-    if (test != "workload" && test != "w8" && test != "w24" && test != "h1h4" && test != "out80") return;
+    if (test != "workload" && test != "w8" && test != "w16" && test != "w24" && test != "h1h4" && test != "out80") return;
     lowest = 1.0e9;
     first = 0;
     while (first < frames) begin
