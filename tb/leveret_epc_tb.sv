@@ -398,6 +398,9 @@ module leveret_epc_tb;
     while (f < frames) begin
       ring_send(cfg_images[f], RING_BITS, 1'b0);
       wait_output_started(last);
+      // An update goes to the frame after the one being counted, so with
+      // input gaps we wait until the input has reached frame f - 1
+      wait (in_index > frame_start[f - 1]);
       ring_wait(4);
       ring_commit(cfg_images[f], $sformatf("the update of frame %0d", f));
       last = f;
