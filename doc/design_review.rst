@@ -81,20 +81,21 @@ Findings of the first review
      - Two stacked SRAM pairs on each side of the network core left too few
        M4 tracks for about 1,460 crossing wires.
      - One row of four SRAM pairs on the spine's centre line.
-     - Global route of the first top placement, ``runs/`` record of the top.
+     - Global route of the first top placement (``runs/top_first_placement.rst``).
    * - R9
      - major
      - An 80 um tile at 58% could not hold the estimated cell area.
      - The tile is sized from its first synthesis.
-     - First tile synthesis and placement, ``runs/`` record of the tile.
+     - First tile synthesis and placement (``runs/tile_synthesis.rst``).
    * - R10
      - minor
      - The SRAM's 50 ps input hold at FF fails when its inputs are clocked
        together with their registers.
      - The SRAM clock pins are clocked later than their registers, or the
        inputs get delay cells.
-     - Hold at FF on the SRAM inputs after the first top clock tree (not
-       run yet).
+     - Hold at FF on the SRAM inputs in ``scripts/flat_timing.tcl`` after
+       the first top clock tree. Before the tree it reads -16.6 ps on
+       ``wd_in``, as the case predicts.
 
 Findings of the second review
 -----------------------------
