@@ -10,6 +10,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# scan_en is held low in functional operation, since it reaches every flop and the shift
+# paths are timed in the shift mode
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

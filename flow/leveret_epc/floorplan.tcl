@@ -111,17 +111,23 @@ source $::kit_dir/openRoad/make_tracks.tcl
 
 # Tiles
 # The south row keeps its pins on its north edge and the north row is mirrored about x, so every
-# tile pin faces the spine.
+# tile pin faces the spine. Along that edge a tile has its control and scan pins at the west end,
+# then wb_* and win_* at the east end. The win_* and wb_* wires run to the network core at the
+# centre of the spine, so tiles east of the centre are also mirrored about y to turn that end
+# towards the core. This keeps about a tile width off the one-cycle crossing to the far tiles.
+set centre_x [expr {$die_w / 2}]
 foreach {index inst} $tiles {
   set column [expr {$index % 6}]
   set x [expr {[on_grid [expr {$margin + $column * $tile_pitch}] $x_grid] / double($dbu)}]
+  set east [expr {$x + $tile_w / 2 > $centre_x}]
   if {$index < 6} {
     set y [expr {[on_grid $margin $row_h] / double($dbu)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set orientation [expr {$east ? "MY" : "R0"}]
   } else {
     set y [expr {[on_grid [expr {$die_h - $margin - $tile_h}] $row_h] / double($dbu)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
+    set orientation [expr {$east ? "R180" : "MX"}]
   }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 # SRAM pairs
@@ -135,7 +141,6 @@ foreach {index inst} $tiles {
 set crossing_reach 330.0
 set register_channel 20.0
 set pair_w [expr {2 * $sram_w + $register_channel}]
-set centre_x [expr {$die_w / 2}]
 set far_tile_edge [expr {$channel / 2 + 2 * $tile_pitch}]
 set outer_offset [expr {$crossing_reach - $far_tile_edge}]
 set inner_offset [expr {$outer_offset - $pair_w - $channel}]
@@ -174,16 +179,43 @@ foreach tie [list $::kit_tie_low $::kit_tie_high] {
 
 # Keep-outs
 # Rows are cut 2 um around every macro, and a hard blockage over each tile and its halo keeps
-# cells off it. The channels between tiles keep their rows.
+# cells off it. The channels between tiles keep their rows. The blockage also runs on to the
+# die edge behind each tile. A cell in that strip reaches the spine only through the tile, and
+# the global router, which sees the tiles blocked up to M7, then drove such nets straight
+# across them.
 set halo 2.0
 set halo_dbu [expr {round($halo * $dbu)}]
+set die [$block getDieArea]
 foreach inst [dict values $tiles] {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+  set bottom [expr {[$box yMin] - $halo_dbu}]
+  set top [expr {[$box yMax] + $halo_dbu}]
+  if {[$box yMax] < [$die yMax] / 2} {
+    set bottom [$die yMin]
+  } else {
+    set top [$die yMax]
+  }
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] $bottom [expr {[$box xMax] + $halo_dbu}] $top
 }
 tapcell -distance 25 -tapcell_master $::kit_tap_cell -endcap_master $::kit_tap_cell \
   -halo_width_x $halo -halo_width_y $halo
+
+# The strips behind the tiles keep their rows, so tapcell fills them too. Those taps serve no
+# cell and stand on blocked sites, which the legality check refuses, so they go.
+set blocked {}
+foreach blockage [$block getBlockages] {
+  lappend blocked [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::kit_tap_cell} continue
+  set box [$inst getBBox]
+  foreach other $blocked {
+    if {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin] && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
 
 # Pins
 # clk enters at the south-west corner beside the clock generator. The streams sit on the spine
@@ -191,7 +223,9 @@ tapcell -distance 25 -tapcell_master $::kit_tap_cell -endcap_master $::kit_tap_c
 # south channel. Scan pins use the south channels, since the tiles block M5 at that edge.
 set spine_low [expr {$margin + $tile_h}]
 set spine_high [expr {$die_h - $margin - $tile_h}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$margin / 2}] 0] -pin_size {0.024 0.4}
+set clock_pin_h 0.4
+place_pin -pin_name clk -layer M5 -location [list [expr {$margin / 2}] [expr {$clock_pin_h / 2}]] \
+  -pin_size [list 0.024 $clock_pin_h]
 set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [lmap port [get_ports {in_valid in_data[*] in_ready}] {get_full_name $port}]
 set_io_pin_constraint -region right:$spine_low-$spine_high \

@@ -11,14 +11,19 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 top_scan_stitch
 
-# Port buffers and electrical repair
+# Port buffers and electrical repair. Both skip nets under case analysis, so scan_en is
+# released for them, since shift needs its buffer tree too.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legal placement
-detailed_placement
+# Repair puts repeaters along the nets' Steiner trees, which cross the tiles. The search for a
+# legal site reaches 70 um, so that one from the middle of a tile gets out of it.
+detailed_placement -max_displacement {70 70}
 optimize_mirroring
 estimate_parasitics -placement
 
