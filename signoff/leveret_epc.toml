@@ -25,3 +25,10 @@ name = "epc_tile"
 lef = "build/epc_tile/views/epc_tile.lef"
 gds = "build/epc_tile/final.gds"
 lib = { slow = "build/epc_tile/views/epc_tile_slow.lib", typical = "build/epc_tile/views/epc_tile_typical.lib", fast = "build/epc_tile/views/epc_tile_fast.lib" }
+
+# Scan is stitched on the placed database, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops before placement and stitches the chains after global placement"
