@@ -34,23 +34,28 @@ repair_clock_nets
 # at SS to those registers, so one is placed and hold repair adds delay on the inputs for the rest.
 top_attach_sram_clocks $srams 10 1 BUFx2_ASAP7_75t_R
 global_connect
-detailed_placement
+detailed_placement -max_displacement {70 70}
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 flow_read_sdc $sdc
 estimate_parasitics -placement
 
-# Timing repair: setup, then hold at both corners
-repair_timing -setup -setup_margin 10 -max_utilization 70
+# The tree as built, before repair
+set reports build/$level/reports
+flow_report $level 3_cts.tree
+top_clock_report $reports/3_cts.tree.insertion.rpt $srams $tile_latency
+flow_save $level 3_cts.tree
+
+# Timing repair: setup on the worst paths, then hold at both corners
+repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 0
 repair_timing -hold -hold_margin 10 -max_utilization 70
-detailed_placement
+detailed_placement -max_displacement {70 70}
 global_connect
 estimate_parasitics -placement
 
 # Reports
 flow_report $level 3_cts
-set reports build/$level/reports
 top_clock_report $reports/3_cts.insertion.rpt $srams $tile_latency
 foreach corner $::flow_roles {
   report_clock_latency -clocks clk -scenes $corner -include_internal_latency >> $reports/3_cts.insertion.rpt
