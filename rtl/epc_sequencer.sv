@@ -80,9 +80,14 @@ module epc_sequencer (
   logic [19:0]  frame_rows;
   logic [19:0]  frame_rows_kept;
   logic [19:0]  frame_rows_left;
+  logic [5:0]   frame_rows_over;
   logic         row_done_q;
   logic         frame_end_q;
+  logic         band_end_q;
+  logic         rows_ok_now;
+  logic         rows_ok_next;
   logic [19:0]  rows_needed;
+  logic [19:0]  rows_needed_next;
   logic         rows_ok;
   logic [15:0]  bands_left;
   logic         band_first;
@@ -186,6 +191,7 @@ module epc_sequencer (
   logic [1:0]              port_d2_valid;
   logic [1:0][3:0]         port_d2_tile;
   logic [1:0][2:0]         port_d2_bank;
+  logic [1:0][11:0]        port_d2_select;
   logic [1:0][11:0]        port_x_select;
   logic [1:0][2:0]         port_x_bank;
   logic [1:0]              port_x_lost;
@@ -208,12 +214,17 @@ module epc_sequencer (
   logic [3:0][5:0]         read_count;
   logic [1:0]              release_ptr;
   logic [4:0]              release_credit;
+  logic [4:0]              credit_kept;
+  logic [4:0]              credit_added;
   logic                    release_now;
   logic [TILES-1:0]        read_done;
   logic [TILES-1:0][1:0]   read_done_tag;
   logic [TILES-1:0]        read_done_pick;
   logic                    read_event;
   logic [1:0]              read_event_tag;
+  logic                    table_open;
+  logic [2:0]              table_band;
+  logic [3:0]              table_rows;
   logic [7:0]              write_valid;
   logic [7:0][5:0]         write_width;
   logic [7:0][5:0]         write_count;
@@ -246,14 +257,17 @@ module epc_sequencer (
     return lowest12(bits);
   endfunction
 
+  // The terms are merged as a tree, because the area mapping keeps a chain
+  // as it is written.
   function automatic logic [5:0] select_field(input logic [11:0] select,
                                               input logic [11:0][5:0] field);
-    logic [5:0] value;
-    value = '0;
+    logic [11:0][5:0] term;
     for (int t = 0; t < 12; t++) begin
-      value = value | (select[t] ? field[t] : 6'd0);
+      term[t] = select[t] ? field[t] : 6'd0;
     end
-    return value;
+    return ((term[0] | term[1]) | (term[2] | term[3])) |
+           ((term[4] | term[5]) | (term[6] | term[7])) |
+           ((term[8] | term[9]) | (term[10] | term[11]));
   endfunction
 
   function automatic logic [3:0] encode12(input logic [11:0] hot);
@@ -307,9 +321,14 @@ module epc_sequencer (
   end
 
   // Frame position. The row test is registered and is cleared for the
-  // cycle after each band end, when rows_needed moves on. Rows are counted
-  // a cycle late and the frame's rows are taken off a cycle after its end,
-  // which only delays the next frame's start.
+  // cycle after each band end. Rows are counted a cycle late and the frame's
+  // rows are taken off a cycle after its end, which only delays the next
+  // frame's start.
+  //
+  // rows_needed and bands_left move on a cycle after the band end, away
+  // from the wide fanout of issue, and the row test of that cycle compares
+  // with the next band's need instead. A band has at least eight blocks, so
+  // the next band end is always later.
   assign first_block      = column == 6'd0;
   assign band_end         = issue & column_last;
   assign frame_end        = band_end & band_last;
@@ -320,8 +339,15 @@ module epc_sequencer (
   assign distance_ok = (issue_band - out_band_q) <= 3'd5;
   assign block_ready = rows_ok & tables_free & distance_ok;
 
+  assign rows_ok_now  = frame_rows >= rows_needed;
+  assign rows_ok_next = frame_rows >= rows_needed_next;
+
+  // At a frame end the last band holds at least eight of the 24 input row
+  // slots, so at most 16 rows of the next frame are in. We subtract the
+  // frame's rows in the low six bits only, to keep the adder short.
   assign frame_rows_kept = frame_rows + 20'(row_done_q);
-  assign frame_rows_left = frame_rows_kept - height_rows;
+  assign frame_rows_over = frame_rows_kept[5:0] - height_rows[5:0];
+  assign frame_rows_left = 20'(frame_rows_over);
 
   always_comb begin
     if (height == 16'd1) begin
@@ -342,6 +368,7 @@ module epc_sequencer (
       frame_rows  <= '0;
       row_done_q  <= 1'b0;
       frame_end_q <= 1'b0;
+      band_end_q  <= 1'b0;
       rows_needed <= '0;
       rows_ok     <= 1'b0;
       bands_left  <= '0;
@@ -354,8 +381,9 @@ module epc_sequencer (
     end else begin
       row_done_q  <= row_done;
       frame_end_q <= frame_end;
+      band_end_q  <= band_end;
       frame_rows  <= frame_end_q ? frame_rows_left : frame_rows_kept;
-      rows_ok    <= (frame_state == FRAME_RUN) & ~band_end & (frame_rows >= rows_needed);
+      rows_ok     <= (frame_state == FRAME_RUN) & ~band_end & (band_end_q ? rows_ok_next : rows_ok_now);
 
       case (frame_state)
         FRAME_START: begin
@@ -381,17 +409,24 @@ module epc_sequencer (
               frame       <= frame + 4'd1;
               frame_state <= FRAME_START;
             end else begin
-              bands_left  <= bands_left - 16'd1;
               band_last   <= next_band_last;
-              rows_needed <= next_band_last ? height_rows : rows_needed + 20'd8;
             end
           end else if (issue) begin
             column      <= column + 6'd1;
             column_last <= next_column_last;
           end
+          if (band_end_q && !band_first) begin
+            bands_left  <= bands_left - 16'd1;
+            rows_needed <= rows_needed_next;
+          end
         end
       endcase
     end
+  end
+
+  // The next band's row need, from the registers of the band before
+  always_ff @(posedge clk) begin
+    rows_needed_next <= next_band_last ? height_rows : rows_needed + 20'd8;
   end
 
   always_ff @(posedge clk) begin
@@ -660,13 +695,14 @@ module epc_sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_above    <= '1;
-      port_o_valid  <= '0;
-      port_o_hot    <= '0;
-      port_a_valid  <= '0;
-      port_d1_valid <= '0;
-      port_d2_valid <= '0;
-      wb_x_valid    <= '0;
+      port_above     <= '1;
+      port_o_valid   <= '0;
+      port_o_hot     <= '0;
+      port_a_valid   <= '0;
+      port_d1_valid  <= '0;
+      port_d2_valid  <= '0;
+      port_d2_select <= '0;
+      wb_x_valid     <= '0;
     end else begin
       port_o_hot <= '0;
       for (int p = 0; p < 2; p++) begin
@@ -679,6 +715,9 @@ module epc_sequencer (
       port_a_valid  <= port_o_valid;
       port_d1_valid <= port_a_valid;
       port_d2_valid <= port_d1_valid;
+      for (int p = 0; p < 2; p++) begin
+        port_d2_select[p] <= port_d1_valid[p] ? 12'(1) << port_d1_tile[p] : 12'd0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         wb_x_valid[b] <= port_d2_valid[b % 2] & (port_d2_bank[b % 2] == 3'(b));
       end
@@ -689,7 +728,7 @@ module epc_sequencer (
     for (int p = 0; p < 2; p++) begin
       port_o_tile[p]   <= encode12(port_pick[p]);
       port_o_bank[p]   <= port_pick_bank[p];
-      port_x_select[p] <= port_d2_valid[p] ? 12'(1) << port_d2_tile[p] : 12'd0;
+      port_x_select[p] <= port_d2_select[p];
       port_x_bank[p]   <= port_d2_bank[p];
       port_x_entry[p]  <= result_entry[port_d2_tile[p]];
     end
@@ -721,7 +760,10 @@ module epc_sequencer (
   assign bank_access       = stream_hit | wb_x_valid | win_x_valid;
   assign bank_write        = in_hit | wb_go;
   assign bank_input_select = in_hit;
-  assign port_stage_select = port_x_select;
+
+  // The write-back network registers the staged word a cycle ahead, so it
+  // takes the select of the cycle before the bank grant.
+  assign port_stage_select = port_d2_select;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_address
     assign bank_address[b] = out_hit[b]    ? rd_entry :
@@ -743,6 +785,22 @@ module epc_sequencer (
                           (port_x_select[1] & {TILES{~port_x_lost[1]}});
 
   assign stage_clear = result_success;
+
+  // Band table entries are opened a cycle after the band's first block
+  // issues, to keep them off the wide fanout of issue. No window of the band
+  // can be read or written back that soon.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_open <= 1'b0;
+    end else begin
+      table_open <= issue & first_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_band <= issue_band;
+    table_rows <= release_rows;
+  end
 
   // Windows read, counted one tile per cycle
   assign read_done_pick = lowest12(read_done);
@@ -771,7 +829,10 @@ module epc_sequencer (
     end
   end
 
-  assign release_now = read_valid[release_ptr] & (read_count[release_ptr] == read_width[release_ptr]);
+  // Both credit sums are formed beside the release test, which picks one
+  assign release_now  = read_valid[release_ptr] & (read_count[release_ptr] == read_width[release_ptr]);
+  assign credit_kept  = release_credit - ((release_credit != 5'd0) ? 5'd1 : 5'd0);
+  assign credit_added = credit_kept + 5'(read_rows[release_ptr]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -781,9 +842,9 @@ module epc_sequencer (
       release_credit <= '0;
       row_release    <= 1'b0;
     end else begin
-      if (issue && first_block) begin
-        read_valid[issue_band[1:0]] <= 1'b1;
-        read_count[issue_band[1:0]] <= '0;
+      if (table_open) begin
+        read_valid[table_band[1:0]] <= 1'b1;
+        read_count[table_band[1:0]] <= '0;
       end
       if (read_event) begin
         read_count[read_event_tag] <= read_count[read_event_tag] + 6'd1;
@@ -792,16 +853,15 @@ module epc_sequencer (
         read_valid[release_ptr] <= 1'b0;
         release_ptr             <= release_ptr + 2'd1;
       end
-      release_credit <= release_credit + (release_now ? 5'(read_rows[release_ptr]) : 5'd0) -
-                        ((release_credit != 5'd0) ? 5'd1 : 5'd0);
+      release_credit <= release_now ? credit_added : credit_kept;
       row_release    <= release_credit != 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && first_block) begin
-      read_width[issue_band[1:0]] <= width;
-      read_rows[issue_band[1:0]]  <= release_rows;
+    if (table_open) begin
+      read_width[table_band[1:0]] <= width;
+      read_rows[table_band[1:0]]  <= table_rows;
     end
   end
 
@@ -827,9 +887,9 @@ module epc_sequencer (
       band_ready  <= 1'b0;
     end else begin
       block_event <= |block_pick;
-      if (issue && first_block) begin
-        write_valid[issue_band] <= 1'b1;
-        write_count[issue_band] <= '0;
+      if (table_open) begin
+        write_valid[table_band] <= 1'b1;
+        write_count[table_band] <= '0;
       end
       if (block_event) begin
         write_count[block_event_band] <= write_count[block_event_band] + 6'd1;
@@ -843,8 +903,8 @@ module epc_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (issue && first_block) begin
-      write_width[issue_band] <= width;
+    if (table_open) begin
+      write_width[table_band] <= width;
     end
   end
 

@@ -41,8 +41,11 @@ module epc_sequencer_result (
   assign head_band   = queue_band[read_ptr];
   assign head_column = queue_column[read_ptr];
 
+  // The free entry at write_ptr takes the offered block every cycle and
+  // keeps it when push moves the pointer on, so the write does not wait for
+  // the tile pick.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!full) begin
       queue_band[write_ptr]   <= push_band;
       queue_column[write_ptr] <= push_column;
     end

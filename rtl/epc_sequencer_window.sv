@@ -70,6 +70,10 @@ module epc_sequencer_window (
 
   // Request registers
   logic [7:0] held;
+  logic [7:0] start_held;
+  logic [7:0] held_more;
+  logic [7:0] taken;
+  logic [7:0] restore_bank;
   logic [7:0] request_q;
   logic [7:0] mask_q;
 
@@ -77,7 +81,7 @@ module epc_sequencer_window (
   logic [3:0] walk_row;
   logic [1:0] walk_word;
   logic       walk_done;
-  logic       walk_zero;
+  logic       walk_last;
   logic [3:0] walk_next_row;
   logic [1:0] walk_next_word;
   logic       walk_step;
@@ -87,6 +91,7 @@ module epc_sequencer_window (
   logic       granted;
   logic [5:0] own_word;
   logic [2:0] grant_bank;
+  logic [1:0] zero_word;
 
   // Decode stage 1
   logic       d1_valid;
@@ -184,12 +189,30 @@ module epc_sequencer_window (
     end
   end
 
-  // Requests. A word cleared in the last cycle is still in request_q, so
-  // the bank it came from is masked for one cycle.
+  // Banks that hold a pending word. held is a register kept equal to the OR
+  // of each bank's pending bits, because it starts the matcher's accept. An
+  // own grant and a share never meet on one bank and each clears one word,
+  // so a bank stays held when it had a second word or lost none.
   for (genvar b = 0; b < 8; b++) begin : g_held
-    assign held[b] = |pending[b*6 +: 6];
+    assign start_held[b] = |start_pending[b*6 +: 6];
+    assign held_more[b]  = |(pending[b*6 +: 6] & ~first_word[b*6 +: 6]);
+    assign taken[b]      = grant[b] | (share_first[b] & ~cancel[b]);
   end
 
+  assign restore_bank = x_cancel ? 8'(1) << x_bank : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (start) begin
+      held <= start_held;
+    end else begin
+      held <= held_more | (held & ~taken) | restore_bank;
+    end
+  end
+
+  // Requests. A word cleared in the last cycle is still in request_q, so
+  // the bank it came from is masked for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
@@ -219,38 +242,41 @@ module epc_sequencer_window (
   end
 
   // Zero walk. The tile takes no bank offer in a cycle that sends a zero
-  // word, so the walk never waits for the matcher. walk_zero is registered
-  // for the position the walk moves to, because holding feeds the matcher's
-  // accept.
+  // word, so the walk never waits for the matcher. zero_send is registered
+  // from the position the walk moves to, because holding feeds the matcher's
+  // accept, and it falls when the walk stops.
   assign walk_step = active & ~walk_done;
-  assign zero_send = walk_step & walk_zero;
   assign holding   = held & {8{~zero_send}};
 
   assign walk_next_row  = (walk_word == 2'd2) ? walk_row + 4'd1 : walk_row;
   assign walk_next_word = (walk_word == 2'd2) ? 2'd0 : walk_word + 2'd1;
+  assign walk_last      = (walk_word == 2'd2) & (walk_row == 4'd11);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_row  <= '0;
       walk_word <= '0;
       walk_done <= 1'b1;
-      walk_zero <= 1'b0;
+      zero_send <= 1'b0;
     end else if (start) begin
       walk_row  <= '0;
       walk_word <= '0;
       walk_done <= ~(start_top | start_bottom | start_left | start_right);
-      walk_zero <= outside(4'd0, 2'd0, start_top, start_bottom, start_left, start_right);
+      zero_send <= outside(4'd0, 2'd0, start_top, start_bottom, start_left, start_right);
     end else if (walk_step) begin
       walk_row  <= walk_next_row;
       walk_word <= walk_next_word;
-      walk_zero <= outside(walk_next_row, walk_next_word, top, bottom, left, right);
-      if (walk_word == 2'd2) begin
-        walk_done <= walk_row == 4'd11;
-      end
+      walk_done <= walk_last;
+      zero_send <= ~walk_last & outside(walk_next_row, walk_next_word, top, bottom, left, right);
+    end else begin
+      zero_send <= 1'b0;
     end
   end
 
-  // Decode stage 1
+  // Decode stage 1. A grant and a zero word never meet, so the word column
+  // is the OR of both, and it is unused in a cycle that has neither.
+  assign zero_word = zero_send ? walk_word : 2'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
@@ -262,7 +288,7 @@ module epc_sequencer_window (
   always_ff @(posedge clk) begin
     d1_zero     <= zero_send;
     d1_bank     <= grant_bank;
-    d1_word     <= granted ? {own_word[5] | own_word[4], own_word[3] | own_word[2]} : walk_word;
+    d1_word     <= {own_word[5] | own_word[4], own_word[3] | own_word[2]} | zero_word;
     d1_high     <= own_word[5] | own_word[3] | own_word[1];
     d1_zero_row <= walk_row;
   end
@@ -362,7 +388,11 @@ module epc_sequencer_window (
     end
   end
 
-  assign share_clear = share_take ? share_chosen : '0;
+  // share_first is one-hot, so a share is cleared by its own bank's cancel
+  // alone, which keeps the late cancel off a wide fanout.
+  for (genvar b = 0; b < 8; b++) begin : g_share_clear
+    assign share_clear[b*6 +: 6] = share_chosen[b*6 +: 6] & {6{~cancel[b]}};
+  end
 
   // Pending words
   always_ff @(posedge clk) begin
@@ -375,8 +405,9 @@ module epc_sequencer_window (
     end
   end
 
-  // Window state
-  assign finished = active & ~start & walk_done & ~|pending & ~d1_valid & ~d2_valid & ~x_valid;
+  // Window state. A tile is chosen only while its window unit is idle, so
+  // finished needs no start term and stays off the issue path.
+  assign finished = active & walk_done & ~|pending & ~d1_valid & ~d2_valid & ~x_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
