@@ -250,7 +250,9 @@ unit                        what it does
 ``epc_sequencer_result``    up to four blocks of one tile awaiting write-back, and the
                             output area address of its staged word (12 instances)
 ``epc_readnet``             twelve one-hot 8-to-1 selects from the bank read registers
-``epc_wbnet``               a staging register per tile and the write data of each bank
+``epc_wbnet``               a staging register per tile, two write-back port data
+                            registers loaded the cycle before the grant, and the write
+                            data of each bank
 ``epc_outstream``           raster reads of the output area into an 8-word FIFO and the
                             output register
 ``epc_ring``                ``ring_clk`` shift register, hold register and status
