@@ -14,7 +14,7 @@ SIGNOFF := signoff
 PYTHON_EXE ?= python3
 
 .PHONY: all FORCE
-all: tile-place
+all: tile-finish tile-views
 
 # Gunzipped kit Liberty, read by Yosys and OpenROAD
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM

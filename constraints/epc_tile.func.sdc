@@ -22,32 +22,34 @@ if {![info exists ::views_undriven_clock]} {
 }
 set_load 10 [all_outputs]
 
-# Port budgets, from the mean clock arrival at the tile's registers
+# Port budgets, from the mean clock arrival at the tile's registers. The flow's hold repair sets
+# flow_port_hold_margin to take that much off every minimum input delay, as margin for port paths.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set early [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
 
 # The bank read register reaches win_* in one cycle: 85 ps clock to output, 60 ps select and up to 175 ps of
 # repeated wire at SS, with OCV, 100 ps of skew and margin, leave the tile about 290 ps of the 889 ps.
 # At FF the register and the select alone take at least 40 ps, which spares the inputs hold buffers.
 set window_inputs [get_ports {win_valid win_index[*] win_data[*] win_apply}]
 set_input_delay {*}$outside -max 600 $window_inputs
-set_input_delay {*}$outside -min 40 $window_inputs
+set_input_delay {*}$outside -min [expr {40 + $early}] $window_inputs
 
 # Write-back and window handshake, registered on the top side with the same distance
 set writeback_outputs [get_ports {wb_valid wb_row[*] wb_data[*] win_free}]
 set_output_delay {*}$outside -max 600 $writeback_outputs
 set_output_delay {*}$outside -min 0 $writeback_outputs
 set_input_delay {*}$outside -max 600 [get_ports wb_ready]
-set_input_delay {*}$outside -min 0 [get_ports wb_ready]
+set_input_delay {*}$outside -min $early [get_ports wb_ready]
 
 # Configuration load and the reset, synchronized in the top
 set control_inputs [get_ports {cfg_load cfg_data rst_n}]
 set_input_delay {*}$outside -max 600 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $early $control_inputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 600 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $early $scan_inputs
 set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -22,11 +22,13 @@ if {![info exists ::views_undriven_clock]} {
 }
 set_load 10 [all_outputs]
 
-# Port budgets, half the shift period on every port
+# Port budgets, half the shift period on every port. The flow's hold repair sets
+# flow_port_hold_margin to take that much off the minimum input delay, as margin for port paths.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set early [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $early $inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -3,7 +3,7 @@ TILE := build/epc_tile
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/epc_tile.json"))["files"]))')
 TILE_PERIOD_PS := 889
 TILE_LIB := flow/lib/kit.tcl flow/lib/setup.tcl
-TILE_SETUP := $(TILE_LIB) flow/epc_tile/setup.tcl constraints/epc_tile.func.sdc
+TILE_SETUP := $(TILE_LIB) flow/epc_tile/setup.tcl constraints/epc_tile.func.sdc constraints/epc_tile.shift.sdc
 TILE_RUN = $(OPENROAD) -log $(TILE)/logs/$(1).log flow/epc_tile/$(1).tcl
 
 .PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route tile-finish tile-views ci-tile-place

@@ -33,12 +33,15 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 flow_read_sdc $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_clock_report $level 3_cts
 
-# Timing repair: setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# The clones share their gate's enable and test enable nets, which now reach further
+flow_repair_design
+
+# Timing repair at both corners and in both modes
+flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin $port_hold_margin $max_utilization
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -18,9 +18,8 @@ pin_access
 global_route -congestion_report_file build/$level/reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+flow_repair_design
+flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin $port_hold_margin $max_utilization
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -1,6 +1,7 @@
 # epc_tile settings by stage
 set level epc_tile
 set sdc constraints/epc_tile.func.sdc
+set shift_sdc constraints/epc_tile.shift.sdc
 
 # Floorplan: cell area after scan, plus expected growth from port buffers, repair and taps, at 58%
 set utilization 0.58
@@ -22,4 +23,5 @@ set place_density 0.64
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+set port_hold_margin 10
 set max_utilization 70

@@ -5,14 +5,20 @@ source flow/epc_tile/setup.tcl
 # Several corners in one session would give every view the slow clock to output
 set role $::env(VIEW_ROLE)
 set stage $::env(VIEW_STAGE)
+set built_tree [expr {$stage ne "2_place"}]
 read_db build/$level/$stage.odb
 flow_read_liberty [list $role]
 set ::views_undriven_clock 1
+set ::clock_tree_built $built_tree
 flow_read_sdc $sdc
 flow_set_rc
 
-if {[file exists build/$level/reports/$stage.spef]} {
-  read_spef build/$level/reports/$stage.spef
+# The models carry the tile's own clock insertion once it has a tree
+if {$built_tree} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists build/$level/${stage}_$role.spef]} {
+  read_spef build/$level/${stage}_$role.spef
 } else {
   estimate_parasitics -placement
 }

@@ -103,6 +103,36 @@ proc flow_check_placement {} {
   }
 }
 
+# Electrical repair. Repair skips nets under case analysis, so scan_en is released for it,
+# since shift needs its tree too.
+proc flow_repair_design {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Timing repair in both modes. Hold in scan shift comes first, since its ports have no
+# minimum delay and its repair does not see the functional setup paths. Setup repair then keeps
+# those buffers, and functional hold follows. In the functional mode the constraints take
+# port_margin off every minimum input delay (flow_port_hold_margin), since the flow times both
+# corners against one reference register, which at FF can sit later than the one that FF alone
+# would pick.
+proc flow_repair_timing {func_sdc shift_sdc setup_margin hold_margin port_margin max_utilization} {
+  flow_read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+  set ::flow_port_hold_margin $port_margin
+  flow_read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+  unset ::flow_port_hold_margin
+  flow_read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Clock latency and skew, one corner at a time
 proc flow_clock_report {level stage} {
   set report build/$level/reports/$stage.clock.rpt
@@ -118,14 +148,14 @@ proc flow_save {level stage} {
   write_db build/$level/$stage.odb
 }
 
-# Standard cell area and its share of the core, taps included
+# Standard cell area and its share of the core, taps included and fill left out
 proc flow_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]
@@ -133,13 +163,13 @@ proc flow_utilization {} {
   return [list [expr {$area / $dbu / $dbu}] [expr {100.0 * $area / $core_area}]]
 }
 
-# SLVT cells among all standard cells, taps aside
+# SLVT cells among all standard cells, taps and fill aside
 proc flow_slvt_share {} {
   set total 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr total
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
