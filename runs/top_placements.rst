@@ -1,0 +1,42 @@
+Top, second and third placements
+================================
+
+Runs: ``make top-grt`` at commit ``1dc8f4f`` and ``make top-place`` at
+``d565171``, both with ideal clocks and placement parasitics, so the timing is
+an estimate. The tile views of both runs predate the routed tile.
+
+The second placement followed the first one's findings. ``scan_en`` is held
+at 0 by case analysis in func, the tiles east of the network core are
+flipped so their window pins face it, and the strips behind the tiles'
+pin edges are blocked, which removed the M3 overflow on the tile scan links.
+Global route then had no overflow on any layer. The register-to-register
+misses shrank from -264 ps to -119 ps::
+
+    slow   setup wns   -119.0 ps  tns   -14310.8 ps  hold wns     14.7 ps
+    fast   setup wns     60.7 ps  tns        0.0 ps  hold wns    -19.1 ps
+
+The worst paths were the write-back data select into ``u_bank4.write_data_q``
+(a 12-way select across the whole spine, -119 ps), the ``scan_out`` ports
+against their 445 ps func budget (-97 ps), and the window units'
+``pending`` to ``d1_word`` (-89 ps). The second round of RTL fixes
+(``d565171``) registers the write-back port data near the core and makes the
+window units' hold and zero flags registers, and in a wire-free estimate
+every register path then had at least +44 ps.
+
+The third placement, on that RTL, came out worse::
+
+    slow   setup wns   -254.1 ps  tns   -78623.2 ps  hold wns     14.7 ps
+    fast   setup wns     73.4 ps  tns        0.0 ps  hold wns    -18.0 ps
+
+Its worst path starts at tile 0's result count in the sequencer, at the
+west end, and ends in tile 11's window unit at the east end, through the
+block assignment logic::
+
+    u_sequencer.g_result[0].u_result.count[1] -> ... 17 cells ...
+      -> u_sequencer.g_window[11].u_window.held[4]       -254.1 ps
+
+Two gates on it carry 169 and 129 ps of wire. The assignment decision reads
+every tile's result count and fans out to every window unit, so it spans
+the spine in one cycle. The fix is a registered per-tile "can take a block"
+flag next to each result unit, and a register on the assignment before it
+fans out. It is not made yet, so the top misses the -45 ps placement goal.
