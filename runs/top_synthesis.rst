@@ -29,3 +29,7 @@ The top is still 2.75 times the 17,000-cell estimate. The sequencer's twelve
 window units (about 1,460 cells each), the write-back staging (768 bits) and
 the 8-to-1 read selects (768 outputs) alone pass the estimate. The tile
 keeps delay mapping, since its lanes set the clock.
+
+The two rounds of timing fixes in the sequencer that followed added
+registers: the count rose to 47,829 at ``b8382d1`` and 49,179 at
+``d565171``, still under the 51,000 bar.

@@ -8,44 +8,48 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-![Placed top level](runs/leveret_epc_place.png)
+![Placed top level: twelve tiles in two rows, the SRAM row and the network core on the spine](runs/leveret_epc_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed. The tile is routed in part and the top not at all, so no level
-has had a whole `signoff run` yet. What follows is the state of the trial
-netlist.
+The design is **not signed off**. The tile (`epc_tile`) passes its whole
+sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`). The top is
+synthesized and placed but misses its placement timing goal, and it has no
+clock tree that closes and no routing yet, so it has had no whole sign-off
+run. Figures below name the record under `runs/` that holds them, and come
+from the commits those records name.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | record |
 |---|---|---|---|
-| throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.96 (W = 8), workload 7.79 | top bench, `signoff run --only bench` |
-| cycles per block, every tile run | at most 120 | 96 | tile bench |
-| tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,550 | `make tile-synth` |
-| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 46,775 | `make top-synth` |
-| tile placed setup WNS at SS | no worse than -45 ps at placement | +2.6 ps | `make tile-place` |
-| top placed setup WNS at SS | no worse than -45 ps at placement | open | `make top-place` |
-| tile utilization | 58% | 58.1% | `make tile-place` |
-| clock insertion, flat | at most 595 ps | open (tile alone about 300 ps) | `make tile-clock` |
-| clock skew, flat | at most 100 ps | open | |
-| SLVT share per level | at most 35% | tile 0.8% after global route | |
-| static IR drop | top 2.0%, tile 1.0% | not run | |
-| setup and hold, every mode, flat | met | not run | |
-
-Figures come from the runs recorded under `runs/`, at the commit named in
-each record.
+| throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
+| cycles per block, every tile run | at most 120 | 96 | `tile_signoff` |
+| tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,173 (estimate 26,000) | `tile_signoff`, `tile_synthesis` |
+| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,179 (estimate 17,000) | `top_synthesis` |
+| tile setup and hold, both modes, SS, TT, FF | met | setup +7.5 ps, hold +5.7 ps | `tile_signoff` |
+| top placed setup WNS at SS | no worse than -45 ps | -254 ps (open) | `top_placements` |
+| tile utilization | 58% at placement | 58.1% placed, 60.7% routed | `tile_synthesis`, `tile_signoff` |
+| clock insertion, flat | at most 595 ps | tile 152 ps mean inside the tile; top open | `tile_signoff` |
+| clock skew, flat | at most 100 ps | tile 38 ps; top open | `tile_signoff` |
+| SLVT share per level | at most 35% | tile 1.7%, top 0% at placement | `tile_signoff` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top not run | `tile_signoff` |
+| DRC and LVS | clean | tile clean | `tile_signoff` |
+| setup and hold, every mode, flat | met | not run on routed views | |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL of every unit, the
-self-checking testbenches of both levels (11 top runs and 5 tile runs,
-every output word checked against the model), coverage and mutants at both
-levels, the four-state reset simulation, synthesis and placement of both
-levels, and the floorplan checks.
+self-checking testbenches of both levels (12 top runs and 5 tile runs,
+every output word checked against the model), coverage (100%) and mutants
+at both levels, the four-state reset simulation, the scan shift simulation
+of the tile's chains, and the tile through sign-off.
 
-Open: top register-to-register timing at placement, the clock trees,
-detailed routing, GDS and views of both levels, the whole sign-off runs, flat
-timing across the hierarchy, IR drop, and the scan shift simulation.
+Open: the top's placement timing (the block assignment path across the
+spine, `runs/top_placements.rst`), the top's clock tree, routing, GDS and
+whole sign-off run, flat timing across the hierarchy on routed views, the
+top's IR drop, and the ECO stage. The top is 2.9 times its cell estimate
+and the tile 1.7 times (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`).
+The die is about 720 by 337 um instead of the planned 610 by 300, because
+the tile is 110.16 um square.
 
 ## Tools
 
@@ -62,7 +66,8 @@ Test command: `bash scripts/ci.sh`
 |---|---|
 | `bash scripts/ci.sh` | model checks, benches, coverage and mutants of both levels, tile through global placement, early sign-off of both levels, floorplan check |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/` |
-| `make tile-route`, `make tile-finish`, `make tile-views` | the tile's back end |
+| `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
+| `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` |
 
