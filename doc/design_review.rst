@@ -91,11 +91,14 @@ Findings of the first review
      - minor
      - The SRAM's 50 ps input hold at FF fails when its inputs are clocked
        together with their registers.
-     - The SRAM clock pins are clocked later than their registers, or the
-       inputs get delay cells.
+     - The SRAM clock pins are clocked earlier than their registers, and
+       the inputs that still miss get delay cells. The plan's fix clocked
+       the SRAM later, which worsens input hold, and was reversed when the
+       first top tree was built.
      - Hold at FF on the SRAM inputs in ``scripts/flat_timing.tcl`` after
        the first top clock tree. Before the tree it reads -16.6 ps on
-       ``wd_in``, as the case predicts.
+       ``wd_in``, as the case predicts. The first tree, not yet repaired,
+       still misses by 17 to 114 ps (open).
 
 Findings of the second review
 -----------------------------

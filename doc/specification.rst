@@ -643,9 +643,15 @@ most 100 ps, both on the flat design across the hierarchy. We give the tile
 corner pin by a trunk to the spine's centre and along the spine. At the
 plan's rate of about 290 ps for 700 um at SS this is about 365 ps (planned).
 The top's tree is to balance its registers against the tile pin arrival
-plus the tile's own latency from the tile's timing view (planned). The SRAM clock pins are to be taken
-about 30 ps after their registers (planned), because the SRAM's view asks
-50 ps of hold on every input at FF.
+plus the tile's own latency from the tile's timing view (planned).
+
+The SRAM's view asks 50 ps of hold on every input at FF, while its address
+and write registers deliver new data about 40 ps after their clock. The
+SRAM clock pin must therefore be reached earlier than those registers, by
+at least the difference, and not later as first planned: a later SRAM clock
+makes the hold worse. The top's tree hangs each SRAM on its registers' most
+used leaf and puts one buffer ahead of the registers, and hold repair adds
+delay cells on the inputs that still miss.
 
 IR drop
 ~~~~~~~
