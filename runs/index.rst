@@ -1,25 +1,18 @@
 Runs
-====
+===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
+run                                   commit  stage        WNS    TNS        hold   overflow DRC area  record
+===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
+tile synthesis, LANES = 2             4e4ac1d synthesis                                          5,991 tile_synthesis
+tile placement                        fbc44ff placement    +2.6   0          +13.7               6,772 tile_synthesis
+tile clock tree and global route      d668fdb global route +0.3   0          +9.4   0            7,473 tile_first_route
+tile detailed route, stopped          d668fdb global route                                             tile_first_route
+top synthesis, delay mapping          4f04986 synthesis                                          6,560 top_synthesis
+top synthesis, area mapping           be03f59 synthesis                                          6,120 top_synthesis
+top first placement                   4f04986 global route -2,192 -6,975,074 -14.5  1,133        8,678 top_first_placement
+tile route and finish                 e79d02b final        +3.7   0          +5.7   0        0   7,081 tile_signoff
+tile sign-off run, SIGNOFF PASS       d624b03 sign-off     +7.5   0          +5.7   0        0   7,035 tile_signoff
+top second placement and global route 1dc8f4f global route -119.0 -14,311    -19.1  0            8,443 top_placements
+top third placement                   d565171 placement    -254.1 -78,623    -18.0               8,535 top_placements
+top first clock tree, before repair   474970c clock tree   -417.6            -156.5                    top_first_clock
+===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 
-One row per run that decided something. Timing is at SS for setup and at FF
-for hold, in ps, from the flow's own reports (ideal clocks before the clock
-tree, placement parasitics before routing), except the sign-off row, which is
-the sign-off command's own. Area is the standard-cell area in um2, and a
-blank cell is a figure that the run did not produce. ``signoff.csv`` holds
-the figures of the last recorded sign-off run.
-
-===================================== ======= ============ ====== ========== ===== ======== === ===== ===================
-run                                   commit  stage        WNS    TNS        hold  overflow DRC area  record
-===================================== ======= ============ ====== ========== ===== ======== === ===== ===================
-tile synthesis, LANES = 2             4e4ac1d synthesis                                         5,991 tile_synthesis
-tile placement                        fbc44ff placement    +2.6   0          +13.7              6,772 tile_synthesis
-tile clock tree and global route      d668fdb global route +0.3   0          +9.4  0            7,473 tile_first_route
-tile detailed route, stopped          d668fdb global route                                            tile_first_route
-top synthesis, delay mapping          4f04986 synthesis                                         6,560 top_synthesis
-top synthesis, area mapping           be03f59 synthesis                                         6,120 top_synthesis
-top first placement                   4f04986 global route -2,192 -6,975,074 -14.5 1,133        8,678 top_first_placement
-tile route and finish                 e79d02b final        +3.7   0          +5.7  0        0   7,081 tile_signoff
-tile sign-off run, SIGNOFF PASS       d624b03 sign-off     +7.5   0          +5.7  0        0   7,035 tile_signoff
-top second placement and global route 1dc8f4f global route -119.0 -14,311    -19.1 0            8,443 top_placements
-top third placement                   d565171 placement    -254.1 -78,623    -18.0              8,535 top_placements
-===================================== ======= ============ ====== ========== ===== ======== === ===== ===================

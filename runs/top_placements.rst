@@ -7,9 +7,16 @@ an estimate. The tile views of both runs predate the routed tile.
 
 The second placement followed the first one's findings. ``scan_en`` is held
 at 0 by case analysis in func, the tiles east of the network core are
-flipped so their window pins face it, and the strips behind the tiles'
-pin edges are blocked, which removed the M3 overflow on the tile scan links.
-Global route then had no overflow on any layer. The register-to-register
+flipped so their window pins face it, and each tile's placement blockage
+runs on to the die edge. The 1,128 M3 overflows of the first run were the
+repeaters of ``scan_in[6]`` to ``scan_in[11]``, placed between the die's
+south edge and the south tiles, whose nets the router then took straight
+across a tile. The global router halves the layer above a macro's top
+obstruction and blocks it fully when it is the top routing layer, so with
+the tiles blocked through M6 and the top routing to M7 a tile is closed to
+every signal layer. With the blockage to the die edge, the repeaters stay in
+the channels, and global route had no overflow on any layer (wire length
+994,659 um before, 934,652 um after). The register-to-register
 misses shrank from -264 ps to -119 ps::
 
     slow   setup wns   -119.0 ps  tns   -14310.8 ps  hold wns     14.7 ps
