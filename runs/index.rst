@@ -1,4 +1,13 @@
 Runs
+====
+
+One row per run that decided something. Timing is at SS for setup and at FF
+for hold, in ps, from the flow's own reports (ideal clocks before the clock
+tree, placement parasitics before routing), except the sign-off row, which is
+the sign-off command's own. Area is the standard-cell area in um2, and a
+blank cell is a figure that the run did not produce. ``signoff.csv`` holds
+the figures of the last recorded sign-off run.
+
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 run                                   commit  stage        WNS    TNS        hold   overflow DRC area  record
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
@@ -15,4 +24,3 @@ top second placement and global route 1dc8f4f global route -119.0 -14,311    -19
 top third placement                   d565171 placement    -254.1 -78,623    -18.0               8,535 top_placements
 top first clock tree, before repair   474970c clock tree   -417.6            -156.5                    top_first_clock
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
-
