@@ -28,8 +28,8 @@ from the commits those records name.
 | tile setup and hold, both modes, SS, TT, FF | met | setup +7.5 ps, hold +5.7 ps | `tile_signoff` |
 | top placed setup WNS at SS | no worse than -45 ps | -254 ps (open) | `top_placements` |
 | tile utilization | 58% at placement | 58.1% placed, 60.7% routed | `tile_synthesis`, `tile_signoff` |
-| clock insertion, flat | at most 595 ps | tile 152 ps mean inside the tile; top open | `tile_signoff` |
-| clock skew, flat | at most 100 ps | tile 38 ps; top open | `tile_signoff` |
+| clock insertion, flat | at most 595 ps | tile 152 ps mean inside the tile; top's first tree 511 to 805 ps (open) | `tile_signoff`, `top_first_clock` |
+| clock skew, flat | at most 100 ps | tile 38 ps; top's first tree 294 ps (open) | `tile_signoff`, `top_first_clock` |
 | SLVT share per level | at most 35% | tile 1.7%, top 0% at placement | `tile_signoff` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top not run | `tile_signoff` |
 | DRC and LVS | clean | tile clean | `tile_signoff` |
