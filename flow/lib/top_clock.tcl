@@ -1,4 +1,4 @@
-# Clock tree helpers of the top: the tile's latency, the SRAM clock pins and the insertion report
+# Clock tree procs of the top: the tile's latency, the SRAM clock pins and the insertion report
 
 # Clock tree latency inside the tile, from its slow view. A view written before the tile's own
 # tree shows the unbuffered clock net instead, far beyond any real insertion, and then the
