@@ -8,15 +8,19 @@ module epc_readnet (
   // The selects are one-hot AND-OR, so an all-zero select gives the zero
   // word that stands for pixels outside the frame. Nothing else may be put
   // on this path, which is timed as one plain cycle.
+  //
+  // The bank pairs are kept as nets of their own, because the area mapping
+  // otherwise chains the eight terms into five cells in series. Kept, they
+  // map to one AO22 each and a four-input OR.
   for (genvar tile = 0; tile < 12; tile++) begin : g_tile
-    assign win_data[tile] = ({64{select[tile][0]}} & bank_rdata[0]) |
-                            ({64{select[tile][1]}} & bank_rdata[1]) |
-                            ({64{select[tile][2]}} & bank_rdata[2]) |
-                            ({64{select[tile][3]}} & bank_rdata[3]) |
-                            ({64{select[tile][4]}} & bank_rdata[4]) |
-                            ({64{select[tile][5]}} & bank_rdata[5]) |
-                            ({64{select[tile][6]}} & bank_rdata[6]) |
-                            ({64{select[tile][7]}} & bank_rdata[7]);
+    (* keep *) logic [3:0][63:0] pair;
+
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      assign pair[p] = ({64{select[tile][2*p]}} & bank_rdata[2*p]) |
+                       ({64{select[tile][2*p+1]}} & bank_rdata[2*p+1]);
+    end
+
+    assign win_data[tile] = (pair[0] | pair[1]) | (pair[2] | pair[3]);
   end
 
 endmodule
