@@ -487,11 +487,15 @@ domain. Both are asynchronous and active low. Each passes through a reset
 synchronizer of two non-scan ``DFFASRHQNx1`` cells, whose output falls at
 once and rises on the second clock edge after the input rises. The flops
 behind it use synchronous resets, since ASAP7's scan flops have none.
-``in_ready`` and ``out_valid`` are gated directly by the synchronizer output,
-so no stream port accepts or offers a transfer while the logic behind it is
-in reset. Each tile's ``rst_n`` comes through a plain register of its own,
-placed near the tile so that the reset net does not cross the die in one
-cycle, and the tiles enter and leave reset one cycle after the top.
+``in_ready`` and ``out_valid`` are each gated by a synchronizer of their own
+(``u_in_reset_sync``, ``u_out_reset_sync``), placed beside the pin and reset
+by the output of the ``clk`` synchronizer. The gate falls in the same instant
+as ``rst_n`` and rises two edges after the logic behind the port has left
+reset, so no stream port accepts or offers a transfer while that logic is in
+reset, and the path from the gate to the pin stays short. Each tile's
+``rst_n`` comes through a plain register of its own, placed near the tile so
+that the reset net does not cross the die in one cycle, and the tiles enter
+and leave reset one cycle after the top.
 
 A ``clk`` reset alone drops every frame in flight and empties the banks'
 input ring and output area, but keeps the ring and its hold register. When

@@ -24,6 +24,8 @@ module leveret_epc (
 
   // Resets
   logic rst_sync_n;
+  logic in_live_n;
+  logic out_live_n;
   logic ring_rst_sync_n;
   logic ring_live_n;
   logic [11:0] tile_rst_n;
@@ -94,6 +96,22 @@ module leveret_epc (
     .rst_sync_n  (rst_sync_n)
   );
 
+  // Each stream port is gated by a synchronizer of its own, placed beside its
+  // pin and fed from the main one. It falls with rst_n through the main
+  // synchronizer's asynchronous set and rises two edges after the logic
+  // behind the port has left reset, so the gate stays a short local path.
+  epc_reset_sync u_in_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_sync_n),
+    .rst_sync_n  (in_live_n)
+  );
+
+  epc_reset_sync u_out_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_sync_n),
+    .rst_sync_n  (out_live_n)
+  );
+
   epc_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .rst_async_n (ring_rst_n),
@@ -151,7 +169,7 @@ module leveret_epc (
   epc_instream u_instream (
     .clk          (clk),
     .rst_n        (rst_sync_n),
-    .rst_live_n   (rst_sync_n),
+    .rst_live_n   (in_live_n),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_ready     (in_ready),
@@ -173,7 +191,7 @@ module leveret_epc (
   epc_outstream u_outstream (
     .clk          (clk),
     .rst_n        (rst_sync_n),
-    .rst_live_n   (rst_sync_n),
+    .rst_live_n   (out_live_n),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_ready    (out_ready),
