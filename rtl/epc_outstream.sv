@@ -61,7 +61,17 @@ module epc_outstream (
   logic [2:0]  read_ptr;
   logic [3:0]  count;
   logic        push;
-  logic        pop;
+  logic        pop_held;
+  logic        have_word;
+  logic [3:0]  count_kept;
+  logic [3:0]  count_popped;
+  logic [2:0]  read_next;
+  logic        out_valid_held;
+  logic [3:0]  count_ready;
+  logic [3:0]  count_held;
+  logic [2:0]  read_ready;
+  logic [2:0]  read_held;
+  logic        out_free;
   logic        out_valid_q;
 
   // Position in the band
@@ -168,9 +178,21 @@ module epc_outstream (
     flight_bank[2] <= flight_bank[1];
   end
 
-  // FIFO and output register
-  assign push = flight_valid[2];
-  assign pop  = (~out_valid_q | out_ready) & (count != 4'd0);
+  // FIFO and output register. out_ready arrives late from the east edge, so
+  // every register that it steers gets both next values ready and takes
+  // out_ready as the last select.
+  assign push           = flight_valid[2];
+  assign have_word      = count != 4'd0;
+  assign pop_held       = have_word & ~out_valid_q;
+  assign out_free       = out_ready | ~out_valid_q;
+  assign count_kept     = count + {3'd0, push};
+  assign count_popped   = count_kept - 4'd1;
+  assign count_ready    = have_word ? count_popped : count_kept;
+  assign count_held     = pop_held ? count_popped : count_kept;
+  assign read_next      = read_ptr + 3'd1;
+  assign read_ready     = have_word ? read_next : read_ptr;
+  assign read_held      = pop_held ? read_next : read_ptr;
+  assign out_valid_held = out_valid_q | have_word;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -188,18 +210,17 @@ module epc_outstream (
       if (push) begin
         write_ptr <= write_ptr + 3'd1;
       end
-      if (pop) begin
-        read_ptr <= read_ptr + 3'd1;
-      end
-      count <= count + {3'd0, push} - {3'd0, pop};
-      if (~out_valid_q | out_ready) begin
-        out_valid_q <= count != 4'd0;
-      end
+      read_ptr    <= out_ready ? read_ready : read_held;
+      count       <= out_ready ? count_ready : count_held;
+      out_valid_q <= out_ready ? have_word : out_valid_held;
     end
   end
 
+  // out_data is loaded whenever the output register is free or taken, also
+  // with the FIFO empty, since it is read only while out_valid is high. This
+  // keeps count off the wide enable.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (out_free) begin
       out_data <= queue_data[read_ptr];
     end
   end
