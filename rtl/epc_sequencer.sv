@@ -93,6 +93,15 @@ module epc_sequencer (
   logic         band_first;
   logic [5:0]   column;
   logic [4:0]   band_slot;
+  logic [4:0]   next_band_slot;
+  (* keep *) logic [5:0]   column_issued;
+  (* keep *) logic         column_last_issued;
+  (* keep *) logic [4:0]   band_slot_issued;
+  (* keep *) logic [2:0]   issue_band_issued;
+  (* keep *) logic         band_first_issued;
+  (* keep *) logic         band_last_issued;
+  (* keep *) logic [3:0]   frame_issued;
+  (* keep *) frame_state_t frame_state_issued;
   logic [2:0]   issue_band;
   logic         band_last;
   logic         column_last;
@@ -120,6 +129,7 @@ module epc_sequencer (
   logic [TILES-1:0]        assignable;
   logic [TILES-1:0]        free_q;
   logic [TILES-1:0]        chosen;
+  (* keep *) logic [3:0]   assignable_group;
 
   // Configuration load rounds
   logic                    load_active;
@@ -334,6 +344,19 @@ module epc_sequencer (
   assign frame_end        = band_end & band_last;
   assign next_column_last = column + 6'd1 == width_last;
   assign next_band_last   = bands_left == 16'd1;
+  assign next_band_slot   = (band_slot == 5'd16) ? 5'd0 : band_slot + 5'd8;
+
+  // Position after an issue. issue ends the deep tile pick, so these values
+  // are formed from registers alone and kept as nets of their own, which
+  // stops the area mapping from folding issue into the adders.
+  assign column_issued      = column_last ? 6'd0 : column + 6'd1;
+  assign column_last_issued = ~column_last & next_column_last;
+  assign band_slot_issued   = column_last ? next_band_slot : band_slot;
+  assign issue_band_issued  = column_last ? issue_band + 3'd1 : issue_band;
+  assign band_first_issued  = column_last ? band_last : band_first;
+  assign band_last_issued   = band_last | (column_last & next_band_last);
+  assign frame_issued       = (column_last & band_last) ? frame + 4'd1 : frame;
+  assign frame_state_issued = frame_state_t'((column_last & band_last) ? FRAME_START : FRAME_RUN);
 
   assign tables_free = ~first_block | (~read_valid[issue_band[1:0]] & ~write_valid[issue_band]);
   assign distance_ok = (issue_band - out_band_q) <= 3'd5;
@@ -385,42 +408,41 @@ module epc_sequencer (
       frame_rows  <= frame_end_q ? frame_rows_left : frame_rows_kept;
       rows_ok     <= (frame_state == FRAME_RUN) & ~band_end & (band_end_q ? rows_ok_next : rows_ok_now);
 
-      case (frame_state)
-        FRAME_START: begin
-          if (init_done && !frame_end_q && frame_rows != 20'd0 && !load_active) begin
-            frame_state <= FRAME_SETUP;
-          end
-        end
-        FRAME_SETUP: begin
-          rows_needed <= (height == 16'd1) ? 20'd8 : 20'd10;
-          bands_left  <= height_last;
-          band_first  <= 1'b1;
-          band_last   <= height == 16'd1;
-          frame_state <= FRAME_RUN;
-        end
-        default: begin
-          if (band_end) begin
-            column      <= '0;
-            column_last <= 1'b0;
-            band_slot   <= (band_slot == 5'd16) ? 5'd0 : band_slot + 5'd8;
-            issue_band  <= issue_band + 3'd1;
-            band_first <= band_last;
-            if (band_last) begin
-              frame       <= frame + 4'd1;
-              frame_state <= FRAME_START;
-            end else begin
-              band_last   <= next_band_last;
+      // Block, band and frame position. rows_ok holds issue low outside
+      // FRAME_RUN, so issue only selects the prepared values.
+      if (issue) begin
+        column      <= column_issued;
+        column_last <= column_last_issued;
+        band_slot   <= band_slot_issued;
+        issue_band  <= issue_band_issued;
+        band_first  <= band_first_issued;
+        band_last   <= band_last_issued;
+        frame       <= frame_issued;
+        frame_state <= frame_state_issued;
+      end else begin
+        case (frame_state)
+          FRAME_START: begin
+            if (init_done && !frame_end_q && frame_rows != 20'd0 && !load_active) begin
+              frame_state <= FRAME_SETUP;
             end
-          end else if (issue) begin
-            column      <= column + 6'd1;
-            column_last <= next_column_last;
           end
-          if (band_end_q && !band_first) begin
-            bands_left  <= bands_left - 16'd1;
-            rows_needed <= rows_needed_next;
+          FRAME_SETUP: begin
+            band_first  <= 1'b1;
+            band_last   <= height == 16'd1;
+            frame_state <= FRAME_RUN;
           end
-        end
-      endcase
+          default: ;
+        endcase
+      end
+
+      // Row need and bands left
+      if (frame_state == FRAME_SETUP) begin
+        rows_needed <= (height == 16'd1) ? 20'd8 : 20'd10;
+        bands_left  <= height_last;
+      end else if (frame_state == FRAME_RUN && band_end_q && !band_first) begin
+        bands_left  <= bands_left - 16'd1;
+        rows_needed <= rows_needed_next;
+      end
     end
   end
 
@@ -451,7 +473,15 @@ module epc_sequencer (
   end
 
   assign chosen = lowest12(assignable) & {TILES{block_ready}};
-  assign issue  = |assignable & block_ready;
+
+  // Any assignable tile, as a tree of four groups of three. The groups are
+  // kept as nets, because the area mapping otherwise chains the twelve.
+  for (genvar g = 0; g < 4; g++) begin : g_assignable
+    assign assignable_group[g] = |assignable[3*g +: 3];
+  end
+
+  assign issue = ((assignable_group[0] | assignable_group[1]) |
+                  (assignable_group[2] | assignable_group[3])) & block_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
