@@ -22,8 +22,12 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Port electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Port electrical environment. The timing views are written with the clock ports undriven
+# (views_undriven_clock), because the timing model would count their delay into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -45,7 +49,7 @@ set_input_delay {*}$clk_outside -max 320 [get_ports out_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports out_ready]
 
 # Reset and scan on clk
-set clk_controls [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set clk_controls [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$clk_outside -max 445 $clk_controls
 set_input_delay {*}$clk_outside -min 0 $clk_controls
@@ -71,6 +75,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[12]]
 # rst_n and ring_rst_n are released at any time and their synchronizers take the release to
 # the clock, so each is bounded to one period of its clock with latency ignored and has no
 # removal check.
+# Their input delays count from the clock edge at the port, not from the tree's mean arrival,
+# since the bound leaves clock latency out on both ends.
+set_input_delay -clock clk -max 445 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -21,8 +21,12 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Port electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Port electrical environment. The timing views are written with the clock ports undriven
+# (views_undriven_clock), because the timing model would count their delay into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -22,14 +22,99 @@ flow_read_sdc $sdc
 flow_set_rc
 set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
 
-# Tree
-# The SRAM clock pins stay off it and join the register tree afterwards. The tiles form the
-# macro tree, which the builder balances against the registers with the tile latency.
+# Trunk
+# clk enters at the south-west corner. The trunk runs up the strip west of the first tile, along
+# the spine under the SRAMs and into the network core at the die's centre, where the tree starts,
+# so that no sink is much further from the root than the far tiles are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set west_tile {}
+set sram_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    epc_tile {
+      if {$west_tile eq "" || [$box xMin] + [$box yMin] < [$west_tile xMin] + [$west_tile yMin]} {
+        set west_tile $box
+      }
+    }
+    fakeram_256x64 { set sram_bottom [expr {min($sram_bottom, [$box yMin])}] }
+  }
+}
+set strip_x [expr {([$core xMin] + [$west_tile xMin] - 2 * $dbu) / 2.0 / $dbu}]
+set lane_y [expr {([$west_tile yMax] + $sram_bottom) / 2.0 / $dbu}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+# BUFx12f every 90 um reached the centre about 13 ps sooner than BUFx16f every 105 um, and
+# inverters or BUFx24 were slower.
+set trunk_step 90
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set root_net [top_clock_trunk clk [list [list $strip_x 0] [list $strip_x $lane_y] [list $centre_x $lane_y] \
+  [list $centre_x $centre_y]] $trunk_step $trunk_buffer]
+
+# Tile clock pins
+# The builder clustered the twelve pins into an H-tree that doubled back along the spine and
+# reached the far tiles about 200 ps after the root. They get a chain along the spine instead,
+# and the nearer taps are padded to the latest one.
 set srams [top_detach_sram_clocks]
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+set tap_buffer BUFx6f_ASAP7_75t_SL
+set tile_pins [top_tile_clock_chains $root_net $centre_y $trunk_buffer $tap_buffer]
+
+# Register groups
+# One tree for all registers from the centre took about 330 ps. Each stop of the tile chains
+# gets the registers nearest to it instead, and the builder makes one small tree for each
+# group. The ring clock gets its tree in the same run.
+set groups [top_register_groups $root_net $::top_clock_stops $centre_y $trunk_buffer]
+set ring_net [[$block findBTerm ring_clk] getNet]
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -clk_nets [concat [lmap net $groups {$net getName}] [$ring_net getName]] \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Tile pins against the latest one, once the builder and the long-wire repair are done with
+# every clock net
+detailed_placement -max_displacement {70 70}
+estimate_parasitics -placement
+set tile_target [tcl::mathfunc::max {*}[lmap pin $tile_pins {top_arrival $pin late}]]
+puts "clock: tile pins padded in [top_pad_pins [concat {*}[lmap pin $tile_pins {list $pin $tile_target}]] 8 \
+  $tap_buffer 12] rounds"
+
+# Groups against each other by their mean arrival, padded at their roots
+estimate_parasitics -placement
+set roots {}
+foreach net $groups {
+  set root [get_pins [[[$net getFirstOutput] getInst] getName]/A]
+  set arrivals [lmap pin [top_group_clock_pins $net] {top_arrival $pin late}]
+  set mean [top_mean_arrival [top_group_clock_pins $net] 0]
+  puts [format "clock: group %s root at %.1f ps, register arrival %.1f to %.1f ps, mean %.1f ps" \
+    [$net getName] [top_arrival $root late] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $mean]
+  lappend roots $root $mean
+}
+puts "clock: group roots padded in [top_pad_pins [top_align_targets $roots] 10 $tap_buffer 20] rounds"
+
+# Tile registers against top registers
+# The tile registers sit the tile's latency behind their pin. The top's registers are aimed
+# register_lead ps ahead of them, since the tiles' registers are the latest sinks and the
+# insertion limit binds there. Whichever side is early is padded, the tiles at their pins and
+# the groups at their roots.
+set register_lead 15
+estimate_parasitics -placement
+set register_mean [top_mean_arrival [top_register_clock_pins] 0]
+set tile_mean [top_mean_arrival $tile_pins $tile_latency]
+puts [format "clock: mean arrival of top registers %.1f ps, of tile registers %.1f ps" $register_mean $tile_mean]
+set shift [expr {abs($register_mean + $register_lead - $tile_mean)}]
+if {$register_mean + $register_lead < $tile_mean} {
+  set early [lmap {pin mean} $roots {set pin}]
+} else {
+  set early $tile_pins
+}
+set targets [concat {*}[lmap pin $early {list $pin [expr {[top_arrival $pin late] + $shift}]}]]
+puts "clock: padded in [top_pad_pins $targets 10 $tap_buffer 20] rounds"
+
 # Each buffer ahead of an SRAM's registers adds about 13 ps of hold at FF and 20 ps of insertion
 # at SS to those registers, so one is placed and hold repair adds delay on the inputs for the rest.
 top_attach_sram_clocks $srams 10 1 BUFx2_ASAP7_75t_R
@@ -47,9 +132,9 @@ flow_report $level 3_cts.tree
 top_clock_report $reports/3_cts.tree.insertion.rpt $srams $tile_latency
 flow_save $level 3_cts.tree
 
-# Timing repair: setup on the worst paths, then hold at both corners
-repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 0
-repair_timing -hold -hold_margin 10 -max_utilization 70
+# Timing repair at both corners and in both modes
+flow_repair_design
+flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin 0 $max_utilization
 detailed_placement -max_displacement {70 70}
 global_connect
 estimate_parasitics -placement
@@ -57,10 +142,7 @@ estimate_parasitics -placement
 # Reports
 flow_report $level 3_cts
 top_clock_report $reports/3_cts.insertion.rpt $srams $tile_latency
-foreach corner $::flow_roles {
-  report_clock_latency -clocks clk -scenes $corner -include_internal_latency >> $reports/3_cts.insertion.rpt
-}
-report_clock_skew -include_internal_latency >> $reports/3_cts.insertion.rpt
+flow_clock_report $level 3_cts
 set paths $reports/3_cts.paths.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $paths
 report_checks -path_delay min -group_path_count 10 -format end >> $paths

@@ -3,6 +3,7 @@ source flow/lib/setup.tcl
 
 set level leveret_epc
 set sdc constraints/leveret_epc.func.sdc
+set shift_sdc constraints/leveret_epc.shift.sdc
 
 # Macro views. TILE_VIEWS may point at another abstract of the tile.
 set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/epc_tile/views"}]
@@ -21,6 +22,11 @@ set clock_min_layer M4
 
 # Placement
 set place_density 0.6
+
+# Timing repair, margins in ps
+set setup_margin 10
+set hold_margin 10
+set max_utilization 70
 
 # Tile and SRAM timing at each corner the flow reads. The SRAM has its typical view only.
 proc top_read_macro_liberty {} {

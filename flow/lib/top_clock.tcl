@@ -72,6 +72,215 @@ proc top_tile_timing_views {views latency root_pin_cap directory} {
   return $directory
 }
 
+# Trunk from a clock port to the tree's root: a chain of buffers at even steps along a path of
+# corner points, and every sink of the port moved to its last net. Returns that net.
+proc top_clock_trunk {port corners step master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+  # Points of the path in database units, starting at the pin
+  set box [$bterm getBBox]
+  set points [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  foreach corner $corners {
+    lappend points [lmap value $corner {expr {round($value * $dbu)}}]
+  }
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set stages [expr {int(ceil(double($length) / ($step * $dbu)))}]
+
+  # An inverter trunk needs an even count of stages, the one at the pin included
+  set inverting [regexp {^(INV|CKINV)} $master]
+  if {$inverting && $stages % 2 == 0} {
+    incr stages
+  }
+
+  # One buffer at the pin, then one every length/stages along the path
+  set buffer_master [[ord::get_db] findMaster $master]
+  set net $port_net
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    lassign [top_path_point $points [expr {$length * $stage / $stages}]] x y
+    set buffer [odb::dbInst_create $block $buffer_master clk_trunk_$stage]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_trunk_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    puts [format "clock: trunk buffer %d at %.1f %.1f um" $stage [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The point at a distance along a path of horizontal and vertical legs
+proc top_path_point {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg ? double($distance) / $leg : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $points end]
+}
+
+# Own tree for the tile clock pins. A chain of buffers runs from the root along the spine's
+# centre line to each side, with a stop at every column of tiles, and each stop feeds a tap
+# buffer beside each of its two tile pins. The taps are balanced afterwards by
+# top_pad_pins. Returns the tile pins, and leaves the stops in ::top_clock_stops as their
+# x and net.
+proc top_tile_clock_chains {root_net centre_y chain_master tap_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root_x [lindex [top_driver_location $root_net] 0]
+  set ::top_clock_stops [list $root_x $root_net]
+  set columns {}
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "epc_tile"} continue
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {round($x / (10.0 * $dbu))}] $iterm
+    lappend pins [get_pins [$inst getName]/clk]
+  }
+
+  foreach side {west east} {
+    set stops {}
+    dict for {key iterms} $columns {
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      if {($side eq "west") == ($x < $root_x)} {
+        lappend stops [list [expr {abs($x - $root_x)}] $x $iterms]
+      }
+    }
+    set net $root_net
+    foreach stop [lsort -real -index 0 $stops] {
+      lassign $stop distance x iterms
+      set net [top_insert_driver $net clk_tile_${side}_[llength $iterms]_[expr {$x / $dbu}] $chain_master \
+        $x [expr {round($centre_y * $dbu)}]]
+      lappend ::top_clock_stops $x $net
+      # The taps stand at the stop, so that the stop drives only their inputs and the next stop
+      set offset [expr {-$dbu}]
+      foreach iterm $iterms {
+        set tap [top_insert_driver $net "clk_tap_[[$iterm getInst] getName]" $tap_master [expr {$x + $offset}] \
+          [expr {round($centre_y * $dbu)}]]
+        set offset [expr {-$offset}]
+        $iterm disconnect
+        $iterm connect $tap
+      }
+    }
+  }
+  return $pins
+}
+
+proc top_driver_location {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
+}
+
+# A new buffer at x y (database units) on net, driving a new net of the given name, which
+# is returned
+proc top_insert_driver {net name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Pad the clock of every pin that arrives more than tolerance ps before its target (late arrival
+# at the slow corner) with one buffer a round, placed at the pin, until none does. targets is
+# a list of pins and target times.
+set ::top_pad_count 0
+proc top_pad_pins {targets tolerance master rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Arrivals are read on a legal placement, since legalizing moves the new buffers
+    detailed_placement -max_displacement {70 70}
+    estimate_parasitics -placement
+    set early {}
+    foreach {pin target} $targets {
+      if {[top_arrival $pin late] < $target - $tolerance} {
+        lappend early $pin
+      }
+    }
+    if {![llength $early]} {
+      return $round
+    }
+    foreach pin $early {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set name "clk_pad_[incr ::top_pad_count]_[[$iterm getInst] getName]"
+      set net [$iterm getNet]
+      $iterm disconnect
+      # Each round's buffer stands a little further along x, so that the legalizer need not
+      # move a stack of them apart
+      set padded [top_insert_driver $net $name $master [expr {$x + $round * 2 * [[ord::get_db_block] getDbUnitsPerMicron]}] $y]
+      $iterm connect $padded
+    }
+  }
+  error "clock padding: pins still early after $rounds rounds"
+}
+
+# Pins with targets that move each pin's arrival, or a group's mean arrival behind it, to the
+# latest one. groups is a list of pins and the mean arrival of what each drives.
+proc top_align_targets {groups} {
+  set latest [tcl::mathfunc::max {*}[lmap {pin mean} $groups {set mean}]]
+  set targets {}
+  foreach {pin mean} $groups {
+    lappend targets $pin [expr {[top_arrival $pin late] + $latest - $mean}]
+  }
+  return $targets
+}
+
+# Register groups
+# Each register joins the stop of the tile chain nearest to it along the spine, where a root
+# buffer of its own starts the group's tree. Returns the group nets.
+proc top_register_groups {root_net stops centre_y master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach {stop_x net} $stops {
+      if {$best eq "" || abs($x - $stop_x) < $best_distance} {
+        set best $stop_x
+        set best_distance [expr {abs($x - $stop_x)}]
+      }
+    }
+    dict lappend members $best $iterm
+  }
+  set groups {}
+  foreach {stop_x net} $stops {
+    if {![dict exists $members $stop_x]} continue
+    set group [top_insert_driver $net clk_group_[expr {$stop_x / $dbu}] $master $stop_x \
+      [expr {round($centre_y * $dbu)}]]
+    foreach iterm [dict get $members $stop_x] {
+      $iterm disconnect
+      $iterm connect $group
+    }
+    puts "clock: group at x [expr {$stop_x / $dbu}] um with [llength [dict get $members $stop_x]] registers"
+    lappend groups $group
+  }
+  return $groups
+}
+
 # Take the SRAM clock pins off the clock net, so that the tree builder does not put them on
 # one macro tree with the tiles. Returns the SRAM instances.
 proc top_detach_sram_clocks {} {
@@ -179,6 +388,46 @@ proc top_attach_sram_clocks {srams margin max_stages buffer} {
   }
 }
 
+# Clock pins of the top's own clk registers, SRAMs and tiles aside
+proc top_register_clock_pins {} {
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+# Register clock pins in the tree below a net, through its buffers
+proc top_group_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival at the slow corner over pins, plus an offset, in ps
+proc top_mean_arrival {pins offset} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [top_arrival $pin late]}]
+  }
+  return [expr {$sum / [llength $pins] + $offset}]
+}
+
 # Clock arrival at a pin in ps: latest of the slow corner, earliest of the fast one
 proc top_arrival {pin kind} {
   return [get_property $pin [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
@@ -193,14 +442,10 @@ proc top_range {pins kind} {
 # tile's latency), the spread of all three, and how far each SRAM leads its registers at FF
 proc top_clock_report {file srams tile_latency} {
   set channel [open $file w]
-  set registers {}
+  set registers [top_register_clock_pins]
   set clock_pin {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isBlock]} {
-      lappend registers $pin
-      dict set clock_pin [$inst getName] $pin
-    }
+  foreach pin $registers {
+    dict set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
   }
   set tile_pins [get_pins u_tile*/clk]
   foreach kind {late early} corner {slow fast} {
