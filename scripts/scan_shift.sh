@@ -13,10 +13,22 @@ case "$level" in
     epc_tile | leveret_epc) ;;
     *) fail "usage: scripts/scan_shift.sh epc_tile|leveret_epc [DATABASE.odb | NETLIST.v]" ;;
 esac
+
+# The routed netlist, else the latest database. A netlist given on the command line gets a
+# folder of its own, so that a trial never replaces a level's chains.
 source=${2:-}
+name=$level
 if [ -z "$source" ]; then
-    source=build/$level/final.odb
-    [ -f "$source" ] || source=build/$level/2_place.odb
+    for candidate in build/$level/final.v build/$level/final.odb build/$level/2_place.odb; do
+        if [ -f "$candidate" ]; then
+            source=$candidate
+            break
+        fi
+    done
+    [ -n "$source" ] || fail "no netlist or database of $level"
+    [ "$source" = "build/$level/final.v" ] || echo "scan_shift: $level is not routed, so the chains of $source are shifted"
+elif [[ "$source" == *.v ]]; then
+    name=$(basename "$source" .v)
 fi
 [ -f "$source" ] || fail "$source not found"
 start=$SECONDS
@@ -30,11 +42,6 @@ cells=$(ls "$models"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v 2>/dev/null)
 [ "$(echo "$cells" | wc -w)" -eq 5 ] || fail "ASAP7 cell models missing in $models"
 cells="$cells $models/empty.v"
 
-# Own folder for each input, so that a trial netlist never replaces a level's chains
-name=$level
-case "$source" in
-    *.v) name=$(basename "$source" .v) ;;
-esac
 out=build/checks/scan/$name
 rm -rf "$out"
 mkdir -p "$out"
@@ -87,7 +94,7 @@ grep -E '^(mismatch|SCAN)' "$out/run.log" | head -n 25
 grep -q '^SCAN END' "$out/run.log" || fail "the bench did not reach its end"
 read -r checked mismatches < <(sed -n 's/^SCAN checked \([0-9]*\) bits, \([0-9]*\) mismatches$/\1 \2/p' "$out/run.log")
 [ -n "${checked:-}" ] || fail "no SCAN summary in $out/run.log"
-figures="$level $chains chains of $lengths flops, $checked bits checked, $mismatches mismatches, $((SECONDS - start)) s"
+figures="$level $chains chains of $lengths flops, from $source, $checked bits checked, $mismatches mismatches, $((SECONDS - start)) s"
 [ "$mismatches" -eq 0 ] || fail "$figures"
 [ "$checked" -gt 0 ] || fail "$figures"
 

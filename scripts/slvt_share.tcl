@@ -54,8 +54,9 @@ if {$total == 0} {
 }
 set slvt [dict get $counts SL]
 set share [expr {100.0 * $slvt / $total}]
-set figures [format "%s %d of %d standard cells SLVT (%.2f%%, limit %.0f%%), LVT %d, RVT %d, from %s" \
-  $level $slvt $total $share $limit [dict get $counts L] [dict get $counts R] $database]
+set stage [expr {[file tail $database] eq "final.odb" ? "routed" : "not routed"}]
+set figures [format "%s %d of %d standard cells SLVT (%.2f%%, limit %.0f%%), LVT %d, RVT %d, from %s (%s)" \
+  $level $slvt $total $share $limit [dict get $counts L] [dict get $counts R] $database $stage]
 if {$share > $limit} {
   fail $figures
 }
