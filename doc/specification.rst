@@ -643,11 +643,29 @@ Clock insertion
 Insertion is at most 595 ps from the ``clk`` pin to any register and skew at
 most 100 ps, both on the flat design across the hierarchy. We give the tile
 200 ps, since its tree is the tight share, and the top 380 ps, which leaves
-15 ps. The farthest tile clock pin (``u_tile11``) lies about 880 um from the
-corner pin by a trunk to the spine's centre and along the spine. At the
-plan's rate of about 290 ps for 700 um at SS this is about 365 ps (planned).
-The top's tree is to balance its registers against the tile pin arrival
-plus the tile's own latency from the tile's timing view (planned).
+15 ps.
+
+The top's tree is built in three parts.
+
+* A trunk of ``BUFx12f`` buffers about 90 um apart runs from the corner pin
+  up the strip west of the first tile, along the spine under the SRAMs and
+  into the network core at the die's centre, 526 um in all.
+* From the trunk's end a chain runs along the spine's centre line to each
+  side, with a stop at each column of tiles. Each stop drives a tap buffer
+  for each of its two tile clock pins. The taps of the nearer columns are
+  padded with buffers until every tile pin sees the latest pin's arrival.
+* Every top register joins the stop nearest to it along the spine, where a
+  root buffer of its own starts a small tree built by the tree builder.
+  The groups are padded at their roots to a common mean arrival, set
+  40 ps ahead of the tile registers' mean (the pin arrival plus the tile's
+  latency from its timing view), since the tile registers are the latest
+  sinks and bind the insertion limit.
+
+The farthest tile pins lie about 880 um from the corner pin along this path.
+On placement parasitics at SS with the 5% derate, a buffer stage takes about
+50 ps for 100 um of wire, so these pins see about 440 ps and the tile
+registers behind them about 600 ps, at the insertion limit (estimate). The
+measured figures are in the run records.
 
 The SRAM's view asks 50 ps of hold on every input at FF, while its address
 and write registers deliver new data about 40 ps after their clock. The

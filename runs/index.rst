@@ -23,4 +23,8 @@ tile sign-off run, SIGNOFF PASS       d624b03 sign-off     +7.5   0          +5.
 top second placement and global route 1dc8f4f global route -119.0 -14,311    -19.1  0            8,443 top_placements
 top third placement                   d565171 placement    -254.1 -78,623    -18.0               8,535 top_placements
 top first clock tree, before repair   474970c clock tree   -417.6            -156.5                    top_first_clock
+top fourth placement                  8e1ae47 placement    -95.7  -4,344     -18.0               8,568 top_placements
+top fifth placement                   412800b placement    -30.2  -588       -19.1               8,554 top_placements
+top clock tree, trial                 412800b clock tree   +10.3  0          +4.6                8,861 top_clock_trees
+top clock tree and repair             412800b clock tree   +10.5  0          +7.2                8,933 top_clock_trees
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================

@@ -47,3 +47,37 @@ every tile's result count and fans out to every window unit, so it spans
 the spine in one cycle. The fix is a registered per-tile "can take a block"
 flag next to each result unit, and a register on the assignment before it
 fans out. It is not made yet, so the top misses the -45 ps placement goal.
+
+Fourth and fifth placements
+---------------------------
+
+The fourth placement (``make top-place`` at ``8e1ae47``, RTL of ``d565171``
+with the floorplan of ``1dc8f4f``) left the assignment path behind. Its misses
+were all at the ports and at the bank-to-tile crossing::
+
+    slow   setup wns    -95.7 ps  tns    -4343.8 ps  hold wns     14.8 ps
+    fast   setup wns     72.6 ps  tns        0.0 ps  hold wns    -18.0 ps
+
+``in_ready`` (-95.7 ps) and ``out_valid`` (-61.2 ps) were each the AND of the
+port register with the main reset synchronizer's output, which sits at the
+south edge beside ``rst_n``, so the gate's output ran 300 to 600 um to the pin.
+``scan_out`` ports missed by up to 93 ps, since the pin placer had put them
+before the chains existed, up to 200 um from their last flops. ``out_ready``
+reached the output stream's count through 11 levels (-44.4 ps), and the window
+input of ``u_tile6`` read -51.6 ps through an 8-to-1 select that area mapping
+had made a chain of five AND-OR cells.
+
+The RTL of ``2cdbf15`` to ``f765fb8`` gives each stream port a reset
+synchronizer of its own beside the pin, lets ``out_ready`` only select between
+prepared next values, keeps the read network's bank pairs as nets (four AO22
+and an OR4 a bit) and shortens the sequencer's frame position logic. The flow
+of ``412800b`` moves each ``scan_out`` pin, after stitching, to the open stretch
+of the south edge nearest to a flop of its chain, which then ends the chain.
+The fifth placement::
+
+    slow   setup wns    -30.2 ps  tns     -587.6 ps  hold wns     14.6 ps
+    fast   setup wns    161.9 ps  tns        0.0 ps  hold wns    -19.1 ps
+
+is within the -45 ps goal. The worst paths are the crossing into ``u_tile6``
+(-30.2 ps) and the window units' ``pending`` bits (-28.5 ps). Every port meets
+its budget. The last flops of the chains stand 118 to 202 um from their pins.

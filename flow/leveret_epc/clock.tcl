@@ -59,7 +59,7 @@ set root_net [top_clock_trunk clk [list [list $strip_x 0] [list $strip_x $lane_y
 # reached the far tiles about 200 ps after the root. They get a chain along the spine instead,
 # and the nearer taps are padded to the latest one.
 set srams [top_detach_sram_clocks]
-set tap_buffer BUFx6f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
 set tile_pins [top_tile_clock_chains $root_net $centre_y $trunk_buffer $tap_buffer]
 
 # Register groups
@@ -99,9 +99,9 @@ puts "clock: group roots padded in [top_pad_pins [top_align_targets $roots] 10 $
 # Tile registers against top registers
 # The tile registers sit the tile's latency behind their pin. The top's registers are aimed
 # register_lead ps ahead of them, since the tiles' registers are the latest sinks and the
-# insertion limit binds there. Whichever side is early is padded, the tiles at their pins and
-# the groups at their roots.
-set register_lead 15
+# insertion limit binds there, while the groups spread about 50 ps on their own. Whichever
+# side is early is padded, the tiles at their pins and the groups at their roots.
+set register_lead 40
 estimate_parasitics -placement
 set register_mean [top_mean_arrival [top_register_clock_pins] 0]
 set tile_mean [top_mean_arrival $tile_pins $tile_latency]
@@ -117,7 +117,8 @@ puts "clock: padded in [top_pad_pins $targets 10 $tap_buffer 20] rounds"
 
 # Each buffer ahead of an SRAM's registers adds about 13 ps of hold at FF and 20 ps of insertion
 # at SS to those registers, so one is placed and hold repair adds delay on the inputs for the rest.
-top_attach_sram_clocks $srams 10 1 BUFx2_ASAP7_75t_R
+# A BUFx2 there took 94 ps at SS on a leaf of 30 registers.
+top_attach_sram_clocks $srams 10 1 BUFx6f_ASAP7_75t_SL
 global_connect
 detailed_placement -max_displacement {70 70}
 
