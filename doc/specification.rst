@@ -592,6 +592,14 @@ With the tile at 110.16 um, the floorplan step leaves a network core of
 outer pair, beyond the 330 um that the crossing budget assumes. The crossing
 is therefore read on the placed top before the budget is relied on.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f765fb8``. At 58% utilization the tile is
+110.16 um square, and the die is 720.576 um by 336.960 um. Later RTL changes
+need a reason from a report, a review or a failing test, and each is listed
+here with its commit.
+
 Main sizes and margins
 ----------------------
 
