@@ -42,3 +42,38 @@ FORCE:
 include flow/epc_tile.mk
 -include flow/leveret_epc.mk
 -include flow/checks.mk
+
+# Every level from a clean checkout to GDS and views, sign-off of both levels, then the project's
+# own checks. A failed step does not stop the others (see flow/checks.mk). Each step's verdict and
+# time go to build/signoff_summary.txt, and the target fails if any step missed. A level counts
+# only with SIGNOFF PASS. With make -n the steps print their commands into their logs.
+.PHONY: signoff
+signoff:
+	@[ -n "$(SIGNOFF_STEPS)" ] || { echo "signoff: no steps, flow/checks.mk was not read"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS); \
+	dry=$(if $(findstring n,$(firstword -$(MAKEFLAGS))),1,0); \
+	summary=$(SIGNOFF_SUMMARY); [ $$dry = 0 ] || summary=$(SIGNOFF_LOGS)/dry_run_summary.txt; \
+	rm -f $$summary; failed=0; broken=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  begin=$$SECONDS; log=$(SIGNOFF_LOGS)/$$step.log; status=0; \
+	  if [ -n "$$broken" ] && [[ $$step == tile-* || $$step == top-* ]]; then \
+	    status=1; verdict="not run, since $$broken failed"; \
+	  else \
+	    $(MAKE) --no-print-directory $$step > $$log 2>&1 || status=$$?; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+|^[a-z_]+: (PASS|FAIL)' $$log | tail -n 1 || true); \
+	    if [ $$dry = 1 ]; then \
+	      verdict="dry run, $$(grep -c . $$log || true) lines in $$log"; \
+	    elif [[ $$step == *-signoff && $$verdict != "SIGNOFF PASS"* ]]; then \
+	      status=1; \
+	    fi; \
+	    [ -n "$$verdict" ] || verdict="exit status $$status, see $$log"; \
+	  fi; \
+	  if [ $$status != 0 ]; then \
+	    failed=1; \
+	    if [ -z "$$broken" ] && [[ " $(SIGNOFF_BUILDS) " == *" $$step "* ]]; then broken=$$step; fi; \
+	  fi; \
+	  printf '%-13s %s %6d s  %s\n' $$step $$([ $$status = 0 ] && echo PASS || echo FAIL) $$((SECONDS - begin)) "$$verdict" \
+	    | tee -a $$summary; \
+	done; \
+	echo "summary in $$summary"; \
+	exit $$failed

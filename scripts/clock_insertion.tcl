@@ -1,152 +1,93 @@
-# Clock insertion and skew of clk after the tree: LEVEL names the level, CHECK_DB may point at another database
-proc fail {message} {
-  puts "clock_insertion: FAIL $message"
-  exit 1
-}
-
+# Clock insertion and skew on the flat design, sourced by scripts/flat_timing.tcl once the corner's parasitics and the functional constraints are read
 set insertion_limit 595.0
 set skew_limit 100.0
-if {![info exists ::env(LEVEL)] || $::env(LEVEL) ni {epc_tile leveret_epc}} {
-  fail "LEVEL must be epc_tile or leveret_epc"
-}
-set level $::env(LEVEL)
 
-# Latest database after the tree, read from a copy
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set database ""
-  foreach stage {final 4_route 3_cts} {
-    if {[file exists build/$level/$stage.odb]} {
-      set database build/$level/$stage.odb
-      break
+# SS is judged on late arrivals and FF on early ones
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+set timing [expr {$corner eq "slow" ? "late" : "early"}]
+
+# Rising arrival of a clock at a pin in ps, or an empty string when it has none
+proc clock_arrival {pin clock side} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> name kind] || $name ne $clock} continue
+    if {$kind ne "prop"} {
+      fail "$clock is ideal at [get_full_name $pin]"
     }
+    set time [sta::time_sta_ui [$path arrival]]
+    set found [expr {$found eq "" ? $time : ($side eq "max" ? max($found, $time) : min($found, $time))}]
   }
-}
-if {$database eq "" || ![file exists $database]} {
-  fail "no database of $level after its clock tree"
-}
-file mkdir build/checks/clock
-set copy build/checks/clock/$level.odb
-file copy -force $database $copy
-
-# Tile latency for the flat figures of the top, from the tile's own run
-set tile_latency build/checks/clock/epc_tile.latency
-if {$level eq "leveret_epc"} {
-  if {![file exists $tile_latency]} {
-    fail "no tile latency in $tile_latency, run this check on epc_tile first"
-  }
-  set channel [open $tile_latency]
-  set tile [read $channel]
-  close $channel
+  $paths finish
+  return $found
 }
 
-# Design, both corners and the functional constraints
-if {[catch {
-  source flow/lib/setup.tcl
-  source flow/$level/setup.tcl
-  set_thread_count 3
-  read_db $copy
-  flow_read_liberty {slow fast}
-  if {$level eq "leveret_epc"} {
-    top_read_macro_liberty
+# Spread of the clock's arrival over its registers, counted from the clock pin
+proc clock_spread {clock side} {
+  # Arrivals are read from the graph, so bring them up to date first
+  sta::worst_slack -$side
+  set port [sta::get_port_pin [get_ports $clock]]
+  set origin [clock_arrival $port $clock $side]
+  if {$origin eq ""} {
+    fail "$clock has no arrival at its port"
   }
-  # The tile is timed from its clk pin, as in its timing views, because the top's tree drives that pin
-  if {$level eq "epc_tile"} {
-    set ::views_undriven_clock 1
+  set sinks [all_registers -clock $clock -clock_pins]
+  if {![llength $sinks]} {
+    fail "$clock reaches no register"
   }
-  set ::clock_tree_built 1
-  flow_read_sdc constraints/$level.func.sdc
-  flow_set_rc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  sta::worst_slack -max
-} message]} {
-  fail "$level: $message"
-}
-file delete $copy
-
-# Rising arrival at a pin as {early late}, in ps
-proc arrival {pin corner} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner -digits 2 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return {}
-  }
-  return [list $early $late]
-}
-
-set sinks [all_registers -clock clk -clock_pins]
-if {![llength $sinks]} {
-  fail "$level: clk reaches no register"
-}
-set results {}
-set tile_pins 0
-foreach corner {slow fast} {
-  set early_min 1e9
-  set late_max -1e9
+  set latest -1e30
+  set earliest 1e30
   set unclocked {}
+  set in_tiles 0
   foreach pin $sinks {
-    set times [arrival $pin $corner]
-    if {$times eq ""} {
-      lappend unclocked [get_full_name $pin]
+    set time [clock_arrival $pin $clock $side]
+    set name [get_full_name $pin]
+    if {$time eq ""} {
+      lappend unclocked $name
       continue
     }
-    lassign $times early late
-    set name [get_full_name $pin]
-
-    # A tile clock pin stands for the tile's registers, at the tile's own latency behind it
-    if {$level eq "leveret_epc" && [get_property [get_cells -of_objects $pin] ref_name] eq "epc_tile"} {
-      lassign [dict get $tile $corner] tile_early tile_late
-      set early [expr {$early + $tile_early}]
-      set late [expr {$late + $tile_late}]
-      set name "$name (tile registers)"
-      if {$corner eq "slow"} {
-        incr tile_pins
-      }
+    set time [expr {$time - $origin}]
+    if {[string match u_tile* $name]} {
+      incr in_tiles
     }
-    if {$early < $early_min} {
-      set early_min $early
-      set early_pin $name
+    if {$time > $latest} {
+      set latest $time
+      set latest_pin $name
     }
-    if {$late > $late_max} {
-      set late_max $late
-      set late_pin $name
+    if {$time < $earliest} {
+      set earliest $time
+      set earliest_pin $name
     }
   }
   if {[llength $unclocked]} {
-    fail "$level: no rising clk arrival at [llength $unclocked] register clock pins, such as [lindex $unclocked 0]"
+    fail "no rising $clock arrival at [llength $unclocked] register clock pins, such as [lindex $unclocked 0]"
   }
-
-  if {$level eq "epc_tile"} {
-    dict set latency $corner [list $early_min $late_max]
-  }
-
-  set skew [expr {$late_max - $early_min}]
-  puts [format "clock_insertion: %s %s insertion max %.1f ps at %s, min %.1f ps at %s, skew %.1f ps" \
-    $level $corner $late_max $late_pin $early_min $early_pin $skew]
-  dict set results $corner [list $late_max $early_min $skew]
+  return [list $latest $latest_pin $earliest $earliest_pin [expr {$latest - $earliest}] [llength $sinks] $in_tiles]
 }
 
-if {$level eq "epc_tile" && ![info exists ::env(CHECK_DB)]} {
-  set channel [open $tile_latency w]
-  puts $channel $latency
-  close $channel
+proc report_spread {label figures} {
+  lassign $figures latest latest_pin earliest earliest_pin skew count in_tiles
+  puts [format "clock_insertion: %s insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps, %d registers (%d in the tiles)" \
+    $label $latest $latest_pin $earliest $earliest_pin $skew $count $in_tiles]
 }
 
-# Verdict on the worst corner. Skew is the latest late arrival less the earliest early one.
-set insertion 0.0
-set skew 0.0
-dict for {corner figures} $results {
-  lassign $figures late_max early_min corner_skew
-  set insertion [expr {max($insertion, $late_max)}]
-  set skew [expr {max($skew, $corner_skew)}]
+# Derate as the constraints set it, then without it
+set judged [clock_spread clk $side]
+report_spread "$corner $timing clk, derate as in the SDC," $judged
+report_spread "$corner $timing ring_clk, derate as in the SDC, no limit," [clock_spread ring_clk $side]
+unset_timing_derate
+report_spread "$corner $timing clk, no derate," [clock_spread clk $side]
+report_spread "$corner $timing ring_clk, no derate, no limit," [clock_spread ring_clk $side]
+
+# Verdict with the derate on
+lassign $judged insertion - - - skew
+if {$insertion > $insertion_limit} {
+  lappend problems [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
 }
-set scope [expr {$level eq "leveret_epc" ? "flat, $tile_pins tile pins with the tile's latency" : "alone"}]
-set figures [format "%s insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d register clock pins, %s, from %s, parasitics estimated from placement" \
-  $level $insertion $insertion_limit $skew $skew_limit [llength $sinks] $scope $database]
-if {$insertion > $insertion_limit || $skew > $skew_limit} {
-  fail $figures
+if {$skew > $skew_limit} {
+  lappend problems [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
-puts "clock_insertion: PASS $figures"
+verdict [format "%s %s clk insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), judged with the SDC's derate, parasitics %s" \
+  $corner $timing $insertion $insertion_limit $skew $skew_limit $parasitics]

@@ -1,10 +1,20 @@
 #!/usr/bin/env bash
-# Flat timing of leveret_epc with the tiles as netlists, in both modes: scripts/flat_timing.sh
+# Flat timing of leveret_epc with the tiles as netlists, or its clock insertion and skew: scripts/flat_timing.sh [timing|clock]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+part=${1:-timing}
+case "$part" in
+    timing) check=flat_timing ;;
+    clock) check=clock_insertion ;;
+    *)
+        echo "usage: scripts/flat_timing.sh [timing|clock]"
+        exit 1
+        ;;
+esac
+
 fail() {
-    echo "flat_timing: FAIL $*"
+    echo "$check: FAIL $*"
     exit 1
 }
 
@@ -12,43 +22,103 @@ for tool in openroad sta; do
     command -v $tool >/dev/null || fail "$tool not found"
 done
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-out=build/checks/flat
+out=${OUT:-build/checks/$part}
+rm -rf "$out"
 mkdir -p "$out"
 start=$SECONDS
 
-# Routed netlists and SPEF once both levels have them, else netlists written from the placements
-if [ -f build/epc_tile/final.v ] && [ -f build/leveret_epc/final.v ]; then
-    export TILE_NETLIST=build/epc_tile/final.v TOP_NETLIST=build/leveret_epc/final.v
-    export TILE_SPEF=build/epc_tile/reports/final.spef TOP_SPEF=build/leveret_epc/reports/final.spef
-else
-    echo "flat_timing: no routed netlist of both levels, so the placed netlists are timed without parasitics"
-    for level in epc_tile leveret_epc; do
-        [ -f "build/$level/2_place.odb" ] || fail "build/$level/2_place.odb not found"
-        cp "build/$level/2_place.odb" "$out/$level.odb" || fail "cannot copy build/$level/2_place.odb"
-        echo "read_db $out/$level.odb
-write_verilog $out/$level.v" >"$out/write_$level.tcl"
-        openroad -exit -no_init -no_splash -threads 1 "$out/write_$level.tcl" >"$out/write_$level.log" 2>&1 ||
-            fail "$level netlist not written, see $out/write_$level.log"
-        rm "$out/$level.odb"
-    done
-    export TILE_NETLIST=$out/epc_tile.v TOP_NETLIST=$out/leveret_epc.v
-fi
-
-# One run per mode
-summary=()
-failed=0
-limit=1800
-for mode in func shift; do
-    MODE=$mode timeout "$limit" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl >"$out/$mode.log" 2>&1
-    status=$?
-    grep '^flat_timing:' "$out/$mode.log"
-    [ "$status" -eq 124 ] && fail "$mode: time-out after $limit s"
-    if ! grep -q '^flat_timing: PASS' "$out/$mode.log"; then
-        grep -q '^flat_timing: FAIL' "$out/$mode.log" || echo "flat_timing: FAIL $mode: sta stopped with $status, see $out/$mode.log"
-        failed=1
-    fi
-    summary+=("$(sed -n 's/^flat_timing: \(PASS\|FAIL\) //p' "$out/$mode.log" | tail -n 1)")
+# Routed tile. TILE_NETLIST may point at another netlist of it.
+export TILE_NETLIST=${TILE_NETLIST:-build/epc_tile/final.v}
+[ -f "$TILE_NETLIST" ] || fail "$TILE_NETLIST not found"
+for corner in slow fast; do
+    [ -f "build/epc_tile/final_$corner.spef" ] || fail "build/epc_tile/final_$corner.spef not found"
 done
 
-[ "$failed" -eq 0 ] || fail "$(IFS=';'; echo "${summary[*]}"), $((SECONDS - start)) s"
-echo "flat_timing: PASS $(IFS=';'; echo "${summary[*]}"), $((SECONDS - start)) s"
+# Routed top, or else the latest top database after its clock tree with parasitics estimated
+# from placement. Figures from that stand-in are printed, but the verdict is FAIL.
+top=build/leveret_epc
+routed=1
+if [ -f $top/final.v ]; then
+    top_netlist=$top/final.v
+    for corner in slow fast; do
+        [ -f "$top/final_$corner.spef" ] || fail "$top/final_$corner.spef not found"
+    done
+    export PARASITICS="routed, both levels from SPEF"
+else
+    routed=0
+    database=${TOP_DB:-}
+    for stage in 4_route 3_cts; do
+        [ -z "$database" ] && [ -f "$top/$stage.odb" ] && database=$top/$stage.odb
+    done
+    [ -n "$database" ] || fail "no routed top, and no top database after its clock tree"
+    echo "$check: $top/final.v not found, so the top is $database with parasitics estimated from placement (not a sign-off figure)"
+    cp "$database" "$out/top.odb" || fail "cannot copy $database"
+    echo "source flow/lib/setup.tcl
+source flow/leveret_epc/setup.tcl
+read_db $out/top.odb
+flow_read_liberty slow
+top_read_macro_liberty
+flow_set_rc
+estimate_parasitics -placement -spef_file $out/top_estimate.spef
+write_verilog $out/top.v" >"$out/estimate.tcl"
+    THREADS=3 openroad -exit -no_init -no_splash -threads 3 "$out/estimate.tcl" >"$out/estimate.log" 2>&1 ||
+        fail "top netlist and estimate not written, see $out/estimate.log"
+    rm "$out/top.odb"
+    top_netlist=$out/top.v
+    export PARASITICS="top estimated from placement of $database, tiles from SPEF"
+fi
+export TOP_NETLIST=$top_netlist PART=$part REPORTS=$out
+
+# One session for each mode and corner, FLAT_JOBS of them at a time on three threads in all.
+# MODES may narrow the timing to one mode, for instance with a trial SDC.
+modes=${MODES:-func shift}
+[ "$part" = clock ] && modes=func
+sessions=
+for mode in $modes; do
+    case "$mode" in
+        func | shift) sessions="$sessions $mode:slow $mode:fast" ;;
+        *) fail "unknown mode $mode" ;;
+    esac
+done
+jobs=${FLAT_JOBS:-2}
+threads=$((3 / jobs))
+[ "$threads" -ge 1 ] || fail "FLAT_JOBS is at most 3"
+limit=1800
+running=0
+for session in $sessions; do
+    mode=${session%:*}
+    corner=${session#*:}
+    top_spef=$top/final_$corner.spef
+    [ "$routed" -eq 1 ] || top_spef=$out/top_estimate.spef
+    MODE=$mode CORNER=$corner TOP_SPEF=$top_spef TILE_SPEF=build/epc_tile/final_$corner.spef \
+        timeout "$limit" sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
+        >"$out/${mode}_$corner.log" 2>&1 &
+    running=$((running + 1))
+    if [ "$running" -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+
+# Verdict of each session
+failed=0
+summary=()
+for session in $sessions; do
+    mode=${session%:*}
+    corner=${session#*:}
+    log=$out/${mode}_$corner.log
+    grep "^$check:" "$log"
+    if grep -q "^$check: PASS" "$log"; then
+        summary+=("$mode $corner met")
+    else
+        failed=1
+        summary+=("$mode $corner missed")
+        grep -q "^$check: FAIL" "$log" || echo "$check: FAIL $mode $corner: sta stopped without a verdict (a time-out after $limit s or a crash), see $log"
+    fi
+done
+
+figures="$(IFS=','; echo "${summary[*]}" | sed 's/,/, /g'), $((SECONDS - start)) s"
+[ "$routed" -eq 1 ] || fail "the top is not routed, figures from $database with estimated parasitics: $figures"
+[ "$failed" -eq 0 ] || fail "$figures"
+echo "$check: PASS $figures"

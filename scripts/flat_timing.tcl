@@ -1,39 +1,47 @@
-# Flat timing of leveret_epc with its twelve tiles as netlists, in OpenSTA (run by scripts/flat_timing.sh)
+# Flat timing of leveret_epc with its twelve tiles as netlists, one mode and one corner a session (run by scripts/flat_timing.sh)
+set check [expr {[info exists ::env(PART)] && $::env(PART) eq "clock" ? "clock_insertion" : "flat_timing"}]
 proc fail {message} {
-  puts "flat_timing: FAIL $message"
+  puts "$::check: FAIL $message"
   exit 1
 }
 
-foreach name {MODE TOP_NETLIST TILE_NETLIST} {
+foreach name {MODE CORNER TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
 }
 set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+  fail "CORNER must be slow or fast"
+}
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/leveret_epc.$mode.sdc"}]
 set sram_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-foreach file [list $::env(TOP_NETLIST) $::env(TILE_NETLIST) $sdc $sram_lib] {
+foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_NETLIST) $::env(TILE_SPEF) $sdc $sram_lib] {
   if {![file exists $file]} {
     fail "$file not found"
   }
 }
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "routed, both levels from SPEF"}]
+puts "$check: $mode $corner reads $::env(TOP_NETLIST), $::env(TOP_SPEF), $::env(TILE_NETLIST), $::env(TILE_SPEF) and $sdc"
 
-# Kit cells at SS and FF, and the SRAM's typical view at both. No tile Liberty is read.
+# Faults that leave the figures readable but not trustworthy. They are reported with the figures.
+set problems {}
+
+# Kit cells of this corner and the SRAM's typical view. One corner a session, since
+# OpenSTA mixes the corners' clock latencies when several are loaded.
 source flow/lib/kit.tcl
 suppress_msg 1212
 suppress_msg 1111
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [kit_liberty $::kit_corner($corner)] {
-    if {![file exists $lib]} {
-      fail "$lib not found (make liberty)"
-    }
-    read_liberty -corner $corner $lib
+foreach lib [kit_liberty $::kit_corner($corner)] {
+  if {![file exists $lib]} {
+    fail "$lib not found (make liberty)"
   }
-  read_liberty -corner $corner $sram_lib
+  read_liberty $lib
 }
+read_liberty $sram_lib
 
-# The tile module comes from its own netlist
+# Netlists. The tile module comes from its own netlist.
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 sta::redirect_string_begin
@@ -50,40 +58,62 @@ foreach {line module} [regexp -all -inline -line {module (\S+) not found} $outpu
     fail "no timing model for $module"
   }
 }
-set tiles [get_cells u_tile*]
+set tiles {}
+foreach tile [get_cells u_tile*] {
+  lappend tiles [get_full_name $tile]
+}
+set tiles [lsort -dictionary $tiles]
 if {[llength $tiles] != 12} {
   fail "[llength $tiles] tile instances, expected 12"
 }
 
-# Parasitics per level where they exist. Every net of a level read with SPEF must be annotated.
-set parasitics "absent (pin loads only, ideal clocks)"
-if {[info exists ::env(TILE_SPEF)] || [info exists ::env(TOP_SPEF)]} {
-  foreach name {TILE_SPEF TOP_SPEF} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-      fail "$name is missing, and both levels need their SPEF"
-    }
-  }
-  foreach corner {slow fast} {
-    foreach tile $tiles {
-      read_spef -corner $corner -path [get_full_name $tile] $::env(TILE_SPEF)
-    }
-    read_spef -corner $corner $::env(TOP_SPEF)
-  }
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Not annotated nets:\s*(\d+)} $annotation -> missing] && ![regexp {(\d+) nets are not annotated} $annotation -> missing]} {
-    puts $annotation
-    fail "parasitic annotation report not understood"
-  }
-  if {$missing > 0} {
-    puts $annotation
-    fail "$missing nets not annotated by SPEF"
-  }
-  set parasitics "from SPEF"
+# Parasitics, the top's first. OpenSTA joins a net that crosses into a tile only when the
+# tile's SPEF comes after the top's, so the other order leaves every boundary net without its
+# far side.
+set start [clock seconds]
+sta::redirect_string_begin
+set read [read_spef $::env(TOP_SPEF)]
+foreach tile $tiles {
+  set read [expr {$read && [read_spef -path $tile $::env(TILE_SPEF)]}]
 }
+set output [sta::redirect_string_end]
+if {!$read} {
+  puts $output
+  fail "parasitics not read"
+}
+set lost [regexp -all -inline -line {^Warning.* (\S+) not found\.$} $output]
+if {[llength $lost]} {
+  lappend problems "[expr {[llength $lost] / 2}] SPEF nodes not found, such as [lindex $lost 1]"
+}
+puts "$check: $mode $corner parasitics read in [expr {[clock seconds] - $start}] s"
 
-# Constraints of the mode. A name that matches nothing stops the run.
+# Every driver must be annotated. A driver whose net has no load (a spare tie cell) has nothing to time.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
+  puts $annotation
+  fail "parasitic annotation report not understood"
+}
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] < 2} continue
+  lappend missing $name
+}
+if {[llength $missing]} {
+  set report [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}]/annotation_${mode}_$corner.rpt
+  set channel [open $report w]
+  puts $channel $annotation
+  close $channel
+  lappend problems "[llength $missing] drivers wholly or partly without parasitics, such as [lrange $missing 0 2] (listed in $report)"
+}
+puts "$check: $mode $corner parasitics $parasitics"
+
+# Constraints of the mode, on the built tree. A name that matches nothing stops the run.
+set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set output [sta::redirect_string_end]
@@ -95,47 +125,107 @@ set misses [regexp -all -line {^\[?(Warning|WARNING)[^\n]*not found} $output]
 if {$misses} {
   fail "$sdc: $misses names match nothing"
 }
-if {$parasitics eq "from SPEF"} {
-  set_propagated_clock [all_clocks]
-}
-puts "flat_timing: $mode parasitics $parasitics"
+set_propagated_clock [all_clocks]
 
-# Setup at SS, hold at SS and FF
-set checks {}
-proc check {label slack} {
-  if {$slack eq "" || ![string is double -strict $slack]} {
-    fail "$label: no slack"
+# Slack in ps, or a failure when there is none to read
+set figures {}
+proc figure {label value} {
+  if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+    fail "$::mode $::corner $label: no figure ($value)"
   }
-  set slack [expr {$slack * 1.0}]
-  lappend ::checks [list $label $slack]
-  puts [format "flat_timing: %s %-36s %8.1f ps" $::mode $label $slack]
+  lappend ::figures [list $label [expr {$value * 1.0}]]
+  return [expr {$value * 1.0}]
 }
-check "setup slow wns" [sta::worst_slack -corner slow -max]
-check "hold slow wns" [sta::worst_slack -corner slow -min]
-check "hold fast wns" [sta::worst_slack -corner fast -min]
-report_tns -max
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
 
-# Bank read register to tile input register, one cycle
-set bank_registers [get_cells {u_bank*.read_data*}]
-set tile_inputs [get_pins {u_tile*/window.input_*/D}]
-if {![llength $bank_registers] || ![llength $tile_inputs]} {
-  fail "crossing: [llength $bank_registers] bank read registers, [llength $tile_inputs] tile input pins"
-}
-if {$mode eq "func"} {
-  set paths [find_timing_paths -from $bank_registers -to $tile_inputs -path_delay max -corner slow]
+proc worst_path_slack {label paths} {
   if {![llength $paths]} {
-    fail "crossing: no path from the bank read registers to the tiles"
+    fail "$::mode $::corner $label: no path"
   }
-  check "crossing setup slow" [sta::time_sta_ui [[lindex $paths 0] slack]]
-  report_checks -from $bank_registers -to $tile_inputs -path_delay max -corner slow -fields {fanout cap}
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return [figure $label $worst]
 }
 
-set worst [lindex [lsort -real -index 1 $checks] 0]
-lassign $worst label slack
-set summary [format "%s worst %s %.1f ps, %d checks, tiles as netlists, parasitics %s" $mode $label $slack [llength $checks] $parasitics]
-if {$slack < 0} {
-  fail $summary
+proc verdict {summary} {
+  if {[llength $::problems]} {
+    foreach problem $::problems {
+      puts "$::check: $::mode $::corner $problem"
+    }
+    fail "$summary, [llength $::problems] misses listed above"
+  }
+  puts "$::check: PASS $summary"
 }
-puts "flat_timing: PASS $summary"
+
+if {$check eq "clock_insertion"} {
+  source scripts/clock_insertion.tcl
+  exit 0
+}
+
+# Whole design, setup and hold
+foreach {kind side} {setup max hold min} {
+  set wns [figure "$kind wns" [sta::worst_slack -$side]]
+  set tns [sta::total_negative_slack -$side]
+  set count [sta::endpoint_violation_count $side]
+  if {![string is integer -strict $count]} {
+    fail "$mode $corner $kind: violating endpoints not counted ($count)"
+  }
+  puts [format "flat_timing: %s %s %-5s wns %8.1f ps, tns %10.1f ps, %d violating endpoints" $mode $corner $kind $wns $tns $count]
+  if {$wns < 0 || $count > 0} {
+    lappend problems "$kind wns [format %.1f $wns] ps at $count endpoints"
+  }
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Bank read register to tile input register, one cycle at SS
+if {$mode eq "func" && $corner eq "slow"} {
+  set bank_registers [get_cells {u_bank*.read_data*}]
+  set tile_inputs [get_pins {u_tile*/window.input_*/D}]
+  if {![llength $bank_registers] || ![llength $tile_inputs]} {
+    fail "crossing: [llength $bank_registers] bank read registers, [llength $tile_inputs] tile input pins"
+  }
+  set paths [find_timing_paths -from $bank_registers -to $tile_inputs -path_delay max]
+  set slack [worst_path_slack "crossing setup" $paths]
+  puts [format "flat_timing: %s %s crossing setup %8.1f ps, %s to %s" $mode $corner $slack \
+    [get_full_name [[[[lindex $paths 0] path] start_path] pin]] [get_full_name [[lindex $paths 0] pin]]]
+  if {$slack < 0} {
+    lappend problems "crossing setup [format %.1f $slack] ps"
+  }
+  report_checks -from $bank_registers -to $tile_inputs -path_delay max -fields {fanout cap}
+}
+
+# Each tile in place: paths that start and end on its own registers
+set register_cells {}
+foreach cell [all_registers -cells] {
+  if {[regexp {^(u_tile\d+)/} [get_full_name $cell] -> tile]} {
+    dict lappend register_cells $tile $cell
+  }
+}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[regexp {^(u_tile\d+)/} [get_full_name $pin] -> tile]} {
+    dict lappend data_pins $tile $pin
+  }
+}
+set late_tiles {}
+foreach tile $tiles {
+  if {![dict exists $register_cells $tile] || ![dict exists $data_pins $tile]} {
+    fail "$tile has no registers in the flat netlist"
+  }
+  set from [dict get $register_cells $tile]
+  set to [dict get $data_pins $tile]
+  set setup [worst_path_slack "$tile setup" [find_timing_paths -from $from -to $to -path_delay max]]
+  set hold [worst_path_slack "$tile hold" [find_timing_paths -from $from -to $to -path_delay min]]
+  puts [format "flat_timing: %s %s %-8s setup %8.1f ps, hold %8.1f ps, %d registers" $mode $corner $tile $setup $hold [llength $from]]
+  if {$setup < 0 || $hold < 0} {
+    lappend late_tiles $tile
+  }
+}
+if {[llength $late_tiles]} {
+  lappend problems "inside [join $late_tiles {, }]"
+}
+
+set worst [lindex [lsort -real -index 1 $figures] 0]
+verdict [format "%s %s worst %s %.1f ps, %d figures, parasitics %s" $mode $corner {*}$worst [llength $figures] $parasitics]
