@@ -69,7 +69,8 @@ write_verilog $out/top.v" >"$out/estimate.tcl"
 fi
 export TOP_NETLIST=$top_netlist PART=$part REPORTS=$out
 
-# One session for each mode and corner, FLAT_JOBS of them at a time on three threads in all.
+# One session for each mode and corner, FLAT_JOBS of them at a time on three threads in all
+# unless FLAT_THREADS sets each session's.
 # MODES may narrow the timing to one mode, for instance with a trial SDC.
 modes=${MODES:-func shift}
 [ "$part" = clock ] && modes=func
@@ -81,7 +82,7 @@ for mode in $modes; do
     esac
 done
 jobs=${FLAT_JOBS:-2}
-threads=$((3 / jobs))
+threads=${FLAT_THREADS:-$((3 / jobs))}
 [ "$threads" -ge 1 ] || fail "FLAT_JOBS is at most 3"
 limit=1800
 running=0

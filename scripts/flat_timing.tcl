@@ -25,7 +25,7 @@ foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_NETLIST) $::
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "routed, both levels from SPEF"}]
 puts "$check: $mode $corner reads $::env(TOP_NETLIST), $::env(TOP_SPEF), $::env(TILE_NETLIST), $::env(TILE_SPEF) and $sdc"
 
-# Faults that leave the figures readable but not trustworthy. They are reported with the figures.
+# Misses, listed before the verdict
 set problems {}
 
 # Kit cells of this corner and the SRAM's typical view. One corner a session, since
