@@ -15,6 +15,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# A net named as an instance (the trunk buffers drive nets of their own names) reads in SPEF
+# as a pin of that instance, so such nets are renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Database, DEF and netlist are written before extraction, which drops the router's patches
 flow_save $level final
 write_def build/$level/final.def
