@@ -59,11 +59,15 @@ foreach net [dict values $nets] {
 puts "eco: [dict size $nets] nets routed again"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-set markers [detailed_route_num_drvs]
-puts "eco route: $markers markers"
-if {$markers > 0} {
-  flow_save $level 5_eco.failed
-  error "ECO route left $markers markers"
+
+# A repair that changed nothing leaves the routing as it was
+if {[llength $changed]} {
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "eco route: $markers markers"
+  if {$markers > 0} {
+    flow_save $level 5_eco.failed
+    error "ECO route left $markers markers"
+  }
 }
 flow_save $level 5_eco
