@@ -1,36 +1,14 @@
-# leveret_epc routing with repair at global route
+# leveret_epc detailed route of the global route's guides
 source flow/leveret_epc/setup.tcl
 
 set ::clock_tree_built 1
-top_open 3_cts
+top_open 4_groute
 set_propagated_clock [all_clocks]
 
-# Layer adjustments by layer. M2 carries the followpin rails and the pin escapes, M4 and M6 the
-# network's wires along the spine.
-foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Global route and repair on its parasitics
-set reports build/$level/reports
-pin_access
-global_route -congestion_report_file $reports/4_congestion.rpt -verbose
-estimate_parasitics -global_routing
-flow_report $level 4_groute.before
-global_route -start_incremental
-flow_repair_design
-flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin 0 $max_utilization
-detailed_placement -max_displacement {70 70}
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-flow_report $level 4_groute
-report_checks -path_delay max -group_path_count 10 -format end > $reports/4_groute.paths.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_groute.paths.rpt
-flow_save $level 4_groute
-
 # Detailed route, with a marker report every few iterations
+set reports build/$level/reports
 detailed_route -output_drc $reports/4_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
 # Markers that the router leaves are kept in its report, and the routed database goes on to
 # the ECO and sign-off, whose routing check lists them
 set markers [detailed_route_num_drvs]

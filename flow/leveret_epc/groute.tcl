@@ -1,0 +1,30 @@
+# leveret_epc global route with repair on its parasitics
+source flow/leveret_epc/setup.tcl
+
+set ::clock_tree_built 1
+top_open 3_cts
+set_propagated_clock [all_clocks]
+
+# Layer adjustments by layer. M2 carries the followpin rails and the pin escapes, M4 and M6 the
+# network's wires along the spine.
+foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route and repair
+set reports build/$level/reports
+pin_access
+global_route -congestion_report_file $reports/4_congestion.rpt -verbose
+estimate_parasitics -global_routing
+flow_report $level 4_groute.before
+global_route -start_incremental
+flow_repair_design
+flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin 0 $max_utilization
+detailed_placement -max_displacement {70 70}
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_report $level 4_groute
+report_checks -path_delay max -group_path_count 10 -format end > $reports/4_groute.paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_groute.paths.rpt
+flow_save $level 4_groute
