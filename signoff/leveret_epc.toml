@@ -25,6 +25,8 @@ name = "epc_tile"
 lef = "build/epc_tile/views/epc_tile.lef"
 gds = "build/epc_tile/final.gds"
 lib = { slow = "build/epc_tile/views/epc_tile_slow.lib", typical = "build/epc_tile/views/epc_tile_typical.lib", fast = "build/epc_tile/views/epc_tile_fast.lib" }
+# The tile's own whole run, written by make tile-signoff
+report = "build/epc_tile/signoff/report.json"
 
 # Scan is stitched on the placed database, after synthesis
 [[inserted]]

@@ -11,11 +11,12 @@ dose correction, and the corrected rows leave in raster order.
 ![Placed top level: twelve tiles in two rows, the SRAM row and the network core on the spine](runs/leveret_epc_place.png)
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`). The top is
-synthesized and placed but misses its placement timing goal, and it has no
-clock tree that closes and no routing yet, so it has had no whole sign-off
-run. Figures below name the record under `runs/` that holds them, and come
-from the commits those records name.
+sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`, run again on the
+re-streamed GDS at `751bc8d` with the same verdict). The top is placed within
+its timing goal, has its clock tree and is routed with no router markers
+(commit `751bc8d`), but its ECO, finish, GDS and whole sign-off run have not
+been run yet. Figures below name the record under `runs/` that holds them,
+and come from the commits those records name. The RTL is frozen at `f765fb8`.
 
 ## Targets and results
 
@@ -24,12 +25,12 @@ from the commits those records name.
 | throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
 | cycles per block, every tile run | at most 120 | 96 | `tile_signoff` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,173 (estimate 26,000) | `tile_signoff`, `tile_synthesis` |
-| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,179 (estimate 17,000) | `top_synthesis` |
+| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,652 (estimate 17,000) | `top_placements` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +7.5 ps, hold +5.7 ps | `tile_signoff` |
-| top placed setup WNS at SS | no worse than -45 ps | -254 ps (open) | `top_placements` |
+| top placed setup WNS at SS | no worse than -45 ps | -30.2 ps (met); +10.5 ps after the tree and repair, -27.4 ps at global route | `top_placements`, `top_clock_trees` |
 | tile utilization | 58% at placement | 58.1% placed, 60.7% routed | `tile_synthesis`, `tile_signoff` |
-| clock insertion, flat | at most 595 ps | tile 152 ps mean inside the tile; top's first tree 511 to 805 ps (open) | `tile_signoff`, `top_first_clock` |
-| clock skew, flat | at most 100 ps | tile 38 ps; top's first tree 294 ps (open) | `tile_signoff`, `top_first_clock` |
+| clock insertion, flat | at most 595 ps | 618 ps at SS with 5% derate, about 589 ps without, on placement parasitics (open) | `top_clock_trees` |
+| clock skew, flat | at most 100 ps | 82 ps at SS on placement parasitics; not yet read on routed views | `top_clock_trees` |
 | SLVT share per level | at most 35% | tile 1.7%, top 0% at placement | `tile_signoff` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top not run | `tile_signoff` |
 | DRC and LVS | clean | tile clean | `tile_signoff` |
@@ -43,13 +44,14 @@ every output word checked against the model), coverage (100%) and mutants
 at both levels, the four-state reset simulation, the scan shift simulation
 of the tile's chains, and the tile through sign-off.
 
-Open: the top's placement timing (the block assignment path across the
-spine, `runs/top_placements.rst`), the top's clock tree, routing, GDS and
-whole sign-off run, flat timing across the hierarchy on routed views, the
-top's IR drop, and the ECO stage. The top is 2.9 times its cell estimate
-and the tile 1.7 times (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`).
-The die is about 720 by 337 um instead of the planned 610 by 300, because
-the tile is 110.16 um square.
+Open: the top's ECO stage, finish, GDS, hand-off views and whole sign-off
+run, flat timing and clock insertion across the hierarchy on routed views
+(`make check-flat`, `make check-clock`), the top's IR drop, and a whole
+`make signoff` run. The top's clock insertion is 23 ps over its limit on
+placement parasitics (`runs/top_clock_trees.rst`). The top is 2.9 times its
+cell estimate and the tile 1.7 times (`runs/top_synthesis.rst`,
+`runs/tile_synthesis.rst`). The die is about 720 by 337 um instead of the
+planned 610 by 300, because the tile is 110.16 um square.
 
 ## Tools
 
@@ -67,6 +69,8 @@ Test command: `bash scripts/ci.sh`
 | `bash scripts/ci.sh` | model checks, benches, coverage and mutants of both levels, tile through global placement, early sign-off of both levels, floorplan check |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/` |
 | `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
+| `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks |
 | `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` |
