@@ -673,6 +673,9 @@ The farthest tile pins lie about 880 um from the corner pin along this path.
 On placement parasitics at SS with the 5% derate, a buffer stage takes about
 50 ps for 100 um of wire, so these pins see about 440 ps and the tile
 registers behind them about 600 ps, at the insertion limit (estimate). The
+clock nets are routed on M6 and M7 only. Routed on M4 to M7, most of the
+trunk and chains went to M4 and M5, and the latest register read 686.6 ps at
+global route against 615.4 ps on M6 and M7 (``runs/top_route.rst``). The
 measured figures are in the run records.
 
 The SRAM's view asks 50 ps of hold on every input at FF, while its address

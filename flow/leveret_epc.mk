@@ -98,7 +98,7 @@ $(TOP)/5_eco.inputs.md5: STAMP_SETTINGS = $(TOP_VIEWS_HASH)
 $(TOP)/5_eco.inputs.md5: $(TOP)/4_route.odb $(TOP_SETUP) flow/leveret_epc/eco.tcl
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.inputs.md5
-	$(call TOP_RUN,eco)
+	$(call TOP_RUN,eco,$(TOP_ROUTE_THREADS))
 
 # Fill, final database, netlist, parasitics and GDS. The SRAM model has no layout, so its
 # cell stays empty in the GDS.
@@ -172,3 +172,12 @@ runs/leveret_epc_route.txt: $(TOP)/final.odb
 	  echo; echo "== detailed route"; grep -E 'DRT-0195|Number of violations|^detailed route|^eco' $(TOP)/logs/route.log $(TOP)/logs/eco.log; \
 	  echo; echo "== clock, final"; cat $(TOP)/reports/final.insertion.rpt; \
 	  echo; echo "== worst paths, final"; head -40 $(TOP)/reports/final.paths.rpt; } > $@
+
+# Trial, not a stage: the clock tree's arrivals at global route with the clock nets on the flow's
+# layers (M4-M7) and on M6-M7 alone, in reports/trial_clock_*.rpt
+.PHONY: top-trial-clock-layers
+top-trial-clock-layers: $(TOP)/3_cts.odb
+	pids=; for layers in M4-M7 M6-M7; do \
+	  CLOCK_LAYERS=$$layers THREADS=3 TILE_VIEWS=$(TOP_TILE_VIEWS) openroad -exit -no_init -no_splash -threads 3 \
+	    -log $(TOP)/logs/trial_clock_$$layers.log flow/leveret_epc/trial_clock_layers.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

@@ -5,6 +5,9 @@ source flow/leveret_epc/setup.tcl
 set ::clock_tree_built 1
 top_open 4_route
 set_propagated_clock [all_clocks]
+
+# Clock nets are routed on M6 and M7, as at global route (flow/leveret_epc/groute.tcl).
+set_routing_layers -signal $::min_layer-$::top_layer -clock M6-$::top_layer
 set block [ord::get_db_block]
 set reports build/$level/reports
 
@@ -58,11 +61,23 @@ foreach net [dict values $nets] {
 }
 puts "eco: [dict size $nets] nets routed again"
 global_connect
-global_route -end_incremental
+# On the routed database the incremental global route of the changed nets ends with congestion,
+# which stops the run (GRT-0116) unless allowed. It is allowed: the detailed router routes those
+# nets, and the markers it leaves are reported and go to sign-off's routing check.
+global_route -end_incremental -allow_congestion
 
-# A repair that changed nothing leaves the routing as it was
+# A repair that changed nothing leaves the routing as it was. Otherwise every net's wires are
+# destroyed and the detailed router routes the whole design again from its guides, which the
+# incremental global route has brought up to date. Routing only the changed nets on the routed
+# database went from 21,198 markers at 10% of the router's first pass to 1,705,551 at 40%, and
+# was stopped (runs/top_route.rst).
 if {[llength $changed]} {
-  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   puts "eco route: [detailed_route_num_drvs] markers"
 }
 flow_save $level 5_eco

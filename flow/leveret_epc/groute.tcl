@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 top_open 3_cts
 set_propagated_clock [all_clocks]
 
+# Clock nets are routed on M6 and M7. With M4 to M7, the trunk, chain and tap nets took M4 and
+# M5 for most of their length, and the latest register's insertion at SS read 686.6 ps at global
+# route of the clock-tree database, against 615.4 ps with M6 and M7 and 617.6 ps on placement
+# parasitics (make top-trial-clock-layers, runs/top_route.rst).
+set_routing_layers -signal $::min_layer-$::top_layer -clock M6-$::top_layer
+
 # Layer adjustments by layer. M2 carries the followpin rails and the pin escapes, M4 and M6 the
 # network's wires along the spine.
 foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
