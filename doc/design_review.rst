@@ -98,7 +98,9 @@ Findings of the first review
      - Hold at FF on the SRAM inputs in ``scripts/flat_timing.tcl`` after
        the first top clock tree. Before the tree it reads -16.6 ps on
        ``wd_in``, as the case predicts. The first tree, not yet repaired,
-       still misses by 17 to 114 ps (open).
+       missed by 17 to 114 ps. On the routed views read flat
+       (``make check-flat``, ``runs/top_route.rst``) hold at FF is met, the
+       worst SRAM input at +4.4 ps (``u_bank3.u_sram/wd_in[0]``).
 
 Findings of the second review
 -----------------------------

@@ -27,4 +27,8 @@ top fourth placement                  8e1ae47 placement    -95.7  -4,344     -18
 top fifth placement                   412800b placement    -30.2  -588       -19.1               8,554 top_placements
 top clock tree, trial                 412800b clock tree   +10.3  0          +4.6                8,861 top_clock_trees
 top clock tree and repair             412800b clock tree   +10.5  0          +7.2                8,933 top_clock_trees
+top global route, clock on M4 to M7   bd0b4ca global route -27.4  -293.5     +9.6   0            8,987 top_route
+top global route, clock on M6 and M7  0f2c514 global route -40.4  -993.1     +0.8   0            8,996 top_route
+top ECO and finish                    0f2c514 final        -53.6  -4,804     +3.0   0        0   9,013 top_route
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
+

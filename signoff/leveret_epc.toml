@@ -34,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops before placement and stitches the chains after global placement"
+
+# Clock-domain crossings between clk and ring_clk and the asynchronous resets, as the
+# specification's configuration ring and reset sections describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.hold_ack*", "u_config.hold_fetch*", "u_ring.hold_request*"]
+reason = "four-phase handshake of a configuration update: the ring's request into clk, the acknowledge and the fetch request back into ring_clk, each through an epc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_stage0", "u_ring_reset_sync.u_stage1"]
+reason = "ring_clk domain reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_stage0", "u_reset_sync.u_stage1"]
+reason = "clk domain reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.u_stage1"]
+reason = "the synchronized ring reset, which the clk side takes through its own synchronizer (u_ring_reset_clk_sync) before it stops copying the hold register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_cfg*", "u_ring.hold_loaded*"]
+to = ["u_config.pend_cfg*"]
+reason = "held configuration words, stable while hold_request is high; u_config loads them only after the synchronized request"

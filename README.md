@@ -8,15 +8,20 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-![Placed top level: twelve tiles in two rows, the SRAM row and the network core on the spine](runs/leveret_epc_place.png)
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`, run again on the
-re-streamed GDS at `751bc8d` with the same verdict). The top is placed within
-its timing goal, has its clock tree and is routed with no router markers
-(commit `751bc8d`), but its ECO, finish, GDS and whole sign-off run have not
-been run yet. Figures below name the record under `runs/` that holds them,
-and come from the commits those records name. The RTL is frozen at `f765fb8`.
+sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`, rebuilt from an
+empty build folder and run again at `bd0b4ca` with the same figures). The
+top is routed, repaired, filled and streamed to GDS with its hand-off views
+(commit `0f2c514`, `runs/top_route.rst`), and its first whole sign-off run
+lists the misses in `signoff/pending`: setup at SS (-53.6 ps), gate-level
+simulation (a pre-reset assertion in the tile window), RTL comparison, taps
+in the bottom rows, slew, one port-skew and one clock-slew pin, and V6
+spacing. Clock insertion and skew are met on the routed views read flat.
+Figures below name the record under `runs/` that holds them, and come from
+the commits those records name. The RTL is frozen at `f765fb8`.
+
+![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
 ## Targets and results
 
@@ -27,14 +32,15 @@ and come from the commits those records name. The RTL is frozen at `f765fb8`.
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,173 (estimate 26,000) | `tile_signoff`, `tile_synthesis` |
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,652 (estimate 17,000) | `top_placements` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +7.5 ps, hold +5.7 ps | `tile_signoff` |
-| top placed setup WNS at SS | no worse than -45 ps | -30.2 ps (met); +10.5 ps after the tree and repair, -27.4 ps at global route | `top_placements`, `top_clock_trees` |
+| top placed setup WNS at SS | no worse than -45 ps | -30.2 ps (met); +10.5 ps after the tree and repair | `top_placements`, `top_clock_trees` |
+| top routed setup and hold, sign-off | met | setup -53.6 ps at SS (310 endpoints, open); hold met | `top_route` |
 | tile utilization | 58% at placement | 58.1% placed, 60.7% routed | `tile_synthesis`, `tile_signoff` |
-| clock insertion, flat | at most 595 ps | 618 ps at SS with 5% derate, about 589 ps without, on placement parasitics (open) | `top_clock_trees` |
-| clock skew, flat | at most 100 ps | 82 ps at SS on placement parasitics; not yet read on routed views | `top_clock_trees` |
-| SLVT share per level | at most 35% | tile 1.7%, top 0% at placement | `tile_signoff` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top not run | `tile_signoff` |
-| DRC and LVS | clean | tile clean | `tile_signoff` |
-| setup and hold, every mode, flat | met | not run on routed views | |
+| clock insertion, flat | at most 595 ps | 580.0 ps at SS with 5% derate (552.4 without), routed views (met) | `top_route` |
+| clock skew, flat | at most 100 ps | 94.3 ps at SS, 58.5 ps at FF, routed views (met) | `top_route` |
+| SLVT share per level | at most 35% | tile 1.72%, top 1.48%, routed | `tile_signoff`, `top_route` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `tile_signoff`, `top_route` |
+| DRC and LVS | clean | tile clean; top 312 V6 spacing markers and 9 untapped n-wells (open) | `tile_signoff`, `top_route` |
+| setup and hold, every mode, flat | met | func SS -63.4 ps (bank-to-tile crossing -58.2 ps, open); func FF, shift SS and FF met, worst hold +3.0 ps | `top_route` |
 
 ## What is closed and what is open
 
@@ -44,14 +50,22 @@ every output word checked against the model), coverage (100%) and mutants
 at both levels, the four-state reset simulation, the scan shift simulation
 of the tile's chains, and the tile through sign-off.
 
-Open: the top's ECO stage, finish, GDS, hand-off views and whole sign-off
-run, flat timing and clock insertion across the hierarchy on routed views
-(`make check-flat`, `make check-clock`), the top's IR drop, and a whole
-`make signoff` run. The top's clock insertion is 23 ps over its limit on
-placement parasitics (`runs/top_clock_trees.rst`). The top is 2.9 times its
-cell estimate and the tile 1.7 times (`runs/top_synthesis.rst`,
-`runs/tile_synthesis.rst`). The die is about 720 by 337 um instead of the
-planned 610 by 300, because the tile is 110.16 um square.
+Also closed: the top's clock insertion and skew on routed views, its scan
+shift simulation and SLVT share, and the crossings list (checked alone after
+the whole run).
+
+Open, each in `signoff/pending` with its figure: setup at SS after the ECO's
+full re-route (-53.6 ps, flat -63.4 ps on the bank-to-tile crossing), the
+top's gate-level simulation, which stops at time 0 on the tile window's
+input assertion before reset, the RTL comparison (796 registers not proved),
+taps and n-well taps in the bottom rows, slew on 184 pins at SS, one port
+register 0.09 ps over its skew bar and one ring_clk pin over the clock slew
+bar at TT, and 312 V6 spacing markers. A whole `make signoff` run has not
+been made; its steps were run one by one on one build (`runs/top_route.rst`).
+The top is 2.9 times its cell estimate and the tile 1.7 times
+(`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
+by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
+square.
 
 ## Tools
 
