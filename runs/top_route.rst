@@ -94,8 +94,7 @@ Sign-off and the project's checks
 ---------------------------------
 
 ``signoff run -j 8 signoff/leveret_epc.toml --out build/leveret_epc/signoff``
-on this database, the first whole run of the top. The checks that had
-reported when these records were written::
+on this database, the first whole run of the top. Its checks::
 
     PASS  lock size design bench structure equiv coverage mutants grid macros
           parasitics corners power constrained exceptions sdc ir
@@ -109,6 +108,11 @@ reported when these records were written::
     FAIL  slack        setup func SS -53.6 ps, 310 endpoints, TNS -4.689 ns
     FAIL  clocks       port skew 44.5 ps (at most 44.45) at SS; clock slew 86 ps at TT on u_ring.ring_sr[0]
     FAIL  drc          312 markers of V6.S.1-2-3
+    FAIL  record       no row for the top in runs/signoff.csv (run without --record)
+    PASS  routing goals (routing 6 of 6)
+    N/A   faults
+
+The verdict was SIGNOFF FAIL, 20 checks passed.
 
 The crossings were then listed in ``signoff/leveret_epc.toml`` (the ring
 handshake's synchronizers, both reset pins, the synchronized ring reset and

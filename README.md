@@ -8,7 +8,6 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
 sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`, rebuilt from an
 empty build folder and run again at `bd0b4ca` with the same figures). The
