@@ -600,6 +600,22 @@ The RTL is frozen at commit ``f765fb8``. At 58% utilization the tile is
 need a reason from a report, a review or a failing test, and each is listed
 here with its commit.
 
+Changes after the freeze, both from the first whole sign-off run of the top
+(``runs/top_route.rst``):
+
+- The tile's three assertions (``epc_tile_window``, ``epc_tile_config``,
+  ``epc_tile_outbuf``) are checked only once the tile has seen its reset.
+  Reason: every gate-level run of the top failed at time 0 from a random
+  start, when the top's random state released the tile reset before the
+  first reset and the window's input assertion fired on the tile's random
+  state. The assertions are left out of synthesis, but the edit still moved
+  the tile's netlist (45,173 to a new count; the tile was rebuilt).
+- The twelve per-tile reset registers of the top (``tile_rst_n``) are kept
+  apart with ``(* keep *)``. Reason: synthesis merged them into one register
+  that drove every tile's reset across the die, and the comparison with the
+  RTL found no partner for eleven of them and failed on eleven tile reset
+  inputs.
+
 Main sizes and margins
 ----------------------
 

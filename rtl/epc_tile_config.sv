@@ -124,8 +124,18 @@ module epc_tile_config (
     end
   end
 
+  // Assertions hold from the first reset on: before it the state is unknown, as at power-up,
+  // and a start from random state would otherwise trip them. The flag has no other load, so
+  // synthesis, which leaves assertions out, removes it.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && apply) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && apply) begin
       assert (step == SETTLED);
     end
   end

@@ -82,8 +82,18 @@ module epc_tile_outbuf #(
     end
   end
 
+  // Assertions hold from the first reset on: before it the state is unknown, as at power-up,
+  // and a start from random state would otherwise trip them. The flag has no other load, so
+  // synthesis, which leaves assertions out, removes it.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && write && group == 3'(GROUPS - 1)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && write && group == 3'(GROUPS - 1)) begin
       assert (!full[row]);
     end
   end

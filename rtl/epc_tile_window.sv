@@ -186,8 +186,18 @@ module epc_tile_window #(
     end
   end
 
+  // Assertions hold from the first reset on: before it the state is unknown, as at power-up,
+  // and a start from random state would otherwise trip them. The flag has no other load, so
+  // synthesis, which leaves assertions out, removes it.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && input_valid) begin
       assert (input_index < 6'd36 && word_count < 6'd36 && !restart_first);
     end
   end

@@ -129,9 +129,13 @@ module leveret_epc (
 
   // The tiles take their reset through one plain register each, placed near
   // the tile, so the reset net does not cross the die in one cycle. They
-  // enter and leave reset one cycle after the top.
-  always_ff @(posedge clk) begin
-    tile_rst_n <= {12{rst_sync_n}};
+  // enter and leave reset one cycle after the top. The registers are kept apart:
+  // synthesis would otherwise merge the twelve equal registers into one, which then
+  // drives every tile's reset across the die.
+  for (genvar tile = 0; tile < 12; tile++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge clk) begin
+      tile_rst_n[tile] <= rst_sync_n;
+    end
   end
 
   // Ring and configuration
