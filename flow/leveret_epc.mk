@@ -37,7 +37,7 @@ $(TOP)/synth.inputs.md5: $(TOP_RTL) $(TOP_MODELS) flow/synth.tcl flow/lib/kit.tc
 
 $(TOP)/synth.v: $(TOP)/synth.inputs.md5
 	@mkdir -p $(TOP)/logs
-	LEVEL=leveret_epc SYNTH_MAPPING=area PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	LEVEL=leveret_epc SYNTH_MAPPING=area SYNTH_REGISTER_NETS=1 PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
 	  SYNTH_FILES="$(TOP_RTL) $(TOP_MODELS)" $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
 	for macro in $(TOP_BLACKBOXES); do \
 	  sed -E -i "/^  $$macro #\($$/,/^  \) /{/^  $$macro #\($$/d;/^    \./d;s/^  \) /  $$macro /}" $@; \
@@ -126,7 +126,7 @@ $(TOP)/views/leveret_epc.lef: $(TOP)/views/leveret_epc_slow.lib
 
 # Sign-off of the top, every check
 top-signoff: $(TOP)/final.gds
-	$(SIGNOFF) run -j $(TOP_THREADS) signoff/leveret_epc.toml --out $(TOP)/signoff
+	$(SIGNOFF) run -j $(or $(SIGNOFF_JOBS),$(TOP_THREADS)) signoff/leveret_epc.toml --out $(TOP)/signoff $(SIGNOFF_RECORD)
 
 # Floorplan and scan targets of the placed top, and the same check on a spoiled copy,
 # which must fail with a count of failed targets (a crash does not count)

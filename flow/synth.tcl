@@ -33,6 +33,13 @@ delete t:\$print
 
 # Registers take the name of the signal they drive, so equivalence can match them
 yosys rename -wire t:*DFF*
+# SYNTH_REGISTER_NETS=1 (the top) also keeps each register's own signal as the name of the net
+# that it drives. Otherwise an alias can win, such as u_sequencer.height[7] for
+# height_rows[10], and the sign-off comparison with the RTL, which matches registers by those
+# names, finds no partner for the register.
+if {[info exists ::env(SYNTH_REGISTER_NETS)] && $::env(SYNTH_REGISTER_NETS)} {
+  setattr -set keep 1 t:*DFF* %x:+\[Q\] t:*DFF* %d
+}
 opt -purge
 
 # Flops: DFFHQN only, swapped for SDFH in the floorplan
