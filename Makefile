@@ -43,6 +43,11 @@ include flow/epc_tile.mk
 -include flow/leveret_epc.mk
 -include flow/checks.mk
 
+# SIGNOFF_RECORD=--record makes the sign-off runs write their figures to runs/signoff.csv, and
+# SIGNOFF_JOBS sets their parallel jobs (default: the level's thread count).
+SIGNOFF_RECORD ?=
+SIGNOFF_JOBS ?=
+
 # Every level from a clean checkout to GDS and views, sign-off of both levels, then the project's
 # own checks. A failed step does not stop the others (see flow/checks.mk). Each step's verdict and
 # time go to build/signoff_summary.txt, and the target fails if any step missed. A level counts

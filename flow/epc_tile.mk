@@ -103,4 +103,4 @@ runs/epc_tile_route.txt: $(TILE)/final.odb
 
 # Sign-off of the tile, every check
 tile-signoff: $(TILE)/final.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/epc_tile.toml --out $(TILE)/signoff
+	$(SIGNOFF) run -j $(or $(SIGNOFF_JOBS),$(THREADS)) signoff/epc_tile.toml --out $(TILE)/signoff $(SIGNOFF_RECORD)
