@@ -18,7 +18,11 @@ pin_access
 global_route -congestion_report_file build/$level/reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-flow_repair_design
+# Slew is repaired with a 10% margin here, and again on extracted parasitics after the route
+# (below).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin $port_hold_margin $max_utilization
 detailed_placement
 global_connect
@@ -34,5 +38,62 @@ puts "detailed route: $markers markers"
 if {$markers > 0} {
   flow_save $level 4_route.failed
   error "detailed route left $markers markers"
+}
+
+# Slew on extracted parasitics. Global-route parasitics read low: a tile repaired on them left
+# 19 pins over the 0.32 ns slew limit at sign-off, up to 0.339 ns at FF, on the scan enable pins
+# of the intensity clock gates, where one BUFx16f drove 89 pins (83 fF). A 10% margin at global
+# route added one buffer and left the same pins at 0.348 ns, and a fanout limit of 40 there put
+# BUFx2 cells on 40 pins and left 0.391 ns. So the routed tile is extracted, repaired on that
+# with the SPEF read at each corner, the new and resized cells legalized with the rest locked,
+# and every net routed again from its updated guides.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+write_spef build/$level/4_route.before.spef
+foreach role $::flow_roles {
+  read_spef -corner $role build/$level/4_route.before.spef
+}
+flow_report $level 4_route.before
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental -allow_congestion
+puts "route repair: [llength $changed] new or resized cells"
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc build/$level/reports/4_route_repair_drc.rpt -drc_report_iter_step 5 \
+    -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "detailed route after repair: $markers markers"
+  if {$markers > 0} {
+    flow_save $level 4_route.failed
+    error "detailed route after repair left $markers markers"
+  }
 }
 flow_save $level 4_route
