@@ -217,6 +217,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The rows below the south tiles and above the north tiles run the die's whole width, so
+# tapcell gave them end taps at the die's edges only, and the taps behind the tiles went above.
+# Their pieces in the channels between tiles were left with no tap, and cells placed there
+# stood up to 242 um from one (sign-off lvs and placement of the first routed top). Each
+# piece of a row that a blockage cuts gets a tap at both ends, unless it holds one.
+set tap_master [[ord::get_db] findMaster $::kit_tap_cell]
+set tap_width [$tap_master getWidth]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} continue
+  dict lappend taps_by_row [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach other $blocked {
+    if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span low high
+      if {[$other xMax] <= $low || [$other xMin] >= $high} {
+        lappend cut $span
+        continue
+      }
+      if {[$other xMin] > $low} { lappend cut [list $low [$other xMin]] }
+      if {[$other xMax] < $high} { lappend cut [list [$other xMax] $high] }
+    }
+    set spans $cut
+  }
+  if {[llength $spans] < 2} continue
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set row_taps [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]
+  foreach span $spans {
+    lassign $span low high
+    set first [expr {$origin + int(ceil(double($low - $origin) / $site_width)) * $site_width}]
+    set last [expr {$origin + int(floor(double($high - $tap_width - $origin) / $site_width)) * $site_width}]
+    if {$last < $first} continue
+    set held 0
+    foreach x $row_taps {
+      if {$x >= $low && $x + $tap_width <= $high} { set held 1 }
+    }
+    if {$held} continue
+    foreach x [lsort -unique -integer [list $first $last]] {
+      set tap [odb::dbInst_create $block $tap_master "TAP_STRIP_$added"]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus LOCKED
+      incr added
+    }
+  }
+}
+puts "floorplan: $added taps in the pieces of the rows behind the tiles"
+
 # Pins
 # clk enters at the south-west corner beside the clock generator. The streams sit on the spine
 # at the west and east ends, the ring in the south centre channel and rst_n in the first

@@ -34,11 +34,13 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAMs
 # M5 straps cross the M4 supply pins and rise to the M8 straps by via stacks, since M6 over
 # the SRAMs is kept for the spine's signals. A full stack under a 1.6 um M8 strap would
-# leave an M6 pad across 25 tracks, so the stacks are cut to two rows.
+# leave an M6 pad across 25 tracks, so the stacks are cut to two rows. Their V6 cuts take the
+# same 0.078 um pitch as the M6 to M7 arrays above: at pdngen's own pitch they stood 34 nm apart,
+# and the deck wants 45 (V6.S.1-2-3, 312 markers over the SRAMs in the first top sign-off run).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch 0.078
 
 pdngen
 
