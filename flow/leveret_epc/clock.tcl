@@ -74,6 +74,13 @@ clock_tree_synthesis -root_buf $trunk_buffer -buf_list {BUFx12_ASAP7_75t_SL BUFx
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# The builder hung u_ring.ring_sr[0], which stands beside the ring pins at the die's bottom
+# edge, on a branch net 115 um from its driver, and its clock slew at TT read 86.0 ps on the
+# routed top against the 60 ps limit. Register clock pins more than 80 um from their driver get
+# a buffer beside them; on the first top's tree that is this register alone, while 50 more
+# within their groups' 60 um clusters stood 40 to 55 um away.
+puts "clock: [top_buffer_far_sinks 80 BUFx4f_ASAP7_75t_SL] registers far from their clock driver buffered"
+
 # Tile pins against the latest one, once the builder and the long-wire repair are done with
 # every clock net
 detailed_placement -max_displacement {70 70}

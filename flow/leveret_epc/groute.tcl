@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 flow_report $level 4_groute.before
 global_route -start_incremental
 flow_repair_design
-flow_repair_timing $sdc $shift_sdc $setup_margin $hold_margin 0 $max_utilization
+flow_repair_timing $sdc $shift_sdc $groute_setup_margin $hold_margin 0 $max_utilization
 detailed_placement -max_displacement {70 70}
 global_connect
 global_route -end_incremental

@@ -23,8 +23,13 @@ set clock_min_layer M4
 # Placement
 set place_density 0.6
 
-# Timing repair, margins in ps
+# Timing repair, margins in ps. Global route repairs with a wider setup margin: in the first
+# routed top, its repair reached -2.0 ps on its own estimate, legalization and the incremental
+# route left -40.4 ps, and routing -53.6 ps at sign-off (runs/top_route.rst). The ECO repairs
+# on the extracted parasitics with route_setup_margin.
 set setup_margin 10
+set groute_setup_margin 50
+set route_setup_margin 20
 set hold_margin 10
 set max_utilization 70
 

@@ -468,3 +468,41 @@ proc top_clock_report {file srams tile_latency} {
   close $channel
   puts [exec cat $file]
 }
+
+# Clock sinks far from their driver: each register clock pin farther than max_um from its
+# net's driver gets a buffer of its own beside it, so that the long wire ends on the buffer's
+# input and the register's clock pin sees a short one
+proc top_buffer_far_sinks {max_um buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} continue
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance > $max_um} {
+        lappend sinks [list [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance]
+      }
+    }
+  }
+  set count 0
+  foreach sink $sinks {
+    lassign $sink net pin x y distance
+    puts [format "clock: %s is %.1f um from the driver of %s, and gets a buffer" $pin $distance $net]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+    incr count
+  }
+  return $count
+}
