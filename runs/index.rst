@@ -30,5 +30,8 @@ top clock tree and repair             412800b clock tree   +10.5  0          +7.
 top global route, clock on M4 to M7   bd0b4ca global route -27.4  -293.5     +9.6   0            8,987 top_route
 top global route, clock on M6 and M7  0f2c514 global route -40.4  -993.1     +0.8   0            8,996 top_route
 top ECO and finish                    0f2c514 final        -53.6  -4,804     +3.0   0        0   9,013 top_route
+tile rebuilt, slew repaired on SPEF   caed509 final        +0.8   0          +3.7   0        0   7,091 second_pass
+tile sign-off run, SIGNOFF PASS       6378419 sign-off     +5.4   0          +3.7   0        0   7,044 second_pass
+top ECO repair on SPEF, trial         f756b28 route        +10.9  0          +10.0                     second_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 

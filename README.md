@@ -9,16 +9,20 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 dose correction, and the corrected rows leave in raster order.
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`, commit `d624b03`, rebuilt from an
-empty build folder and run again at `bd0b4ca` with the same figures). The
-top is routed, repaired, filled and streamed to GDS with its hand-off views
-(commit `0f2c514`, `runs/top_route.rst`), and its first whole sign-off run
-lists the misses in `signoff/pending`: setup at SS (-53.6 ps), gate-level
-simulation (a pre-reset assertion in the tile window), RTL comparison, taps
-in the bottom rows, slew, one port-skew and one clock-slew pin, and V6
-spacing. Clock insertion and skew are met on the routed views read flat.
-Figures below name the record under `runs/` that holds them, and come from
-the commits those records name. The RTL is frozen at `f765fb8`.
+sign-off run (`SIGNOFF PASS epc_tile`), rebuilt after the two RTL changes
+that the first top sign-off run called for (commits `bbeb68f` to `caed509`,
+recorded in `runs/signoff.csv` at `6378419`, `runs/second_pass.rst`). The
+top was routed, repaired, filled and streamed to GDS once (build of
+`0f2c514`, `runs/top_route.rst`), and that run's misses stand in
+`signoff/pending`: setup at SS (-53.6 ps), gate-level simulation, RTL
+comparison, taps, slew, clock slew and port skew, V6 spacing and the record.
+Their causes were read and changes for all but the memory names and the
+port skew were committed (`runs/second_pass.rst`); the top has not yet been
+rebuilt to the end and signed off with them. Clock insertion and skew are
+met on the first routed views read flat. Figures below name the record
+under `runs/` that holds them, and come from the commits those records
+name. The RTL was frozen at `f765fb8`; the changes after it are listed in
+`doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -27,18 +31,18 @@ the commits those records name. The RTL is frozen at `f765fb8`.
 | target | limit | measured | record |
 |---|---|---|---|
 | throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
-| cycles per block, every tile run | at most 120 | 96 | `tile_signoff` |
-| tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,173 (estimate 26,000) | `tile_signoff`, `tile_synthesis` |
+| cycles per block, every tile run | at most 120 | 96 | `second_pass` |
+| tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,652 (estimate 17,000) | `top_placements` |
-| tile setup and hold, both modes, SS, TT, FF | met | setup +7.5 ps, hold +5.7 ps | `tile_signoff` |
+| tile setup and hold, both modes, SS, TT, FF | met | setup +5.4 ps, hold +3.7 ps | `second_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -30.2 ps (met); +10.5 ps after the tree and repair | `top_placements`, `top_clock_trees` |
-| top routed setup and hold, sign-off | met | setup -53.6 ps at SS (310 endpoints, open); hold met | `top_route` |
-| tile utilization | 58% at placement | 58.1% placed, 60.7% routed | `tile_synthesis`, `tile_signoff` |
+| top routed setup and hold, sign-off | met | setup -53.6 ps at SS (310 endpoints, open); hold met; first routed top | `top_route` |
+| tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
 | clock insertion, flat | at most 595 ps | 580.0 ps at SS with 5% derate (552.4 without), routed views (met) | `top_route` |
 | clock skew, flat | at most 100 ps | 94.3 ps at SS, 58.5 ps at FF, routed views (met) | `top_route` |
-| SLVT share per level | at most 35% | tile 1.72%, top 1.48%, routed | `tile_signoff`, `top_route` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.44%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `tile_signoff`, `top_route` |
-| DRC and LVS | clean | tile clean; top 312 V6 spacing markers and 9 untapped n-wells (open) | `tile_signoff`, `top_route` |
+| SLVT share per level | at most 35% | tile 1.8% (flow report), top 1.48%, routed | `second_pass`, `top_route` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
+| DRC and LVS | clean | tile clean; first routed top 312 V6 spacing markers and 9 untapped n-wells (open, changes committed) | `second_pass`, `top_route` |
 | setup and hold, every mode, flat | met | func SS -63.4 ps (bank-to-tile crossing -58.2 ps, open); func FF, shift SS and FF met, worst hold +3.0 ps | `top_route` |
 
 ## What is closed and what is open
@@ -53,14 +57,15 @@ Also closed: the top's clock insertion and skew on routed views, its scan
 shift simulation and SLVT share, and the crossings list (checked alone after
 the whole run).
 
-Open, each in `signoff/pending` with its figure: setup at SS after the ECO's
-full re-route (-53.6 ps, flat -63.4 ps on the bank-to-tile crossing), the
-top's gate-level simulation, which stops at time 0 on the tile window's
-input assertion before reset, the RTL comparison (796 registers not proved),
-taps and n-well taps in the bottom rows, slew on 184 pins at SS, one port
-register 0.09 ps over its skew bar and one ring_clk pin over the clock slew
-bar at TT, and 312 V6 spacing markers. A whole `make signoff` run has not
-been made; its steps were run one by one on one build (`runs/top_route.rst`).
+Open, each in `signoff/pending` with its figure from the first whole top
+run: setup at SS (-53.6 ps, flat -63.4 ps on the bank-to-tile crossing),
+the top's gate-level simulation, the RTL comparison, taps in the channel
+pieces of the bottom rows, slew on 184 pins, one port register 0.09 ps over
+its skew bar and one ring_clk pin over the clock slew bar, 312 V6 spacing
+markers, and the record row. For each except the port skew and the
+comparison's memory names a change is committed (`runs/second_pass.rst`),
+and a top built and signed off with them is the next run. A whole
+`make signoff` run has not been made; the steps ran one by one.
 The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
 by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
