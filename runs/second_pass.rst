@@ -134,3 +134,36 @@ RTL comparison (trial on the new top floorplan database, before the chains
 are stitched): the tile reset inputs were proved equal, and 34 RTL
 registers had no partner (45 before); the registers' next states were not
 proved on that unstitched database, so this trial says nothing about them.
+
+Top rebuild with the new tile, stopped at global route
+------------------------------------------------------
+
+``make top-finish top-views`` at ``6378419`` (the flow of ``f756b28``),
+stages on 8 threads. Synthesis gave 49,818 cells (49,652 before; the twelve
+tile reset registers and named nets).
+
+- Placement (``reports/2_place.rpt``): setup -5.2 ps at SS (TNS -9.4 ps),
+  hold -19.1 ps at FF, 56,966 cells (first top: -30.2 ps, -587.6 ps).
+- Clock stage (``reports/3_cts.rpt``): setup +10.3 ps at SS, hold +7.2 ps at
+  FF, 60,618 cells. The far-sink rule buffered three sequencer registers
+  of ``g_window[6]`` (80.8 to 88.4 um from their driver on a branch net);
+  ``u_ring.ring_sr[0]`` was not among them in this tree. On placement
+  parasitics the latest top register reads 630.3 ps at SS with derate
+  (617.6 ps in the first top), the tile registers 611.7 to 618.0 ps, and
+  the spread 98.4 ps (81.7 ps), so the flat insertion and skew bars are at
+  risk on this tree.
+- Global route needed its 50 extra iterations and more, and disabled the
+  non-default rule of one clock net (``clknet_0_clk_group_359_clk``), where
+  the first top took 28; it ended without overflow after 55 minutes. On its
+  parasitics, before repair, setup read -3,160.7 ps at SS and -2,419.4 ps at
+  FF (first top: -133.6 ps and +88.0 ps), and repair started from
+  -665.8 ps after buffering 140 nets. The run was stopped there as not
+  converging. The cause, a net or a path that global route made far longer
+  than placement estimated, has not been read yet; a diagnostic global
+  route of the same clock-tree database is in the next section if it
+  finished.
+
+Weakness found: with ``SYNTH_REGISTER_NETS`` a kept register net that is
+also an output port (``ring_out`` for ``u_ring.ring_sr[0]``) or a constant
+bit (``height_rows[2:0]``) keeps its own name on a BUFx2 with no load; 25
+such nets are in the new top netlist.

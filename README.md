@@ -18,7 +18,10 @@ top was routed, repaired, filled and streamed to GDS once (build of
 comparison, taps, slew, clock slew and port skew, V6 spacing and the record.
 Their causes were read and changes for all but the memory names and the
 port skew were committed (`runs/second_pass.rst`); the top has not yet been
-rebuilt to the end and signed off with them. Clock insertion and skew are
+rebuilt to the end and signed off with them. A rebuild with them was
+stopped at global route, where setup read -3.16 ns at SS before repair on
+global-route parasitics, against -0.13 ns in the first top; that cause is
+open. Clock insertion and skew are
 met on the first routed views read flat. Figures below name the record
 under `runs/` that holds them, and come from the commits those records
 name. The RTL was frozen at `f765fb8`; the changes after it are listed in
@@ -64,7 +67,9 @@ pieces of the bottom rows, slew on 184 pins, one port register 0.09 ps over
 its skew bar and one ring_clk pin over the clock slew bar, 312 V6 spacing
 markers, and the record row. For each except the port skew and the
 comparison's memory names a change is committed (`runs/second_pass.rst`),
-and a top built and signed off with them is the next run. A whole
+and a top built and signed off with them is the next run, once the
+global-route setup collapse of the rebuild (-3.16 ns at SS before repair)
+is explained. A whole
 `make signoff` run has not been made; the steps ran one by one.
 The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
