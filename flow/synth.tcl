@@ -36,9 +36,11 @@ yosys rename -wire t:*DFF*
 # SYNTH_REGISTER_NETS=1 (the top) also keeps each register's own signal as the name of the net
 # that it drives. Otherwise an alias can win, such as u_sequencer.height[7] for
 # height_rows[10], and the sign-off comparison with the RTL, which matches registers by those
-# names, finds no partner for the register.
+# names, finds no partner for the register. An attribute of its own on those signals makes the
+# clean-up prefer their names. The keep attribute did too, but it also kept signals that were
+# aliases of a port or a constant, each behind a BUFx2 (95 BUFx2 in the netlist against 5).
 if {[info exists ::env(SYNTH_REGISTER_NETS)] && $::env(SYNTH_REGISTER_NETS)} {
-  setattr -set keep 1 t:*DFF* %x:+\[Q\] t:*DFF* %d
+  setattr -set register_net 1 t:*DFF* %x:+\[Q\] t:*DFF* %d
 }
 opt -purge
 

@@ -163,7 +163,12 @@ tile reset registers and named nets).
   route of the same clock-tree database is in the next section if it
   finished.
 
-Weakness found: with ``SYNTH_REGISTER_NETS`` a kept register net that is
-also an output port (``ring_out`` for ``u_ring.ring_sr[0]``) or a constant
-bit (``height_rows[2:0]``) keeps its own name on a BUFx2 with no load; 25
-such nets are in the new top netlist.
+Weakness found: with ``SYNTH_REGISTER_NETS`` as first committed, the keep
+attribute also kept register signals that were aliases of an output port
+(``ring_out`` for ``u_ring.ring_sr[0]``) or of a constant bit
+(``height_rows[2:0]``), each behind a BUFx2: 95 BUFx2 cells in the top
+netlist, 25 of them with no load (the placement and global-route logs list
+those nets). The flow now marks those signals with an attribute of its own,
+which the clean-up also prefers as a name: synthesis alone then gives
+``height_rows[10]`` its own net name, twelve ``tile_rst_n`` registers, 5
+BUFx2 cells and 49,728 cells. That netlist has not been placed yet.
