@@ -158,10 +158,16 @@ tile reset registers and named nets).
   parasitics, before repair, setup read -3,160.7 ps at SS and -2,419.4 ps at
   FF (first top: -133.6 ps and +88.0 ps), and repair started from
   -665.8 ps after buffering 140 nets. The run was stopped there as not
-  converging. The cause, a net or a path that global route made far longer
-  than placement estimated, has not been read yet; a diagnostic global
-  route of the same clock-tree database is in the next section if it
-  finished.
+  converging.
+- A diagnostic global route of the same clock-tree database (a scratch
+  script with the stage's settings, 14 threads, the same 55 minutes) gave
+  the same -3,160.7 ps and -2,419.4 ps. The worst path,
+  ``u_wbnet.stage_data[249]`` to ``u_wbnet.port_data_q[121]``, has one net
+  from a placement buffer (BUFx3, ``place18537``) of 158.1 fF with 2,472 ps
+  of wire delay and 7.4 ns of slew at its AOI221 load, that is some 800 um
+  of wire: global route took that write-back network net on a long detour.
+  Which nets detour, and why global route needed its extra iterations on
+  this placement, is the next thing to read, with the congestion map.
 
 Weakness found: with ``SYNTH_REGISTER_NETS`` as first committed, the keep
 attribute also kept register signals that were aliases of an output port

@@ -20,8 +20,9 @@ Their causes were read and changes for all but the memory names and the
 port skew were committed (`runs/second_pass.rst`); the top has not yet been
 rebuilt to the end and signed off with them. A rebuild with them was
 stopped at global route, where setup read -3.16 ns at SS before repair on
-global-route parasitics, against -0.13 ns in the first top; that cause is
-open. Clock insertion and skew are
+global-route parasitics, against -0.13 ns in the first top: one write-back network net came out of
+global route with about 800 um of wire (158 fF, 2.47 ns). Why it detoured
+is open. Clock insertion and skew are
 met on the first routed views read flat. Figures below name the record
 under `runs/` that holds them, and come from the commits those records
 name. The RTL was frozen at `f765fb8`; the changes after it are listed in
