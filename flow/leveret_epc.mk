@@ -37,7 +37,7 @@ $(TOP)/synth.inputs.md5: $(TOP_RTL) $(TOP_MODELS) flow/synth.tcl flow/lib/kit.tc
 
 $(TOP)/synth.v: $(TOP)/synth.inputs.md5
 	@mkdir -p $(TOP)/logs
-	LEVEL=leveret_epc SYNTH_MAPPING=area SYNTH_REGISTER_NETS=1 PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	LEVEL=leveret_epc SYNTH_MAPPING=area SYNTH_REGISTER_NETS=1 SYNTH_KEEP_REGISTERS=1 PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
 	  SYNTH_FILES="$(TOP_RTL) $(TOP_MODELS)" $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
 	for macro in $(TOP_BLACKBOXES); do \
 	  sed -E -i "/^  $$macro #\($$/,/^  \) /{/^  $$macro #\($$/d;/^    \./d;s/^  \) /  $$macro /}" $@; \

@@ -26,6 +26,17 @@ read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# SYNTH_KEEP_REGISTERS=1 (the top) keeps every register of the RTL through generic synthesis,
+# where equal registers are otherwise merged: column_after[0] with column_before[0] in each
+# window unit (both the inverse of start_column[0]), and height with height_rows[18:3] in the
+# sequencer. The sign-off comparison with the RTL then found no partner for the dropped
+# names, and every register that they feed differed. Keeping them costs 28 flops.
+set keep_registers [expr {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)}]
+if {$keep_registers} {
+  yosys proc
+  setattr -set keep 1 t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$aldff t:\$dffsr
+}
+
 # Generic synthesis, flat
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
@@ -43,6 +54,13 @@ if {[info exists ::env(SYNTH_REGISTER_NETS)] && $::env(SYNTH_REGISTER_NETS)} {
   setattr -set register_net 1 t:*DFF* %x:+\[Q\] t:*DFF* %d
 }
 opt -purge
+# The keep is lifted before mapping, so that registers that are constant or read by nothing
+# still go
+if {$keep_registers} {
+  setattr -unset keep t:*DFF*
+  opt_dff
+  opt_clean -purge
+}
 
 # Flops: DFFHQN only, swapped for SDFH in the floorplan
 set dont_use_args {}

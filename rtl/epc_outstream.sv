@@ -52,7 +52,12 @@ module epc_outstream (
   logic        room;
 
   logic [2:0]  flight_valid;
-  logic [2:0]  flight_bank [3];
+  // Bank of each read in flight, one register a stage. As an unpacked array the three
+  // stages were merged by synthesis into one 9-bit memory word, whose register names no
+  // longer matched the RTL's in the sign-off comparison.
+  logic [2:0]  flight_bank0;
+  logic [2:0]  flight_bank1;
+  logic [2:0]  flight_bank2;
   logic [3:0]  in_flight;
   logic [3:0]  occupancy;
 
@@ -173,9 +178,9 @@ module epc_outstream (
   end
 
   always_ff @(posedge clk) begin
-    flight_bank[0] <= rd_bank;
-    flight_bank[1] <= flight_bank[0];
-    flight_bank[2] <= flight_bank[1];
+    flight_bank0 <= rd_bank;
+    flight_bank1 <= flight_bank0;
+    flight_bank2 <= flight_bank1;
   end
 
   // FIFO and output register. out_ready arrives late from the east edge, so
@@ -196,7 +201,7 @@ module epc_outstream (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_data[write_ptr] <= bank_rdata[flight_bank[2]];
+      queue_data[write_ptr] <= bank_rdata[flight_bank2];
     end
   end
 

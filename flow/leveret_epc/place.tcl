@@ -5,8 +5,9 @@ source flow/lib/top_scan.tcl
 
 top_open 1_floorplan
 
-# Global placement around the fixed tiles and SRAMs
-global_placement -timing_driven -density $place_density
+# Global placement around the fixed tiles and SRAMs, spread where the routing estimate is
+# crowded (setup.tcl)
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains by location
 top_scan_stitch

@@ -20,8 +20,13 @@ set min_layer M2
 set top_layer M7
 set clock_min_layer M4
 
-# Placement
-set place_density 0.6
+# Placement. The top's own cells fill 11% of the core, but at a target density of 0.6 the
+# network core packed into about 120 by 100 um between the inner SRAM pairs. On the second
+# top build its global route used 87% of M2, 74% of M4 and 73% of M6 there, needed 61 extra
+# rip-up rounds (55 minutes) and detoured write-back nets by up to 800 um, down the channels
+# between the south tiles (runs/second_pass.rst). A lower target and routability-driven
+# spreading give the core more room.
+set place_density 0.45
 
 # Timing repair, margins in ps. Global route repairs with a wider setup margin: in the first
 # routed top, its repair reached -2.0 ps on its own estimate, legalization and the incremental
