@@ -600,7 +600,7 @@ The RTL is frozen at commit ``f765fb8``. At 58% utilization the tile is
 need a reason from a report, a review or a failing test, and each is listed
 here with its commit.
 
-Changes after the freeze, both from the first whole sign-off run of the top
+Changes after the freeze, all from the first whole sign-off run of the top
 (``runs/top_route.rst``):
 
 - The tile's three assertions (``epc_tile_window``, ``epc_tile_config``,
@@ -615,6 +615,13 @@ Changes after the freeze, both from the first whole sign-off run of the top
   that drove every tile's reset across the die, and the comparison with the
   RTL found no partner for eleven of them and failed on eleven tile reset
   inputs.
+- ``epc_outstream`` holds the bank of each read in flight in three registers
+  (``flight_bank0`` to ``flight_bank2``) in place of an unpacked array of
+  three (``dd94336``). Reason: the same sign-off run's comparison with the
+  RTL found the array's registers merged into one 9-bit word
+  (``flight_bank[0][8:0]``) with no partner for ``flight_bank[1]`` and
+  ``flight_bank[2]``, and every register of the output queue, which they
+  select, differed. Function and timing are unchanged.
 
 Main sizes and margins
 ----------------------
