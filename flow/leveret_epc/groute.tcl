@@ -11,6 +11,22 @@ set_propagated_clock [all_clocks]
 # parasitics (make top-trial-clock-layers, runs/top_route.rst).
 set_routing_layers -signal $::min_layer-$::top_layer -clock M6-$::top_layer
 
+# The clock-tree builder gives the upper nets of each register group's tree a double-spacing
+# rule (CTS_NDR_*, 17 nets on the third top build). On the first pass of global route two of
+# them alone overflowed their edges by 179 each, 9,000 of the 21,288 overflow in all (the root
+# nets of the register groups at x 640 um and x 360 um, beside the SRAM grids); global route
+# then spent 45 extra rounds and more ripping up the network core's nets around them. With
+# the rule taken off, the first pass leaves 9,576, all in the core (runs/third_pass.rst). The
+# clock's slew and insertion are judged on the routed parasitics as before.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "groute: double-spacing rule taken off $ndr_nets clock nets"
+
 # Layer adjustments by layer. M2 carries the followpin rails and the pin escapes, M4 and M6 the
 # network's wires along the spine.
 foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
