@@ -107,8 +107,20 @@ in 40 um squares:
   with 18,088 overflow left and -2,344 ps of setup: not used.
 
 An overflow that no rip-up can remove (one net on an edge of capacity 21)
-keeps the router in its extra rounds, which raise the cost of every edge
-around it and push the core's nets out through the channels between the
-south tiles: the detours of the second build. Change: global route takes
-the rule off the clock nets before it routes (``flow/leveret_epc/groute.tcl``);
+keeps the router in its extra rounds, which raise the cost of the edges
+around it; that this pushed the core's nets out through the channels between
+the south tiles, the detours of the second build, is the reading of these
+runs, not a traced mechanism. Change (``7e13677``): global route takes the
+rule off the clock nets before it routes (``flow/leveret_epc/groute.tcl``);
 the clock's slew and insertion are still judged on routed parasitics.
+
+The flow's global route with that change was still in its 19th extra round
+after 35 minutes, one round in the last 20, and was stopped. A scratch run
+of ten rounds with ``-allow_congestion`` on the same database took 4
+minutes and left 420 overflow (M6 393, M7 17, M2 6, M4 4) in about a dozen
+spots of the network core, with 1,126,681 um of wire; on its parasitics
+setup read -153.9 ps at SS (TNS -39.4 ns) and hold -34.6 ps before repair,
+against -133.6 ps on the first top and -3,160.7 ps on the second build.
+Change: global route stops after ten rounds and leaves what overflow is
+left to the detailed router, whose own rip-up works on it with the markers
+counted at the end (``flow/leveret_epc/groute.tcl``).

@@ -35,8 +35,14 @@ foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
 
 # Global route and repair
 set reports build/$level/reports
+# Ten rounds of rip-up, then what overflow is left goes to the detailed router. Without the
+# clock rule the flow's global route was still in its 19th extra round after 35 minutes; a
+# scratch run with ten rounds left 420 overflow, 393 of it on M6, in a dozen spots of the
+# network core, and read -153.9 ps of setup at SS before repair, against -133.6 ps on the first
+# top and -3,160.7 ps on the second build, whose later rounds detoured the core's nets
+# (runs/third_pass.rst).
 pin_access
-global_route -congestion_report_file $reports/4_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report $level 4_groute.before
 global_route -start_incremental
@@ -44,7 +50,7 @@ flow_repair_design
 flow_repair_timing $sdc $shift_sdc $groute_setup_margin $hold_margin 0 $max_utilization
 detailed_placement -max_displacement {70 70}
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 flow_report $level 4_groute
 report_checks -path_delay max -group_path_count 10 -format end > $reports/4_groute.paths.rpt
