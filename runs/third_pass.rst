@@ -124,3 +124,26 @@ against -133.6 ps on the first top and -3,160.7 ps on the second build.
 Change: global route stops after ten rounds and leaves what overflow is
 left to the detailed router, whose own rip-up works on it with the markers
 counted at the end (``flow/leveret_epc/groute.tcl``).
+
+That run stopped at the first repair: repair on global-route parasitics
+updates the route of every net it changes, and that update ran with the
+default settings, stopping on the overflow (GRT-0232) after 15 minutes.
+Each call of ``global_route`` sets its own congestion settings, so the
+incremental route now gets ``-allow_congestion`` and ten rounds as well.
+
+Global route and repair, flow run
+---------------------------------
+
+``make top-finish top-views`` at ``81786f9`` with the incremental settings
+above, on the clock-tree database of the rebuild
+(``reports/4_groute.before.rpt``, ``4_groute.rpt``):
+
+- First route: 420 overflow left after ten rounds (M6 393), 1,126,681 um,
+  4 minutes. Before repair setup -153.9 ps at SS (TNS -39.4 ns), hold
+  -34.6 ps at FF, the same figures as the scratch run.
+- Repair: 181 buffers on 108 nets over their slew, 113 and then 39 hold
+  buffers, and setup repair on 2,310 endpoints (2,204 cells resized, 1,873
+  of them to another threshold voltage, 29 buffers).
+- After repair and the incremental route: setup -28.8 ps at SS (TNS
+  -44.0 ps), hold -10.3 ps at FF, 62,747 cells, SLVT 4.0%. The first top
+  read -40.4 ps and +0.8 ps at this point (``runs/top_route.rst``).

@@ -45,12 +45,15 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report $level 4_groute.before
-global_route -start_incremental
+# Repair on global-route parasitics routes the nets it changes as it goes, and that update stops
+# the run on the overflow left above (GRT-0232) unless allowed; each call of global_route sets
+# its own congestion settings, so the incremental route gets them too.
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 flow_repair_design
 flow_repair_timing $sdc $shift_sdc $groute_setup_margin $hold_margin 0 $max_utilization
 detailed_placement -max_displacement {70 70}
 global_connect
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 flow_report $level 4_groute
 report_checks -path_delay max -group_path_count 10 -format end > $reports/4_groute.paths.rpt
