@@ -33,5 +33,10 @@ top ECO and finish                    0f2c514 final        -53.6  -4,804     +3.
 tile rebuilt, slew repaired on SPEF   caed509 final        +0.8   0          +3.7   0        0   7,091 second_pass
 tile sign-off run, SIGNOFF PASS       6378419 sign-off     +5.4   0          +3.7   0        0   7,044 second_pass
 top ECO repair on SPEF, trial         f756b28 route        +10.9  0          +10.0                     second_pass
+tile rebuilt, empty build folder      f4beed4 final        +0.8   0          +3.7   0        0   7,091 third_pass
+tile sign-off run, SIGNOFF PASS       f4beed4 sign-off     +5.4   0          +3.7   0        0   7,044 third_pass
+top sixth placement, density 0.45     dd94336 placement    -72.5  -4,558     -19.1               8,721 third_pass
+top clock tree and repair             dd94336 clock tree   +10.2  0          +8.9                9,147 third_pass
+top global route, ten rounds, repair  dd70f25 global route -28.8  -44.0      -10.3  420          9,247 third_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 

@@ -18,11 +18,16 @@ top was routed, repaired, filled and streamed to GDS once (build of
 comparison, taps, slew, clock slew and port skew, V6 spacing and the record.
 Their causes were read and changes for all but the memory names and the
 port skew were committed (`runs/second_pass.rst`); the top has not yet been
-rebuilt to the end and signed off with them. A rebuild with them was
-stopped at global route, where setup read -3.16 ns at SS before repair on
-global-route parasitics, against -0.13 ns in the first top: one write-back network net came out of
-global route with about 800 um of wire (158 fF, 2.47 ns). Why it detoured
-is open. Clock insertion and skew are
+rebuilt to the end and signed off with them. The rebuild's global-route
+collapse (-3.16 ns at SS before repair, with detoured network nets) is
+read as the work of two register-group clock nets with the tree builder's
+double-spacing rule, which no rip-up could fit and which kept global route
+in its extra rounds, and to a network core packed at a target density of
+0.6 (`runs/third_pass.rst`). With the core placed at 0.45, the rule taken
+off before global route and ten rip-up rounds, the third build read
+-28.8 ps setup at SS and -10.3 ps hold at FF after global route and repair
+(build of `dd70f25`, `runs/third_pass.rst`); its detailed route, ECO,
+finish and sign-off run are the next steps. Clock insertion and skew are
 met on the first routed views read flat. Figures below name the record
 under `runs/` that holds them, and come from the commits those records
 name. The RTL was frozen at `f765fb8`; the changes after it are listed in
