@@ -147,3 +147,39 @@ above, on the clock-tree database of the rebuild
 - After repair and the incremental route: setup -28.8 ps at SS (TNS
   -44.0 ps), hold -10.3 ps at FF, 62,747 cells, SLVT 4.0%. The first top
   read -40.4 ps and +0.8 ps at this point (``runs/top_route.rst``).
+
+Detailed route, ECO and finish
+------------------------------
+
+Same run, continued by make (``reports/5_eco.before.rpt``, ``final.rpt``,
+``runs/leveret_epc_route.txt``, which ``make top-records`` wrote from them):
+
+- Detailed route from the global route with 420 overflow: 23,178 markers
+  after the first pass, 0 after the eighth, 27 minutes on 14 threads
+  (first top: 23,586 and 0). 985,630 um of wire.
+- On extracted parasitics before the ECO: setup -41.4 ps at SS (TNS
+  -105.3 ps), hold -16.2 ps at FF.
+- ECO: 156 nets over their slew, 225 and 3 hold buffers, 17 cells resized
+  for setup, 23 more buffers on the second slew pass; 407 new or resized
+  cells, and the whole design routed again from its guides to 0 markers.
+- Final (fill, extraction at each corner): setup -1.5 ps at SS (TNS
+  -1.6 ps, two endpoints, ``u_instream.hold_data[31]`` and ``[61]``, input
+  port paths), hold +1.4 ps at FF, 63,123 cells, SLVT 4.0%. The first top
+  read -53.6 ps at this point.
+- The whole chain, floorplan to views, ran from 05:11 to 09:21 with the
+  two stopped global routes (about 1 hour 10 minutes) inside it.
+
+Clock tree on routed parasitics (``reports/final.insertion.rpt``, SS late
+with derate)::
+
+    clock stage, placement   top registers 550.5 to 627.6 ps, tile pins 450.5 to 457.0 ps, spread  77.1 ps
+    final, routed            top registers 509.6 to 629.9 ps, tile pins 391.6 to 447.9 ps, spread 120.3 ps
+
+The twelve tile clock pins, padded to within 6.5 ps of each other at the
+clock stage, spread over 56.3 ps once routed, and the top registers over
+120.3 ps. Two changes of this run touch the clock's wires and neither has
+been separated from the other yet: the clock nets lost their double-spacing
+rule (more coupling on the 17 upper nets), and the detailed router resolved
+the 393 overflow that global route left on M6, the clock's horizontal layer,
+in the network core. Which tile chain nets grew or shrank against their
+placement estimate is the next thing to read.
