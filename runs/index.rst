@@ -38,5 +38,7 @@ tile sign-off run, SIGNOFF PASS       f4beed4 sign-off     +5.4   0          +3.
 top sixth placement, density 0.45     dd94336 placement    -72.5  -4,558     -19.1               8,721 third_pass
 top clock tree and repair             dd94336 clock tree   +10.2  0          +8.9                9,147 third_pass
 top global route, ten rounds, repair  dd70f25 global route -28.8  -44.0      -10.3  420          9,247 third_pass
+top ECO and finish                    dd70f25 final        -1.5   -1.6       +1.4   0        0   9,277 third_pass
+top sign-off run, SIGNOFF FAIL        dd70f25 sign-off     +14.1  0          +1.4   0        0   8,694 third_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 

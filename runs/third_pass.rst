@@ -183,3 +183,36 @@ rule (more coupling on the 17 upper nets), and the detailed router resolved
 the 393 overflow that global route left on M6, the clock's horizontal layer,
 in the network core. Which tile chain nets grew or shrank against their
 placement estimate is the next thing to read.
+
+Sign-off run of the top, and the project's checks
+-------------------------------------------------
+
+``signoff run -j 10 signoff/leveret_epc.toml --out build/leveret_epc/signoff
+--record`` on the build of ``dd70f25``, 63 minutes (the command that
+``make top-signoff SIGNOFF_RECORD=--record`` runs, started directly since the
+top's views were still being written by make):
+
+    SIGNOFF FAIL leveret_epc (not signed off): 21 passed; failed: gatesim, rtl,
+    placement, drc, lvs, slack, record; open: clocks, electrical
+
+Each of the seven failed items failed only on its pending row, with nothing
+failing under it ("remove the row"): gate-level simulation, the RTL
+comparison, taps, DRC (on the 497 windows that the command drew of 2,482),
+LVS and slack in every mode and corner now pass, and the run wrote the
+top's figures to ``runs/signoff.csv`` (setup slack +14.1 ps, hold +1.4 ps,
+328.0 mW, 980,580 um of wire). Those rows are removed. Left open:
+
+- clocks: clock slew at TT 62.9 ps (at most 60) at
+  ``u_bank6.read_data[61]``, 12 of 8,945 pins over, in both modes; the port
+  skew of the first whole run passes.
+- electrical: slew over 0.32 ns on 20 pins at SS, 12 at TT, 11 at FF, worst
+  ``_70287_/A2`` 0.354 ns (first whole run: 184 pins, 0.475 ns).
+
+The project's checks on the same build: ``make check-scan`` PASS (tile 4
+chains, top 13 chains, 4,160 bits, 0 mismatches), ``make check-slvt`` PASS
+(tile 1.75%, top 4.02%), ``bash scripts/fourstate.sh`` PASS,
+``make check-clock`` FAIL (SS: insertion 629.9 ps, skew 120.3 ps; FF met,
+401.8 ps and 89.2 ps), ``make check-flat`` FAIL (func SS -59.9 ps on 33
+endpoints, worst into ``u_tile8`` ``window.input_data[53]``, crossing
+-18.6 ps; func FF and shift met, worst hold +1.4 ps). ``make signoff`` as one
+command was not run.

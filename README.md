@@ -9,29 +9,29 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 dose correction, and the corrected rows leave in raster order.
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`), rebuilt after the two RTL changes
-that the first top sign-off run called for (commits `bbeb68f` to `caed509`,
-recorded in `runs/signoff.csv` at `6378419`, `runs/second_pass.rst`). The
-top was routed, repaired, filled and streamed to GDS once (build of
-`0f2c514`, `runs/top_route.rst`), and that run's misses stand in
-`signoff/pending`: setup at SS (-53.6 ps), gate-level simulation, RTL
-comparison, taps, slew, clock slew and port skew, V6 spacing and the record.
-Their causes were read and changes for all but the memory names and the
-port skew were committed (`runs/second_pass.rst`); the top has not yet been
-rebuilt to the end and signed off with them. The rebuild's global-route
-collapse (-3.16 ns at SS before repair, with detoured network nets) is
-read as the work of two register-group clock nets with the tree builder's
-double-spacing rule, which no rip-up could fit and which kept global route
-in its extra rounds, and to a network core packed at a target density of
-0.6 (`runs/third_pass.rst`). With the core placed at 0.45, the rule taken
-off before global route and ten rip-up rounds, the third build read
--28.8 ps setup at SS and -10.3 ps hold at FF after global route and repair
-(build of `dd70f25`, `runs/third_pass.rst`); its detailed route, ECO,
-finish and sign-off run are the next steps. Clock insertion and skew are
-met on the first routed views read flat. Figures below name the record
-under `runs/` that holds them, and come from the commits those records
-name. The RTL was frozen at `f765fb8`; the changes after it are listed in
-`doc/specification.rst` (RTL freeze).
+sign-off run (`SIGNOFF PASS epc_tile`), rebuilt from an empty build folder
+at `f4beed4` with the same figures as before (`runs/third_pass.rst`). The
+top was built from an empty build folder, routed to 0 markers, repaired,
+filled and streamed to GDS a second time (build of `dd70f25`,
+`runs/third_pass.rst`), and its whole sign-off run
+(`signoff run --record`, SIGNOFF FAIL, figures in `runs/signoff.csv`) left
+these misses, each in `signoff/pending`:
+clock slew at TT on 12 register clock pins (62.9 ps, at most 60) and
+slew over 0.32 ns on 20 pins at SS (worst 0.354 ns). Gate-level simulation, the RTL comparison, taps, LVS, DRC and
+setup and hold in every mode and corner, which the first whole run missed,
+now pass. The project's own flat checks miss on the clock: insertion
+629.9 ps at SS (at most 595) and skew 120.3 ps (at most 100), and flat
+setup in func at SS reads -59.9 ps, since the twelve tile clock pins, within
+6.5 ps of each other at the clock stage, spread over 56.3 ps once routed.
+That spread is the next thing to read. The second build's global-route
+collapse (-3.16 ns at SS before repair) is read as the work of two
+register-group clock nets with the tree builder's double-spacing rule,
+which no rip-up could fit, and of a network core packed at a target
+density of 0.6; the third build places at 0.45, takes the rule off before
+global route and stops rip-up after ten rounds. Figures below name the
+record under `runs/` that holds them, and come from the commits those
+records name. The RTL was frozen at `f765fb8`; the changes after it are
+listed in `doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -42,17 +42,17 @@ name. The RTL was frozen at `f765fb8`; the changes after it are listed in
 | throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
 | cycles per block, every tile run | at most 120 | 96 | `second_pass` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
-| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,652 (estimate 17,000) | `top_placements` |
+| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +5.4 ps, hold +3.7 ps | `second_pass` |
-| top placed setup WNS at SS | no worse than -45 ps | -30.2 ps (met); +10.5 ps after the tree and repair | `top_placements`, `top_clock_trees` |
-| top routed setup and hold, sign-off | met | setup -53.6 ps at SS (310 endpoints, open); hold met; first routed top | `top_route` |
+| top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
+| top routed setup and hold, sign-off | met | met in every mode and corner (sign-off's slack item); flow report setup -1.5 ps at SS, hold +1.4 ps at FF | `third_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 580.0 ps at SS with 5% derate (552.4 without), routed views (met) | `top_route` |
-| clock skew, flat | at most 100 ps | 94.3 ps at SS, 58.5 ps at FF, routed views (met) | `top_route` |
-| SLVT share per level | at most 35% | tile 1.8% (flow report), top 1.48%, routed | `second_pass`, `top_route` |
+| clock insertion, flat | at most 595 ps | 629.9 ps at SS with 5% derate (599.9 without), routed views (open; first routed top 580.0 ps) | `third_pass` |
+| clock skew, flat | at most 100 ps | 120.3 ps at SS (open), 89.2 ps at FF, routed views; first routed top 94.3 ps | `third_pass` |
+| SLVT share per level | at most 35% | tile 1.75%, top 4.02%, routed (`make check-slvt`) | `third_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
-| DRC and LVS | clean | tile clean; first routed top 312 V6 spacing markers and 9 untapped n-wells (open, changes committed) | `second_pass`, `top_route` |
-| setup and hold, every mode, flat | met | func SS -63.4 ps (bank-to-tile crossing -58.2 ps, open); func FF, shift SS and FF met, worst hold +3.0 ps | `top_route` |
+| DRC and LVS | clean | tile clean; top passes sign-off's drc (its 497 drawn windows of 2,482) and lvs items | `second_pass`, `third_pass` |
+| setup and hold, every mode, flat | met | func SS -59.9 ps, 33 endpoints (bank-to-tile crossing -18.6 ps, open); func FF, shift SS and FF met, worst hold +1.4 ps | `third_pass` |
 
 ## What is closed and what is open
 
@@ -60,23 +60,18 @@ Closed: the specification and reference model, the RTL of every unit, the
 self-checking testbenches of both levels (12 top runs and 5 tile runs,
 every output word checked against the model), coverage (100%) and mutants
 at both levels, the four-state reset simulation, the scan shift simulation
-of the tile's chains, and the tile through sign-off.
+of both levels' chains on the routed netlists, the SLVT share, the
+crossings list, and the tile through sign-off. On the second routed top,
+sign-off's gate-level simulation, RTL comparison, taps, LVS, DRC and
+slack items pass.
 
-Also closed: the top's clock insertion and skew on routed views, its scan
-shift simulation and SLVT share, and the crossings list (checked alone after
-the whole run).
-
-Open, each in `signoff/pending` with its figure from the first whole top
-run: setup at SS (-53.6 ps, flat -63.4 ps on the bank-to-tile crossing),
-the top's gate-level simulation, the RTL comparison, taps in the channel
-pieces of the bottom rows, slew on 184 pins, one port register 0.09 ps over
-its skew bar and one ring_clk pin over the clock slew bar, 312 V6 spacing
-markers, and the record row. For each except the port skew and the
-comparison's memory names a change is committed (`runs/second_pass.rst`),
-and a top built and signed off with them is the next run, once the
-global-route setup collapse of the rebuild (-3.16 ns at SS before repair)
-is explained. A whole
-`make signoff` run has not been made; the steps ran one by one.
+Open, each in `signoff/pending` with its figure from the second whole top
+run (build of `dd70f25`): clock slew at TT (12 pins, 62.9 ps) and slew
+at SS (20 pins, 0.354 ns); and the project's flat checks, clock
+insertion (629.9 ps) and skew (120.3 ps) at SS and flat setup in func at SS
+(-59.9 ps). A whole `make signoff` run as one command has not been made:
+its steps ran one by one on an empty build folder, the tile's sign-off run
+beside the top's build (`runs/third_pass.rst`).
 The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
 by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
