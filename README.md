@@ -21,7 +21,7 @@ slew over 0.32 ns on 20 pins at SS (worst 0.354 ns). Gate-level simulation, the 
 setup and hold in every mode and corner, which the first whole run missed,
 now pass. The project's own flat checks miss on the clock: insertion
 629.9 ps at SS (at most 595) and skew 120.3 ps (at most 100), and flat
-setup in func at SS reads -59.9 ps, since the twelve tile clock pins, within
+setup in func at SS reads -59.9 ps; the twelve tile clock pins, within
 6.5 ps of each other at the clock stage, spread over 56.3 ps once routed.
 That spread is the next thing to read. The second build's global-route
 collapse (-3.16 ns at SS before repair) is read as the work of two
