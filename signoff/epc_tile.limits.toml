@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_max_block_cycles"
 max = 120
+
+# Outline at RTL freeze: 110.16 um square, from 58% utilization at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 12136

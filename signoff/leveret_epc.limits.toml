@@ -85,3 +85,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_min_pixels_per_cycle"
 min = 6.4
+
+# Outline at RTL freeze: 720.576 by 336.960 um, two rows of six 110.16 um tiles at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 242806
