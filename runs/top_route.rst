@@ -31,10 +31,12 @@ parasitics (``reports/trial_clock_*.insertion.rpt``)::
     clock on M6-M7  slow late  top registers 535.4 to 615.4 ps, tile pins 435.4 to 458.1 ps, spread  80.7 ps
     placement       slow late  top registers 535.8 to 617.6 ps, tile pins 452.1 to 457.7 ps, spread  81.7 ps
 
-In the flow's global route on M4 to M7 (``4_groute.odb``), the trunk, chain
-and tap nets had most of their guides on M5 and M4 (about 720 um and 450 um
-of guide length, against 44 um on M6 and 8 um on M7), whose wires have more
-resistance per um than those of M6 and M7. With the clock on
+The later arrivals on M4 to M7 are read as the trunk, chain and tap nets
+taking M4 and M5, whose wires have more resistance per um than those of M6
+and M7. The guide lengths by layer that supported this reading were taken
+from that build's global-route database, which no target keeps, so they are
+not repeated here; ``make top-trial-clock-layers`` reproduces the arrivals
+above on the present clock-tree database. With the clock on
 M6 and M7 the arrivals come back to the placement estimate, with no global
 route overflow on any layer (M6 15.1% used, M7 2.5%). Setup before repair
 at global route was -133.6 ps against -99.3 ps with M4 to M7, since the

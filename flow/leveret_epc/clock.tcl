@@ -20,6 +20,12 @@ top_read_macro_liberty
 set_dont_use $::kit_dont_use
 flow_read_sdc $sdc
 flow_set_rc
+
+# Clock wires are estimated on M6 and M7, where they are routed. With the M5 estimate the third
+# top build padded the near tiles for chain wires that routed 20% faster, and its west tile pins
+# came out up to 59 ps early; with M6 and M7 the same tree reads within 8 ps of its routed
+# arrivals there (runs/fourth_pass.rst).
+set_wire_rc -clock -layers {M6 M7}
 set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
 
 # Trunk

@@ -28,8 +28,13 @@ foreach net [[ord::get_db_block] getNets] {
 puts "groute: double-spacing rule taken off $ndr_nets clock nets"
 
 # Layer adjustments by layer. M2 carries the followpin rails and the pin escapes, M4 and M6 the
-# network's wires along the spine.
-foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2} {
+# network's wires along the spine. Over the SRAM columns M6 is the only horizontal layer, since
+# the SRAMs block M1 to M4 and the top's M6 straps stay off them, and it holds no pins, so it
+# keeps 10% in reserve. At 25% the third build's global route left 393 overflow on M6, along
+# x = 400 um over u_bank4's SRAM, where the detailed router later found room; the east tile
+# chain's clock nets were detoured there by up to 45 um of M7. With 10% the same clock-tree
+# database routes globally with no overflow after five extra rounds (runs/fourth_pass.rst).
+foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.1 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
