@@ -69,8 +69,8 @@
       "+test=h1h4",
       "+test=out80",
       "+test=backpressure",
-      "+test=cfgmix",
-      "+test=ring",
+      "+test=cfgmix+s2",
+      "+test=ring+s3",
       "+test=clkreset",
       "+test=ringreset",
       "+test=edges"

@@ -126,3 +126,100 @@ Findings of the second review
      - Model blocks with steps on the block boundary in
        ``tests/cases/tile_blocks.hex``, run by every ``tile/*`` run, and
        ``top/edges``.
+   * - S2
+     - major
+     - An update that reaches the pending entry while the input stream
+       has counted part of frame N+1 under the old configuration, and the
+       sequencer and the output stream are still on frame N, could be taken
+       by the sequencer or the output stream at the start of N+1, so that
+       N+1 would mix the two configurations.
+     - None needed. The input stream names the frame that the update goes
+       to, and the sequencer and the output stream take the entry only at
+       the start of that frame.
+     - ``top/cfgmix+s2`` passes. It runs ``top/s2`` after ``top/cfgmix``
+       in one simulation, with both resets and the testbench state cleared
+       in between. In ``top/s2`` the updates change W, H, the kernel, T and
+       G, and are taken with the input held at the start of N+1, inside N+1,
+       one word before the start of N+1 and one word after it, with the
+       output stream on N.
+       The sequencer's position is not visible to the testbench.
+   * - S3
+     - major
+     - The ``clk`` side could copy the ring's hold register while it
+       changes, when an update lands during the fetch after a ``clk``
+       reset, or when ``ring_rst_n`` falls just before a ``ring_clk`` edge
+       while a request is open.
+     - None needed. ``busy`` covers the fetch as it covers an update, and
+       the ring reset reaches the ``clk`` side through its own
+       synchronizer and stops the copy at once.
+     - ``top/ring+s3`` passes. It runs ``top/s3`` after ``top/ring`` in
+       the same way. In ``top/s3`` updates land 0.2 to 9.3 ns after the end
+       of a 15 ns ``clk`` reset and 0.2 to 9.4 ns after a 25 ns one, and
+       ring resets fall 0.6 to 9.8 ns after the request's edge with a frame
+       in flight, twelve points each in steps under one ``clk`` period.
+       Every frame runs with the old or the new configuration alone, as the
+       ring status shows, and no frame in flight changes.
+
+Mutants without a test
+----------------------
+
+Sign-off draws mutants from the RTL and runs every top-level testbench run
+against each one. The two below survive, and neither changes anything at a
+port of the top, so no test is written for them. The testbench sees only the
+top's ports (sign-off runs the mutants on a flattened netlist), and a
+throughput or cycle count cannot tell them apart because the timing of every
+port is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - mutant
+     - change
+     - what it leaves unchanged
+   * - ``epc_tile_config``, the settle compare ``step != SETTLED`` made
+       against 14 in place of 12
+     - After a reset or a shadow load the derivation counter runs on to 14
+       and stops there.
+     - The kernel sum, the dose threshold and every configuration output of
+       the tile, in every cycle.
+   * - ``epc_sequencer_window``, bit 0 of ``walk_row`` inverted when the
+       zero walk steps within a row
+     - Zero words in word column 1 of the top two or bottom two window rows
+       reach the tile in each other's cycles (indices 1 and 4, 31 and 34).
+     - The cycles of every zero word and every bank request, and the window
+       that the tile copies when its block starts.
+
+The settle counter is cleared by ``rst_n`` and by every ``cfg_load`` cycle
+and then counts once a cycle. Only counts 2 to 11 do any work (the search
+starts at 2, steps at 3 to 10 and writes the dose threshold at 11), and
+no other logic reads the count. The design stops at 12. The mutant passes
+through 12 and 13 and stops at 14, and like the design it leaves that range
+only through a reset or a load, back to 0. Its count is therefore the
+design's below 12 and at least 12 wherever the design holds 12, so every
+other register of the tile takes the same value in every cycle from the first
+reset on. Before the first reset the count is unknown in both, and the
+specification already requires a reset and a full shadow load before the
+first block. Note that the RTL's own assertion in ``epc_tile_config`` (the
+count is 12 when a block applies the shadow) fires on this mutant in an RTL
+simulation, but sign-off reads the RTL without assertions.
+
+The zero walk of a window unit visits the 36 word positions (row ``j``, word
+column ``m``) one a cycle and sends a zero word at each position outside the
+frame. The design steps ``m`` and moves to the next row after ``m`` = 2. The
+mutant also flips bit 0 of the row on a step from ``m`` = 0 or 1, so it walks
+rows ``2p`` and ``2p+1`` as (2p, 0), (2p+1, 1), (2p, 2), (2p+1, 0), (2p, 1),
+(2p+1, 2). Positions with ``m`` = 0 or 2 are reached in the same cycles as in
+the design, and the two ``m`` = 1 positions of each row pair trade cycles.
+Whether a position is outside depends on ``m`` at the left and right edges
+and on the row at the top (rows 0 and 1) and the bottom (rows 10 and 11), and
+both rows of a pair always fall on the same side of these limits. Zero words
+are therefore sent in the same cycles, ``holding`` and the bank requests are
+unchanged, and the walk ends in the same cycle. Only the index of a zero word
+in column 1 of the top or bottom rows changes. Its row never reaches a bank,
+because a zero word has no bank read and cannot be cancelled, and its data is
+zero either way. The tile writes every word to its own place and starts the
+block only after all 36 have arrived, so it copies the same window on the same
+edge. The order of a window's words, zero words included, is free in the
+Sequencer section of the specification, since the tile takes them in any
+order and the order is seen only inside the top.

@@ -313,8 +313,8 @@ band that needs the same word takes it as well, since every select can pick
 any bank. A tile takes no shared word on a bank that offers itself to that
 tile in the same cycle, nor in the first cycle of its window. These cases
 only lose chances to share, and the order of a window's words is free. Words outside the frame are
-walked in index order and sent as zeros with an all-zero select and no bank
-read.
+sent as zeros with an all-zero select and no bank read, in a free order as
+well (the window unit walks them in index order).
 
 Input rows are released when all windows of their band have been read: six
 rows after the first band of a frame, eight after a middle band, ten after

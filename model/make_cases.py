@@ -88,6 +88,26 @@ TOP_CASES = [
         ("random", {"W": 8, "H": 2}),
         ("edges", {"W": 48, "H": 1}),
     ]),
+    # Four updates, each landing while the input stream stands at a set
+    # word near the start of a frame. Every update changes W, H, the kernel,
+    # T and G.
+    ("s2", 71, [
+        ("random", dict(KERNEL_WIDE, W=48, H=2)),
+        ("random", dict(KERNEL_NARROW, W=40, H=3)),
+        ("random", dict(KERNEL_NARROW, W=40, H=3)),
+        ("random", {"W": 8, "H": 6, "T": 30000, "G": 200}),
+        ("random", dict(KERNEL_LARGE, W=48, H=2)),
+        ("random", dict(KERNEL_LARGE, W=48, H=2)),
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
+    ]),
+]
+
+# Paired top cases: name, seed, groups of frames (count, W, H) and two kernels
+# with their T and G. The frames are corrected under both, for runs in which
+# either may apply to a frame. The second set is written as top_NAME_alt_*.
+TOP_PAIRED_CASES = [
+    ("s3", 83, [(25, 8, 1), (24, 8, 4)], KERNEL_WIDE, KERNEL_NARROW),
 ]
 
 TILE_SEED = 2024
@@ -291,6 +311,26 @@ def write_tile_blocks():
     return len(blocks)
 
 
+def paired_case(name, seed, groups, first, second):
+    geometry = [(width, height) for count, width, height in groups for _ in range(count)]
+    frame_count, words = top_case(name, seed, [("random", dict(first, W=width, H=height))
+                                               for width, height in geometry])
+
+    # The same seed gives the same input words
+    rng = random.Random(seed)
+    ring_lines = []
+    outputs = []
+    for width, height in geometry:
+        cfg = model.configuration(**dict(second, W=width, H=height))
+        frame = random_frame(rng, width, height)
+        ring_lines.append("%028x" % model.ring_bits(cfg))
+        outputs.extend(model.correct_frame([word for row in frame for word in row], cfg))
+
+    write_lines("top_%s_alt_cfg.hex" % name, ring_lines)
+    write_lines("top_%s_alt_out.hex" % name, [hex64(w) for w in outputs])
+    return frame_count, words
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     count = write_tile_blocks()
@@ -298,6 +338,9 @@ def main():
     for name, seed, frames in TOP_CASES:
         frame_count, words = top_case(name, seed, frames)
         print("top_%s: %d frames, %d words" % (name, frame_count, words))
+    for name, seed, groups, first, second in TOP_PAIRED_CASES:
+        frame_count, words = paired_case(name, seed, groups, first, second)
+        print("top_%s: %d frames, %d words, two configurations" % (name, frame_count, words))
 
 
 if __name__ == "__main__":

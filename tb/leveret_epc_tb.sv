@@ -1,14 +1,20 @@
 // Self-checking testbench of leveret_epc against the reference model's vectors
+//
+// Two mutants of sign-off's draw change nothing at the ports and survive every run. A tile's
+// settle counter stopping at 14 in place of 12 leaves every configuration output as it was,
+// since only counts 2 to 11 do work. Swapping the cycles of two zero words in a window walk
+// leaves the window the tile copies unchanged, since it takes the words in any order.
 `timescale 1ns/1ps
 
 module leveret_epc_tb;
 
   localparam int MAX_WORDS = 8192;
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 64;
   localparam int MAX_BANDS = 256;
   localparam int RING_BITS = 110;
   localparam real RING_PERIOD_NS = 10.0;
   localparam logic [3:0] STATUS_ACCEPTED = 4'b1001;
+  localparam int SWEEP_POINTS = 12;
 
   // Ports
   logic clk = 1'b0;
@@ -50,6 +56,7 @@ module leveret_epc_tb;
   );
 
   // Run options
+  string run_name;
   string test;
   string case_name;
   real period_ns = 0.889;
@@ -94,6 +101,15 @@ module leveret_epc_tb;
   int band_frame [MAX_BANDS];
   longint band_cycle [MAX_BANDS];
 
+  // Paired cases: a second configuration of the same geometry and its
+  // outputs. A frame keeps the set of configurations that all its words
+  // matched so far (bit 0 the first, bit 1 the second).
+  logic paired = 1'b0;
+  logic [63:0] out_alt [MAX_WORDS];
+  logic [111:0] cfg_alt [MAX_FRAMES];
+  logic [1:0] frame_match [MAX_FRAMES];
+  int frame_expect [MAX_FRAMES];
+
   // Stream state
   longint cycle = 0;
   int in_index = 0;
@@ -112,6 +128,7 @@ module leveret_epc_tb;
   int ring_retries = 0;
   logic in_gaps = 1'b0;
   int in_gap_left = 0;
+  realtime clk_rise = 0.0;
 
   localparam int READY_80 = 1;
   localparam int READY_BACKPRESSURE = 2;
@@ -185,9 +202,40 @@ module leveret_epc_tb;
     if (words != total_words) fail($sformatf("case %s frames hold %0d words, counts say %0d", name, words, total_words));
   endtask
 
+  task automatic load_paired(input string name);
+    int differ;
+    $readmemh({"tests/cases/top_", name, "_alt_cfg.hex"}, cfg_alt, 0, frames - 1);
+    $readmemh({"tests/cases/top_", name, "_alt_out.hex"}, out_alt, 0, total_words - 1);
+    for (int f = 0; f < frames; f++) begin
+      if (cfg_alt[f][109:88] != cfg_images[f][109:88] || same_configuration(cfg_alt[f], cfg_images[f]))
+        fail($sformatf("case %s frame %0d needs the same W and H and another kernel, T or G in its pair", name, f));
+      differ = 0;
+      for (int i = frame_start[f]; i < frame_start[f + 1]; i++)
+        if (out_alt[i] != out_words[i]) differ++;
+      if (differ == 0) fail($sformatf("case %s frame %0d gives the same words under both configurations", name, f));
+      frame_match[f] = 2'b11;
+      frame_expect[f] = -1;
+    end
+    paired = 1'b1;
+  endtask
+
+  // A word that matches neither configuration, or one that the frame's
+  // earlier words ruled out, means the frame ran with a mixture
+  task automatic check_paired(input int f, input logic [63:0] data);
+    logic [1:0] match;
+    match = {data == out_alt[out_index], data == out_words[out_index]};
+    if ((frame_match[f] & match) == 2'b00 || (frame_expect[f] >= 0 && !match[frame_expect[f]])) begin
+      $display("frame %0d word %0d: first configuration %016h, second %016h, got %016h, frame matched %02b so far, expected %0d",
+               f, out_index - frame_start[f], out_words[out_index], out_alt[out_index], data, frame_match[f], frame_expect[f]);
+      fail($sformatf("frame %0d ran with neither configuration throughout", f));
+    end
+    frame_match[f] &= match;
+  endtask
+
   // Streams, checks and output back-pressure, all on the rising clk edge
   always @(posedge clk) begin
     cycle++;
+    clk_rise = $realtime;
     if (cycle > cycle_limit) fail("watchdog");
 
     if (rst_n) begin
@@ -211,7 +259,8 @@ module leveret_epc_tb;
           f = band_frame[next_band];
           next_band++;
         end
-        if (out_data != out_words[out_index]) begin
+        if (paired) check_paired(f, out_data);
+        else if (out_data != out_words[out_index]) begin
           offset = out_index - frame_start[f];
           mismatches++;
           $display("mismatch at word %0d: frame %0d row %0d column %0d, expected %016h, got %016h",
@@ -546,9 +595,330 @@ module leveret_epc_tb;
     wait_output_done(1);
   endtask
 
-  initial begin
+  // Design review S2: an update lands while the input stream stands at a set
+  // word and the output stream is still on frame N. The input is held there
+  // until the ring reports the update accepted, so the clk side has taken it
+  // with exactly that many words counted. By the specification the update
+  // goes to the first frame that starts at or after that word. The four
+  // updates land at the start of frame N+1, inside N+1, one word before the
+  // start of N+1 and one word after it. Frame N is 40 or 48 blocks wide, or
+  // its last word is still held back, so the sequencer is still handing out
+  // blocks of N at that moment.
+  task automatic run_s2();
+    int change;
+    int previous;
+    int frame_n;
+    int word;
+    int target;
+    string place;
+
+    ring_write(cfg_images[0], "the first update");
+    previous = 0;
+    change = next_change(0);
+    for (int j = 0; j < 4; j++) begin
+      if (change >= frames) fail("case s2 has fewer than four changes");
+      case (j)
+        0: begin
+          frame_n = change - 1;
+          word = frame_start[change];
+          place = "at the start of frame N+1";
+        end
+        1: begin
+          frame_n = change - 2;
+          word = frame_start[change - 1] + 2 * frame_width[change - 1] + 3;
+          place = "inside frame N+1";
+        end
+        2: begin
+          frame_n = change - 1;
+          word = frame_start[change] - 1;
+          place = "one word before frame N+1";
+        end
+        default: begin
+          frame_n = change - 2;
+          word = frame_start[change - 1] + 1;
+          place = "one word into frame N+1";
+        end
+      endcase
+
+      // The case must put the change where the specification puts it
+      target = 0;
+      while (frame_start[target] < word) target++;
+      if (target != change || frame_n < previous)
+        fail($sformatf("case s2 changes at frame %0d, but an update at word %0d goes to frame %0d", change, word, target));
+
+      // The image goes in while the input waits, so that frames N and N+1
+      // then flow with no pause until the input reaches its word
+      ring_send(cfg_images[change], RING_BITS, 1'b0);
+      in_limit = word;
+      wait (in_index == word);
+      wait_output_started(frame_n);
+      ring_wait(3);
+      ring_commit(cfg_images[change], $sformatf("the update of frame %0d", change));
+
+      if (in_index != word || out_index >= frame_start[frame_n + 1])
+        fail($sformatf("the update of frame %0d missed its moment: input at word %0d, output at word %0d", change, in_index, out_index));
+      $display("update of frame %0d taken %s (N = %0d): input at word %0d, output at word %0d of frame %0d",
+               change, place, frame_n, word, out_index - frame_start[frame_n], frame_n);
+
+      previous = change;
+      change = next_change(change);
+    end
+    in_limit = total_words;
+    wait_output_done(frames - 1);
+  endtask
+
+  // An asynchronous edge on a clk edge would race the synchronizers in
+  // simulation, so we move such an edge 40 ps later
+  function automatic realtime clear_of_clk(input realtime at);
+    real phase;
+    phase = (at - clk_rise) - period_ns * $floor((at - clk_rise) / period_ns);
+    if (phase < 0.02 || phase > period_ns - 0.02) return at + 0.04;
+    return at;
+  endfunction
+
+  task automatic ring_send_from(input logic [111:0] bits, input int first);
+    bench_busy = 1'b1;
+    for (int i = first; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_in = bits[i];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    bench_busy = 1'b0;
+  endtask
+
+  function automatic logic [111:0] paired_image(input int which, input int f);
+    return which == 0 ? cfg_images[f] : cfg_alt[f];
+  endfunction
+
+  // Points of a sweep must span one ring_clk period with no gap above a clk period
+  task automatic check_sweep(input string what, input real offsets [SWEEP_POINTS], input int count);
+    real lowest;
+    real highest;
+    real step;
+    real gap;
+    if (count != SWEEP_POINTS) fail($sformatf("%s ran %0d of %0d points", what, count, SWEEP_POINTS));
+    lowest = offsets[0];
+    highest = offsets[0];
+    gap = 0.0;
+    for (int i = 0; i < SWEEP_POINTS; i++) begin
+      if (offsets[i] < lowest) lowest = offsets[i];
+      if (offsets[i] > highest) highest = offsets[i];
+
+      // Step to the next point up, wrapping round the period
+      step = RING_PERIOD_NS;
+      for (int k = 0; k < SWEEP_POINTS; k++) begin
+        real ahead;
+        ahead = offsets[k] - offsets[i];
+        if (ahead <= 0.0) ahead += RING_PERIOD_NS;
+        if (ahead < step) step = ahead;
+      end
+      if (step > gap) gap = step;
+    end
+    $display("%s: %0d of %0d points, %0.3f to %0.3f ns, largest step %0.3f ns",
+             what, count, SWEEP_POINTS, lowest, highest, gap);
+    if (gap > period_ns || lowest < 0.0 || highest >= RING_PERIOD_NS)
+      fail($sformatf("%s does not cover one ring_clk period in steps of at most %0.3f ns", what, period_ns));
+  endtask
+
+  // The frame after a point must have matched exactly one configuration
+  task automatic expect_frame(input int f, input int which, input string what);
+    if (frame_match[f] != (2'b01 << which))
+      fail($sformatf("frame %0d after %s matched %02b, expected configuration %0d alone", f, what, frame_match[f], which));
+  endtask
+
+  // Design review S3 (a): a clk reset ends while the ring is idle, and an
+  // update lands on a ring_clk edge 0.2 to 9.4 ns after the release. With a
+  // reset of 15 ns the fetch reaches the ring after the release, on the
+  // update's edge or later, and with 25 ns it reaches the ring on the
+  // update's edge or one edge before it. An update that finds busy low is
+  // taken and serves the fetch, a later one is ignored. The frame after the
+  // reset must run with the configuration of the hold register that the
+  // ring status implies. Frame f is the frame after the first point.
+  task automatic fetch_sweep(input int f, input real reset_ns, input string what, inout int hold,
+                             inout logic [3:0] status, output int taken, output int ignored);
+    real offsets [SWEEP_POINTS];
+    realtime start;
+    realtime fall_at;
+    realtime rise_at;
+    int count;
+
+    taken = 0;
+    ignored = 0;
+    count = 0;
+    for (int i = 0; i <= SWEEP_POINTS; i++) begin
+      // The status after a point tells whether its update was taken
+      if (i > 0) begin
+        ring_read_status(status);
+        if (status == 4'b1000) begin
+          hold = 1 - hold;
+          taken++;
+        end else if (status == 4'b1100) begin
+          ignored++;
+        end else begin
+          fail($sformatf("ring status after %s point %0d is %04b, expected 1000 or 1100", what, i - 1, status));
+        end
+      end
+      if (i == SWEEP_POINTS) begin
+        wait_output_done(f + i - 1);
+        expect_frame(f + i - 1, hold, $sformatf("%s point %0d", what, i - 1));
+        break;
+      end
+      ring_send_from(paired_image(1 - hold, f + i), 4);
+      if (i > 0) begin
+        wait_output_done(f + i - 1);
+        expect_frame(f + i - 1, hold, $sformatf("%s point %0d", what, i - 1));
+      end
+
+      // The update lands on the fourth ring_clk edge after start
+      @(posedge ring_clk);
+      start = $realtime;
+      rise_at = clear_of_clk(start + 4 * RING_PERIOD_NS - 0.2 - i * RING_PERIOD_NS / SWEEP_POINTS);
+      fall_at = clear_of_clk(rise_at - reset_ns);
+      offsets[i] = start + 4 * RING_PERIOD_NS - rise_at;
+      fork
+        begin
+          #(fall_at - start) rst_n = 1'b0;
+          #0.001;
+          if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("in_ready or out_valid high just after rst_n fell");
+          restart_at(f + i);
+          #(rise_at - fall_at - 0.001) rst_n = 1'b1;
+        end
+        begin
+          #(3.5 * RING_PERIOD_NS) ring_update = 1'b1;
+          #(RING_PERIOD_NS) ring_update = 1'b0;
+        end
+      join
+      in_limit = frame_start[f + i + 1];
+      count++;
+
+      // At idle the fetched entry is active everywhere within a few cycles,
+      // so busy is low again once the frame has started
+      wait (in_index > frame_start[f + i]);
+      ring_wait(4);
+    end
+    check_sweep(what, offsets, count);
+    $display("%s: %0d updates taken, %0d ignored", what, taken, ignored);
+  endtask
+
+  // Design review S3 (b): a ring reset falls 0.6 to 9.8 ns after the ring_clk
+  // edge that raised an update's request, so from before the clk side takes
+  // it to just before the next ring_clk edge. Frame F is in flight at the
+  // input, the sequencer, the tiles and the output. A taken update keeps
+  // busy high through the reset and goes to frame F+1, a cancelled one goes
+  // nowhere, and no frame up to F changes. Frames F and F+1 of point j are
+  // f + 2j and f + 2j + 1.
+  task automatic ring_reset_sweep(input int f, input string what, inout int active,
+                                  inout logic [3:0] status, output int taken, output int cancelled);
+    real offsets [SWEEP_POINTS];
+    realtime landing;
+    realtime fall_at;
+    int count;
+    int frame_f;
+    int position;
+
+    taken = 0;
+    cancelled = 0;
+    count = 0;
+    for (int j = 0; j < SWEEP_POINTS; j++) begin
+      frame_f = f + 2 * j;
+      ring_read_status(status);
+      if (status != (j == 0 ? 4'b1000 : 4'b0000))
+        fail($sformatf("ring status before %s point %0d is %04b", what, j, status));
+      ring_send_from(paired_image(1 - active, frame_f + 1), 4);
+
+      // The output starts frame F while its last rows are still held back
+      frame_expect[frame_f] = active;
+      in_limit = frame_start[frame_f] + 6 * frame_width[frame_f] * frame_height[frame_f];
+      wait_output_started(frame_f);
+      @(negedge ring_clk);
+      ring_update = 1'b1;
+      in_limit = frame_start[frame_f + 2];
+      @(posedge ring_clk);
+      landing = $realtime;
+      position = in_index;
+      if (position + 16 > frame_start[frame_f + 1] || out_index >= frame_start[frame_f + 1])
+        fail($sformatf("%s point %0d: the update landed at input word %0d and output word %0d, not inside frame %0d",
+                       what, j, position, out_index, frame_f));
+      fall_at = clear_of_clk(landing + RING_PERIOD_NS - 0.2 - j * RING_PERIOD_NS / SWEEP_POINTS);
+      offsets[j] = fall_at - landing;
+      fork
+        begin
+          #(fall_at - landing) ring_rst_n = 1'b0;
+        end
+        begin
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+        end
+      join
+      repeat (3) @(posedge ring_clk);
+      #2.0 ring_rst_n = 1'b1;
+      ring_wait(3);
+
+      // busy survives the ring reset only for an update that the clk side took
+      ring_read_status(status);
+      if (status == 4'b0001) begin
+        active = 1 - active;
+        taken++;
+      end else if (status == 4'b0000) begin
+        cancelled++;
+      end else begin
+        fail($sformatf("ring status after %s point %0d is %04b, expected 0001 or 0000", what, j, status));
+      end
+      if (out_index > frame_start[frame_f + 1]) fail($sformatf("frame %0d left before its configuration was known", frame_f + 1));
+      frame_expect[frame_f + 1] = active;
+      count++;
+
+      // busy clears once the output stream has taken a taken update
+      wait_output_started(frame_f + 1);
+      ring_wait(4);
+    end
+
+    wait_output_done(f + 2 * SWEEP_POINTS - 1);
+    for (int j = 0; j < SWEEP_POINTS; j++) begin
+      frame_f = f + 2 * j;
+      expect_frame(frame_f, frame_expect[frame_f], $sformatf("%s point %0d, in flight", what, j));
+      expect_frame(frame_f + 1, frame_expect[frame_f + 1], $sformatf("%s point %0d", what, j));
+    end
+    check_sweep(what, offsets, count);
+    $display("%s: %0d updates taken, %0d cancelled", what, taken, cancelled);
+  endtask
+
+  // Frames: one, twelve for each fetch sweep, then two for each ring reset
+  // point. Each frame is checked against both configurations of the case.
+  task automatic run_s3();
     logic [3:0] status;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+    int hold;
+    int taken;
+    int other;
+    int f;
+
+    if (frames != 1 + 4 * SWEEP_POINTS) fail($sformatf("case s3 has %0d frames, expected %0d", frames, 1 + 4 * SWEEP_POINTS));
+    ring_write(paired_image(0, 0), "the first update");
+    hold = 0;
+    frame_expect[0] = 0;
+    in_limit = frame_start[1];
+    wait_output_done(0);
+    expect_frame(0, 0, "the first update");
+    ring_read_status(status);
+    if (status != 4'b1000) fail($sformatf("ring status before the fetch sweeps is %04b, expected 1000", status));
+
+    fetch_sweep(1, 15.0, "fetch sweep with a 15 ns reset", hold, status, taken, other);
+    fetch_sweep(1 + SWEEP_POINTS, 25.0, "fetch sweep with a 25 ns reset", hold, status, taken, other);
+    if (taken == 0 || other == 0) fail("the 25 ns fetch sweep did not cross the edge on which the fetch reaches the ring");
+
+    // The ring reset sweep has frames of its own geometry
+    f = 1 + 2 * SWEEP_POINTS;
+    ring_write(paired_image(hold, f), "the update of the ring reset sweep");
+    ring_wait(4);
+    ring_reset_sweep(f, "ring reset sweep, fall after the request", hold, status, taken, other);
+    if (taken == 0 || other == 0) fail("the ring reset sweep did not cross the moment the clk side takes the request");
+  endtask
+
+  task automatic select_test(input string name);
+    test = name;
     case (test)
       "workload": begin case_name = "w48"; cycle_limit = 12000; end
       "w8": begin case_name = "w8"; cycle_limit = 6000; end
@@ -562,21 +932,87 @@ module leveret_epc_tb;
       "clkreset": begin case_name = "clkreset"; cycle_limit = 12000; end
       "ringreset": begin case_name = "ringreset"; cycle_limit = 10000; end
       "edges": begin case_name = "edges"; cycle_limit = 8000; in_gaps = 1'b1; end
+      "s2": begin case_name = "s2"; cycle_limit = 20000; end
+      "s3": begin case_name = "s3"; cycle_limit = 80000; end
       default: fail($sformatf("unknown test %s", test));
     endcase
-    load_case(case_name);
+  endtask
 
-    // Both resets at start, ring first
+  // Resets released, ring first
+  task automatic release_resets();
     repeat (4) @(posedge ring_clk);
     #2.1 ring_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     #(0.3 * period_ns) rst_n = 1'b1;
     ring_wait(3);
+  endtask
+
+  // Between two tests of a run both domains go into reset, and the bench
+  // forgets the first test: counters, word and band pointers, mismatches,
+  // output modes and every loaded vector. load_case rebuilds the frame and
+  // band tables.
+  task automatic reset_between();
+    @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b0;
+    #0.001;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("in_ready or out_valid high just after rst_n fell between tests");
+    @(posedge ring_clk);
+    #1.7 ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+
+    cycle = 0;
+    cycle_limit = 100000;
+    in_index = 0;
+    in_limit = 0;
+    out_index = 0;
+    next_band = 0;
+    mismatches = 0;
+    out_waiting = 1'b0;
+    out_waiting_data = '0;
+    ready_mode = 0;
+    stall_left = 0;
+    stall_count = 0;
+    idle_cycles = 0;
+    bench_busy = 1'b0;
+    window_lost = 0;
+    ring_retries = 0;
+    in_gaps = 1'b0;
+    in_gap_left = 0;
+    paired = 1'b0;
+
+    frames = 0;
+    total_words = 0;
+    bands = 0;
+    foreach (in_words[i]) begin
+      in_words[i] = '0;
+      out_words[i] = '0;
+      out_alt[i] = '0;
+    end
+    foreach (cfg_images[f]) begin
+      cfg_images[f] = '0;
+      cfg_alt[f] = '0;
+      frame_match[f] = 2'b00;
+      frame_expect[f] = -1;
+    end
+    foreach (band_cycle[b]) band_cycle[b] = -1;
+  endtask
+
+  // The FIGURE lines of a run come from its first test alone, so a second
+  // test prints the same results without the prefix
+  task automatic run_test(input string name, input int position);
+    select_test(name);
+    load_case(case_name);
+    if (test == "s3") load_paired(case_name);
+    release_resets();
 
     case (test)
       "ring": run_ring();
       "clkreset": run_clkreset();
       "ringreset": run_ringreset();
+      "s2": run_s2();
+      "s3": run_s3();
       default: run_frames();
     endcase
 
@@ -584,7 +1020,35 @@ module leveret_epc_tb;
     repeat (300) @(posedge clk);
     if (mismatches != 0) fail("output words differ from the model");
     if (out_index != total_words) fail("output ended early");
-    if (!failed) report_figures();
+    if (failed) return;
+    report_figures(position == 0 ? "FIGURE " : "");
+    if (!failed) $display("test %s passed: %0d frames, %0d output words checked, %0d cycles", test, frames, out_index, cycle);
+  endtask
+
+  // +test=A+B runs test A, resets both domains and then runs test B. The
+  // names and the count are module variables, because a local count of this
+  // initial block read back stale after a timing control in Verilator 5.046.
+  string test_names [$];
+  int tests_passed = 0;
+
+  initial begin
+    int from;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == "+") begin
+        test_names.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    for (int position = 0; position < test_names.size() && !failed; position++) begin
+      if (position > 0) reset_between();
+      run_test(test_names[position], position);
+      if (!failed) tests_passed++;
+    end
+    if (tests_passed != test_names.size())
+      fail($sformatf("%0d of %0d tests of %s passed", tests_passed, test_names.size(), run_name));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
@@ -594,14 +1058,14 @@ module leveret_epc_tb;
   // word to the first output word of its last band. This is the band period
   // in steady state, since a band's readout is shorter than the next band's
   // processing. The lowest group is reported.
-  task automatic report_figures();
+  task automatic report_figures(input string prefix);
     real lowest;
     real rate;
     longint pixels;
     longint span;
     int first;
     int last;
-    $display("FIGURE cycles %0d", cycle);
+    $display("%scycles %0d", prefix, cycle);
     if (ring_retries != 0) $display("ring updates sent again while busy: %0d", ring_retries);
     if (test != "workload" && test != "w8" && test != "w16" && test != "w24" && test != "h1h4" && test != "out80") return;
     lowest = 1.0e9;
@@ -619,14 +1083,14 @@ module leveret_epc_tb;
     end
     if (lowest > 1.0e8) fail("no group of frames spans two bands");
     if (test == "workload") begin
-      $display("FIGURE steady_from_ns %0.1f", real'(band_cycle[0]) * period_ns);
-      $display("FIGURE steady_to_ns %0.1f", real'(band_cycle[bands - 1]) * period_ns);
+      $display("%ssteady_from_ns %0.1f", prefix, real'(band_cycle[0]) * period_ns);
+      $display("%ssteady_to_ns %0.1f", prefix, real'(band_cycle[bands - 1]) * period_ns);
     end
     if (test == "out80") begin
-      $display("FIGURE out80_pixels_per_cycle %0.3f", lowest);
-      $display("FIGURE out80_stall_cycles %0d", window_lost);
+      $display("%sout80_pixels_per_cycle %0.3f", prefix, lowest);
+      $display("%sout80_stall_cycles %0d", prefix, window_lost);
     end else begin
-      $display("FIGURE pixels_per_cycle %0.3f", lowest);
+      $display("%spixels_per_cycle %0.3f", prefix, lowest);
     end
   endtask
 
