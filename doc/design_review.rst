@@ -6,8 +6,10 @@ plan alone. Each finding below was shown with a concrete failing case, and
 each fix is part of the specification and the RTL from the first version.
 Runs named ``top/NAME`` are runs of the top-level testbench
 (``tb/leveret_epc_tb.sv``, plusarg ``+test=NAME``), and ``tile/NAME`` runs of
-the tile's testbench (``tb/epc_tile_tb.sv``). Records under ``runs/`` are
-named by file.
+the tile's testbench (``tb/epc_tile_tb.sv``). A run ``top/A+B`` runs test A,
+resets both clock domains and the testbench's state, then runs test B, so
+``top/cfgmix`` and ``top/ring`` now run inside ``top/cfgmix+s2`` and
+``top/ring+s3``. Records under ``runs/`` are named by file.
 
 Findings of the first review
 ----------------------------
