@@ -42,6 +42,7 @@ FORCE:
 include flow/epc_tile.mk
 -include flow/leveret_epc.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # SIGNOFF_RECORD=--record makes the sign-off runs write their figures to runs/signoff.csv, and
 # SIGNOFF_JOBS sets their parallel jobs (default: the level's thread count).

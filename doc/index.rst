@@ -10,4 +10,5 @@ ASAP7 hard macro at 1.125 GHz.
    specification
    interface
    integration
+   pins
    design_review

@@ -1,179 +1,438 @@
 leveret-epc integration notes
 =============================
 
-leveret-epc is delivered as one hard macro, ``leveret_epc``, with twelve
-hardened ``epc_tile`` instances and eight ``fakeram_256x64`` SRAMs inside.
-One corrector serves one blanking-data channel, so the rasterizer chip places
-six copies. These notes cover what the chip needs to place, connect and time
-the macro. Its function and ports are given in the specification and the
-interface document.
+leveret-epc is delivered as one hard macro, ``leveret_epc``, 720.576 um wide
+and 336.960 um high, with twelve hardened ``epc_tile`` instances and eight
+``fakeram_256x64`` SRAMs inside. One corrector serves one blanking-data
+channel, so the rasterizer chip places six of them. These notes give what
+the chip needs to place, clock, power and test the macro. Its function and
+ports are given in the specification and in the interface document.
+
+The design is not signed off yet (see the README). Every figure below comes
+from the build of dd70f25, the top built and run through sign-off as
+recorded in ``runs/third_pass.rst`` with the tile rebuilt at ``f4beed4``, and
+names the run that made it. Figures from a later build replace them.
+
+Hand-off set
+------------
+
+``make handoff`` gathers both levels from their finished builds into
+``build/handoff/epc_tile/`` and ``build/handoff/leveret_epc/``. It copies
+files and builds nothing, and a missing file stops it. ``make signoff`` runs
+it after the builds and the checks, followed by ``make check-handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - stage
+   * - ``LEVEL.gds``
+     - layout, with the SRAM cells left empty in the top
+     - finish
+   * - ``LEVEL.lef``
+     - abstract, written from the routed database
+     - views
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS, TT and FF, one OpenROAD session each
+     - views
+   * - ``LEVEL.v``
+     - routed netlist without supply ports
+     - finish
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics (the kit has one set of RC rules, so the three extractions
+       are the same)
+     - finish
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's own constraints in each mode
+     - constraints
+
+``build/handoff/manifest.csv`` lists every file with its source, stage,
+commit and SHA-256. The commit is read from ``build/LEVEL/final.commit``,
+which the finish stage writes. The build of dd70f25 predates that file, so
+its manifest says "commit not recorded" for both levels. Before the manifest
+is written, ``make handoff`` checks that each SDC is the one that the finish
+stage read and that the views were written from the present final database,
+as the stage stamps record them. For both levels of the build of dd70f25,
+the GDS handed over and the final database that the views come from are the
+ones that the level's sign-off run read (same SHA-256 as in its report).
+
+``make check-handoff`` reads the handed-off views back and fails on any
+mismatch:
+
+* the LEF and the three Liberty views of each level load in OpenROAD, and the
+  Liberty views in OpenSTA, each at its own corner (0.63 V and 100 C, 0.70 V
+  and 25 C, 0.77 V and 0 C);
+* in every view the pins, their directions and the bus ranges equal the
+  ports of the level's netlist;
+* at SS, every arc of the top's stream ports (``in_*`` and ``out_*``) lies
+  within 5 ps of the flat top's timing at that port, with the twelve tiles
+  as netlists with their own SPEF.
+
+On the build of dd70f25 it passed: 396 arcs of 132 ports compared, none more
+than 0.1 ps from the flat figure. It compares no arc at TT or FF with flat
+timing, and it does not read the GDS or the SPEF at TT and FF back.
+``make check-handoff-bad`` runs the same check on a copy whose SS Liberty
+lacks ``out_ready`` and must see it fail with a mismatch.
 
 Pins
 ----
 
-The outline is landscape, about 2.1:1, and its size follows the tile's (see
-the specification, Main sizes and margins). Pins sit on three edges.
+The pin table, generated from the routed abstract of the build of dd70f25,
+is in :doc:`pins`. The
+stream pins sit on the spine, in the middle of the die's height: the 64-bit
+input with ``in_valid`` and ``in_ready`` on the west edge within 6.3 um, and
+the output with ``out_valid`` and ``out_ready`` opposite on the east edge,
+all on M4. Every other signal pin is on the south edge on M5. ``clk`` is
+2.5 um from the south-west corner, beside the chip's clock generator. The
+ring pins lie together at the centre, and the scan pins in the channels
+between the south tiles. ``VDD`` and ``VSS`` are 67 straps each on M9, 1.6 um
+wide at a 10.8 um pitch across the whole die.
+
+The abstract blocks M1 to M9 over the whole macro, so the chip routes no
+wire across it. Every signal pin is driven in the macro's constraints by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, and the budgets below assume
+drivers and loads of that size.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - edge
-     - layer
-     - place
+   * - clock
+     - rate
+     - use
    * - ``clk``
-     - south
-     - M5
-     - the south-west corner, 2.5 um from the west edge, beside the chip's
-       clock generator
-   * - ``rst_n``
-     - south
-     - M5
-     - the channel between tiles 0 and 1
-   * - ``in_valid``, ``in_data[63:0]``, ``in_ready``
-     - west
-     - M4
-     - along the spine, between the two tile rows
-   * - ``out_valid``, ``out_data[63:0]``, ``out_ready``
-     - east
-     - M4
-     - along the spine, between the two tile rows
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``,
-       ``ring_in``, ``ring_out``
-     - south
-     - M5
-     - the centre channel, between tiles 2 and 3
-   * - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
-     - south
-     - M5
-     - the channels between the south tiles
-   * - ``VDD``, ``VSS``
-     - top
-     - M9
-     - straps across the whole die
+     - 1.125 GHz, 200 MHz in shift
+     - the streams, the banks, the tiles and scan chains 0 to 11
+   * - ``ring_clk``
+     - 100 MHz, 200 MHz in shift
+     - the configuration ring and scan chain 12, asynchronous to ``clk``
 
-The dose source is the distant rasterizer and the formatter is adjacent,
-which is why the input has the larger external budget. Every signal pin is
-driven in the constraints by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+The macro's clock tree starts at the ``clk`` pin. The SS Liberty view of the
+build of dd70f25 gives its rising edge 355.2 ps to the earliest register
+and 592.2 ps to the latest, with nominal delays. ``make check-clock`` on that
+build read the insertion to the latest tile register as 629.9 ps with
+120.3 ps of skew at SS, with the derate, and 401.8 ps and 89.2 ps at FF. The specification's 595 ps and 100 ps are missed at SS and
+stand open (README).
 
-Clock and resets
-----------------
+``ring_clk`` serves only the ring. It may stop once the ring's ``busy`` bit
+reads 0, with one exception: after a ``clk`` reset the macro fetches its
+configuration from the ring through the ring's request and acknowledge, so
+``ring_clk`` must run when ``rst_n`` is released, unless ``ring_rst_n`` is
+held low, in which case the defaults are taken at once (specification,
+Configuration ring). Until the fetch completes ``in_ready`` stays low.
 
-``clk`` runs at 1.125 GHz and ``ring_clk`` at 100 MHz. The two are
-asynchronous and need no phase relation. The macro's clock tree starts at
-the ``clk`` pin, and its insertion to any register, tile registers included,
-is held to at most 595 ps with at most 100 ps of skew across the hierarchy.
-The top's timing view will carry this insertion, so the chip can balance its
-own registers on the streams against it.
+Clock latency for the stream registers (build of dd70f25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. They may be
-asserted and released at any time, since each passes through a reset
-synchronizer inside the macro. The constraints bound each to one period of
-its clock from the pin, with clock latency ignored and no removal check, so
-the chip needs no synchronizer of its own in front of them.
+.. note::
 
-Each reset may be used alone. A ``clk`` reset drops the frames in flight and
-keeps the configuration that the ring holds. The macro then fetches that
-configuration, loads its tiles and only then raises ``in_ready`` (see the
-interface document, Latency).
-A ring reset clears the ring's configuration and status but leaves the
-processing and its active configuration alone. The full rules are in the
-specification (Clocks, resets and modes).
+   The figures in this subsection come from the build of dd70f25, measured
+   with ``make handoff-latency`` (``scripts/port_latency.tcl`` in OpenSTA on
+   the handed-off top netlist and SPEF, the tiles as their Liberty views, the
+   ``func`` SDC, ``clk`` undriven as in the views). The closing run replaces
+   them.
+
+The port budgets count from the mean clock arrival at the top's own
+registers, so the chip's registers that launch into ``in_*`` and capture from
+``out_*`` should take their clock that long after the edge at the macro's
+``clk`` pin. With the chip's own path exactly at the budget (445 ps on the
+west ports, 320 ps on the east ports, at least 0 for hold), such a register
+may lie anywhere in the window of the table and the macro's side still
+meets setup and hold, including the 5% OCV and the uncertainty of its
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mean arrival, SS
+     - window, SS
+     - mean arrival, FF
+     - window, FF
+   * - ``in_valid``, ``in_data`` (chip launches)
+     - 502.7 ps
+     - 397.6 to 580.5 ps
+     - 356.6 ps
+     - 309.9 to 606.8 ps
+   * - ``in_ready`` (chip captures)
+     - 502.7 ps
+     - 333.0 to 761.4 ps
+     - 356.6 ps
+     - 78.2 to 506.6 ps
+   * - ``out_valid``, ``out_data`` (chip captures)
+     - 502.7 ps
+     - 374.0 to 797.2 ps
+     - 356.6 ps
+     - 82.0 to 530.7 ps
+   * - ``out_ready`` (chip launches)
+     - 502.7 ps
+     - 397.5 to 670.6 ps
+     - 356.6 ps
+     - 304.3 to 668.1 ps
+
+The narrow ends are setup of the input words at SS (43.0 ps of slack into
+``u_instream.hold_data[31]``) and hold of ``in_valid`` and ``out_ready`` at
+FF (23.0 ps and 28.6 ps). The budgets count from the register nearest the
+mean, ``u_bank3.write_data_q[6]`` at SS (468.0 to 537.5 ps early to late) and
+``u_sequencer.g_window[2].u_window.x_zero`` at FF (332.9 to 380.3 ps). The
+sign-off run read the mean as 510.0 ps at SS and 360.2 ps at FF with a
+driver on ``clk``, which adds its own delay.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+asserted at once and released through a reset synchronizer inside the macro,
+so the chip may assert and release them at any time and needs no
+synchronizer of its own. Each may be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while asserted
+     - after release
+   * - ``rst_n`` alone
+     - ``in_ready`` and ``out_valid`` fall with it. Every frame in flight is
+       dropped and the banks' input ring and output area are emptied. The
+       ring, its hold register and its status are kept.
+     - The macro fetches the configuration from the ring (or the defaults
+       when the ring holds none), loads every tile and then raises
+       ``in_ready``: 92 ``clk`` cycles with the ring in reset, about 120 with
+       the ring running at 100 MHz (interface, Latency). Frames are counted
+       from 0 again.
+   * - ``ring_rst_n`` alone
+     - ``ring_out`` reads 0. The ring's shift register, hold register and
+       status are cleared, and an update that the ``clk`` side has not yet
+       acknowledged is cancelled.
+     - The streams, the frames in flight and the active configuration are
+       untouched. ``ring_shift`` and ``ring_update`` are ignored on the first
+       two ``ring_clk`` edges.
+
+The macro's constraints bound each reset to one period of its clock from the
+pin, with clock latency ignored and no removal check.
 
 Timing views
 ------------
 
-Each level is timed in two modes, ``func`` and ``shift``, each with its own
-SDC (``constraints/leveret_epc.func.sdc`` and
-``constraints/leveret_epc.shift.sdc`` for the top, and the two ``epc_tile``
-files for the tile). The port budgets are
-set against the mean clock arrival at the level's own registers, so they hold
-whatever the insertion.
+The Liberty views are written by OpenROAD's timing model writer from the
+routed top, its SPEF and the tiles' own views, in the ``func`` mode only. The
+``shift`` mode has no view. Its port budgets are 2.5 ns on every port, from
+the mean arrival, and the scan ports carry arcs of their chain's clock in the
+``func`` views.
 
-Liberty views are written per corner: slow (SS), typical (TT) and fast (FF).
-Each corner is written by its own OpenROAD run, because several corners read
-together would give every view the slow clock to output. The views are
-written from the ``func`` SDC without a driving cell on the clock port, since the
-timing model would otherwise count that cell's delay into every arc. The
-abstract LEF comes from the same database, with the occupied layers bloated
-to full blockages.
-
-The tile's views are built now (``make tile-views``), from the routed tile
-when it exists and from its placement otherwise, with the tile's extracted
-parasitics when they are present. The top reads the slow and fast tile views.
-The top's own views have no target yet.
-
-The SRAM has only a typical Liberty view, which every corner uses with a 10%
-derate, so every timing figure through an SRAM is an estimate.
-
-Power
------
-
-The macro has one supply, ``VDD`` with ``VSS``, on M8 and M9 straps of
-1.6 um at a 10.8 um pitch, with the pins on M9. Below them the top has M7
-straps, which also join the tiles' M6 supply pins, M5 and M6 straps and M1
-and M2 rails. Over the SRAMs, whose supply pins are on M4, M5 straps rise to
-M8 through short via stacks, and M6 stays free for signals.
-
-Static IR drop is held to 3% of the supply on each rail for the macro as a
-whole, with 2.0% for the top and 1.0% for each tile, since the drops add.
-Each SRAM is counted at 3 mW, an estimate. The activity for a power figure
-comes from the sustained workload run of the top testbench. No power figure
-for the whole macro has been produced yet.
-
-Scan
-----
-
-Scan is full, with mux-D flops, and has 13 chains. Chains 0 to 11 run on
-``clk``, each through the four chains of one tile and then a share of the
-top's ``clk`` flops. Chain 12 holds the ``ring_clk`` flops. ``scan_en`` high
-selects the scan inputs and opens every clock gate. Shift runs at 200 MHz on
-both clocks, with 2.5 ns budgets on every scan port, and in the functional
-mode ``scan_en`` must be held low.
-
-Each tile chain holds 1,974 flops in the placement that the scan shift check
-(``scripts/scan_shift.sh``) last traced, so chains 0 to 11 hold 7,896 tile
-flops each plus the top's share. The top's shares are set when the top is
-placed. The synchronizers are on no chain.
-
-Hand-off views
---------------
-
-The Makefile builds the views into ``build/``. The table lists the targets
-that exist now. Where a view has no target yet, it says so.
+The models hold nominal delays. The 5% OCV derate and the uncertainty of the
+macro's constraints are not in them. The hand-off check on the build of
+dd70f25 found the arcs equal to the flat top's timing without derates, and
+the derated flat timing up to the following amounts more demanding at SS:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``epc_tile``
-     - ``leveret_epc``
-   * - GDS
-     - ``build/epc_tile/final.gds`` (``make tile-finish``)
-     - no target yet
-   * - LEF
-     - ``build/epc_tile/views/epc_tile.lef`` (``make tile-views``)
-     - no target yet
-   * - Liberty
-     - ``build/epc_tile/views/epc_tile_slow.lib``, ``_typical.lib``,
-       ``_fast.lib`` (``make tile-views``)
-     - no target yet
-   * - netlist
-     - ``build/epc_tile/final.v`` (``make tile-finish``), synthesized
-       ``build/epc_tile/synth.v`` (``make tile-synth``)
-     - synthesized ``build/leveret_epc/synth.v`` (``make top-synth``), no
-       routed netlist yet
-   * - SPEF
-     - ``build/epc_tile/reports/final.spef`` (``make tile-finish``)
-     - no target yet
-   * - SDC
-     - ``constraints/epc_tile.func.sdc``, ``constraints/epc_tile.shift.sdc``
-     - ``constraints/leveret_epc.func.sdc``,
-       ``constraints/leveret_epc.shift.sdc``
+   * - arcs
+     - the derates add up to
+   * - setup of ``in_valid`` and ``in_data``
+     - 35.7 ps
+   * - hold of ``in_valid`` and ``in_data``
+     - 36.2 ps
+   * - setup of ``out_ready``
+     - 40.2 ps
+   * - hold of ``out_ready``
+     - 36.4 ps
+   * - clock to ``in_ready``
+     - 38.9 ps
+   * - clock to ``out_valid`` and ``out_data``
+     - 46.9 ps
 
-The SDC files are sources and are handed over as they are. The top's flow
-runs now through synthesis, floorplan, placement and global route
-(``make top-grt``) and draws a placement picture (``make top-picture``).
-Clock tree, routing and finish of the top, the hand-off targets that follow
-from them, and a ``make signoff`` target that rebuilds every level and runs
-the sign-off are not written yet.
+A chip that derates cell delays by 5% covers the clock-to-output arcs, which
+are delay arcs. Setup and hold arcs are checks and are not derated, so the
+chip must add this margin at the three input groups itself, for instance
+41 ps to setup and 37 ps to hold at SS.
+
+The views list ``VDD`` and ``VSS`` as plain input pins without arcs, as the
+model writer does. A chip netlist without supply ports leaves them
+unconnected, and its timing tools report them as unconnected inputs.
+
+Scan
+----
+
+Scan is full, with mux-D flops, in 13 chains. Chain ``t`` (0 to 11) enters
+at ``scan_in[t]``, runs through the four chains of tile ``t`` in series and
+then through the top's ``clk`` flops nearest that tile, and leaves at
+``scan_out[t]``. Chain 12 holds the ``ring_clk`` flops. The reset
+synchronizers and clock-domain synchronizers are on no chain. The lengths
+below are those that ``make check-scan`` traced and shifted on the build of
+dd70f25 (``runs/third_pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - at ``scan_out``
+   * - 0, 2, 4
+     - ``clk``
+     - 8,627 (7,902 in the tile, 725 in the top)
+     - inverted
+   * - 1, 3, 5
+     - ``clk``
+     - 8,628 (7,902 in the tile, 726 in the top)
+     - as shifted in
+   * - 6 to 11
+     - ``clk``
+     - 8,628 (7,902 in the tile, 726 in the top)
+     - as shifted in
+   * - 12
+     - ``ring_clk``
+     - 220
+     - as shifted in
+
+The tile's four chains hold 1,976, 1,976, 1,975 and 1,975 flops. Every flop
+shifts through its inverting output, so a chain whose length is odd returns
+the complement of what was shifted in. A full load takes 8,628 shifts, or
+43.1 us at 200 MHz.
+
+``scan_en`` high selects every flop's scan input and enables every clock
+gate. The ``shift`` mode holds it high and the ``func`` mode low, so neither
+mode times ``scan_en`` itself, and the views give it no arc. The chip must
+therefore change ``scan_en`` only while the clocks are stopped. Shift runs at
+200 MHz on both clocks, with budgets of 2.5 ns on every port from the mean
+clock arrival (``constraints/leveret_epc.shift.sdc``). Chains never mix
+clocks, so the macro needs no lockup latch inside. A chip that joins chains
+of several macros must time those joins itself.
+
+Power
+-----
+
+The top's sign-off run on the build of dd70f25 gives 328.0 mW at TT in the
+``func`` mode, with the activity of the top testbench's workload run
+(4,119 ns at 0.889 ns per cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - basis
+   * - twelve tiles
+     - 242.2 mW
+     - 20.18 mW each, the power of the tile's own sign-off run (its stream
+       test, rebuild at ``f4beed4``), not of the top's workload
+   * - eight SRAMs
+     - 49.4 mW
+     - as the sign-off run counts them: 25.4 mW from the SRAM's typical
+       Liberty view on the workload's activity, plus the specification's
+       3 mW per SRAM (24.0 mW)
+   * - the top's own logic
+     - 36.4 mW
+     - clock tree 10.8 mW, registers 14.4 mW, other logic 11.2 mW
+   * - macro
+     - 328.0 mW
+     -
+
+Activity comes from a simulation without cell delays, so glitch power is
+not counted. No power was computed at SS or FF.
+
+Static IR drop and the supply grid
+----------------------------------
+
+The specification holds static IR drop to 3% of the supply on each rail,
+2.0% for the top and 1.0% for each tile, since the drops of the levels add.
+Each level's sign-off run computes its drop with an ideal supply on every
+one of its supply pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - ``leveret_epc``
+     - 1.62% (11.3 mV at ``u_bank4.u_sram``)
+     - 1.63% (11.4 mV at ``clk_tap_u_tile9``)
+     - 2.0%
+     - the top's sign-off run, build of dd70f25, 328 mW at 0.70 V
+   * - ``epc_tile``
+     - 0.47% (3.29 mV)
+     - 0.51% (3.58 mV)
+     - 1.0%
+     - the tile's sign-off run, rebuild at ``f4beed4``
+   * - sum of the worst points
+     - 2.09%
+     - 2.14%
+     - 3.0%
+     -
+
+The chip's grid must therefore hold all 67 ``VDD`` and all 67 ``VSS`` straps
+at the supply, since the top's drop was computed with each strap fed. The
+straps are on M9, the kit's top metal below the pad layer, and the abstract
+blocks M9 elsewhere over the macro, so the chip reaches them from the pad
+layer through V9 or with M9 straps laid over them. Each macro draws 328 mW,
+about 469 mA at 0.70 V, at TT on the workload. The chip's own drop up to the
+straps adds to the figures above. Within the specification's 3%, 0.86%
+(6.0 mV) is left for it, and the chip sets its own budget.
+
+Estimates
+---------
+
+The SRAM has only a typical Liberty view, which every corner uses with a 10%
+derate. These figures rest on it and are estimates:
+
+* the SRAMs' 49.4 mW, and with them the macro's 328.0 mW and its current;
+* the top's IR drop, whose worst ``VDD`` point is at an SRAM;
+* the slack of every path into or out of an SRAM, and hold at FF on the
+  SRAM inputs, inside the macro;
+* the clock arrival at the bank registers, whose tree branches also drive
+  the SRAM clock pins with the typical view's capacitance.
+
+The stream ports' own paths pass through no SRAM, so their arcs in the views
+do not rest on it.
+
+Six correctors on the rasterizer chip
+-------------------------------------
+
+The six correctors can share their clocks and controls, and each keeps its
+own data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - shared
+     - own to each corrector
+   * - ``clk``
+     - one source at 1.125 GHz can feed all six
+     - a branch whose latency matches its stream registers, after the
+       subsection above
+   * - ``ring_clk``, ``ring_shift``, ``ring_update``, ``ring_rst_n``
+     - one host port can drive all six
+     - nothing
+   * - ``ring_in``, ``ring_out``
+     - may be chained into one ring of 660 bits, so one ``ring_update``
+       loads all six hold registers, each corrector takes its entry at its
+       own frame boundary, and the host reads each status in its own
+       110-bit slot
+     - with separate rings, a ``ring_in`` and ``ring_out`` each
+   * - ``rst_n``
+     - may be one chip reset
+     - its own, where one channel must drop its frames alone
+   * - ``scan_en``
+     - one test control
+     - nothing
+   * - ``scan_in``, ``scan_out``
+     - chains of one clock may be joined across correctors, with the joins
+       timed at 200 MHz by the chip
+     - 13 chains each, 78 in all when kept apart
+   * - ``in_*``, ``out_*``
+     - nothing
+     - its channel's dose input from the rasterizer and output to the
+       formatter
+   * - ``VDD``, ``VSS``
+     - the chip's grid
+     - every one of its 134 straps fed, 328 mW at TT

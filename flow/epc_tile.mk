@@ -57,6 +57,7 @@ $(TILE)/final.inputs.md5: $(TILE)/4_route.odb $(TILE_SETUP) flow/epc_tile/finish
 
 $(TILE)/final.odb: $(TILE)/final.inputs.md5
 	$(call TILE_RUN,finish)
+	git describe --always --dirty > $(TILE)/final.commit
 
 $(TILE)/final.gds: $(TILE)/final.odb flow/lib/def2gds.py
 	$(PYTHON_EXE) flow/lib/def2gds.py epc_tile $(TILE)/final.def $@

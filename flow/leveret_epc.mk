@@ -118,6 +118,7 @@ $(TOP)/final.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_clock.tcl fl
 
 $(TOP)/final.odb: $(TOP)/final.inputs.md5
 	$(call TOP_RUN,finish)
+	git describe --always --dirty > $(TOP)/final.commit
 
 TOP_TILE_GDS ?= build/epc_tile/final.gds
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP_TILE_GDS) flow/lib/def2gds.py
