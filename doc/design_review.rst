@@ -161,6 +161,27 @@ Findings of the second review
        in flight, twelve points each in steps under one ``clk`` period.
        Every frame runs with the old or the new configuration alone, as the
        ring status shows, and no frame in flight changes.
+   * - S4
+     - major
+     - The port budgets of the constraints count from the mean clock
+       arrival at the level's own registers, about 500 ps after the edge at
+       the ``clk`` pin at SS. A chip that times the macro with ideal clocks,
+       or clocks its own stream registers at the pin's edge, would see the
+       block's input paths about 500 ps shorter than budgeted, and its
+       outputs that much late.
+     - None in the design. Once the tree is built the constraints take
+       every external delay from the mean arrival at the level's registers
+       (the flow reads them again after the clock stage), so the insertion
+       never eats into a budget and the miss that ideal clocks would show
+       does not arise inside the block. The chip's side is given in the
+       integration notes (Clock latency for the stream registers): the
+       latency that the chip must give its registers facing each stream
+       port at SS and FF, from the routed top, and the window within which
+       the budgets still hold.
+     - ``make handoff-latency`` on the routed top (mean arrival and window
+       per port group at SS and FF, integration notes), ``make check-handoff``
+       (the top's stream arcs at SS against the flat top, within 5 ps), and
+       sign-off's port skew check at every port register.
 
 Mutants without a test
 ----------------------
