@@ -40,5 +40,11 @@ top clock tree and repair             dd94336 clock tree   +10.2  0          +8.
 top global route, ten rounds, repair  dd70f25 global route -28.8  -44.0      -10.3  420          9,247 third_pass
 top ECO and finish                    dd70f25 final        -1.5   -1.6       +1.4   0        0   9,277 third_pass
 top sign-off run, SIGNOFF FAIL        dd70f25 sign-off     +14.1  0          +1.4   0        0   8,694 third_pass
+top clock tree and repair, M6/M7 est. 7d28e94 clock tree   +10.1  0          +8.0                9,108 fourth_pass
+top global route and repair           7d28e94 global route +26.4  0          +6.5   0            9,194 fourth_pass
+top detailed route, extracted         7d28e94 route        -30.0  -61.2      -0.6   0        0         fourth_pass
+top first ECO, its route extracted    7d28e94 route        +4.1   0          -12.7  0        0   9,219 fourth_pass
+top second ECO and finish             84ddc7f final        -13.5  -23.5      -23.6  0        0   9,232 fourth_pass
+top sign-off run, SIGNOFF FAIL        84ddc7f sign-off     -6.1   -10.0      -23.6  0        0   8,650 fourth_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 

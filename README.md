@@ -9,29 +9,23 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 dose correction, and the corrected rows leave in raster order.
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`), rebuilt from an empty build folder
-at `f4beed4` with the same figures as before (`runs/third_pass.rst`). The
-top was built from an empty build folder, routed to 0 markers, repaired,
-filled and streamed to GDS a second time (build of `dd70f25`,
-`runs/third_pass.rst`), and its whole sign-off run
-(`signoff run --record`, SIGNOFF FAIL, figures in `runs/signoff.csv`) left
-these misses, each in `signoff/pending`:
-clock slew at TT on 12 register clock pins (62.9 ps, at most 60) and
-slew over 0.32 ns on 20 pins at SS (worst 0.354 ns). Gate-level simulation, the RTL comparison, taps, LVS, DRC and
-setup and hold in every mode and corner, which the first whole run missed,
-now pass. The project's own flat checks miss on the clock: insertion
-629.9 ps at SS (at most 595) and skew 120.3 ps (at most 100), and flat
-setup in func at SS reads -59.9 ps; the twelve tile clock pins, within
-6.5 ps of each other at the clock stage, spread over 56.3 ps once routed.
-That spread is the next thing to read. The second build's global-route
-collapse (-3.16 ns at SS before repair) is read as the work of two
-register-group clock nets with the tree builder's double-spacing rule,
-which no rip-up could fit, and of a network core packed at a target
-density of 0.6; the third build places at 0.45, takes the rule off before
-global route and stops rip-up after ten rounds. Figures below name the
-record under `runs/` that holds them, and come from the commits those
-records name. The RTL was frozen at `f765fb8`; the changes after it are
-listed in `doc/specification.rst` (RTL freeze).
+sign-off run (`SIGNOFF PASS epc_tile`, rebuilt from an empty build folder at
+`f4beed4`, `runs/third_pass.rst`). The top was rebuilt from its placement
+with the flow of `7d28e94` (the fourth build, `runs/fourth_pass.rst`): the
+clock stage now estimates clock wires on the layers they are routed on,
+global route ends with no overflow, and two ECO stages repair on extracted
+parasitics. Its whole sign-off run (`signoff run --record`, figures in
+`runs/signoff.csv`) ended SIGNOFF FAIL with 26 items passing and these
+misses, each in `signoff/pending`: setup -6.1 ps on 3 endpoints and hold
+-23.6 ps on 2 scan inputs (`slack`), and slew over 0.32 ns on 4 pins, worst
+0.421 ns (`electrical`). Clock slew and port skew now pass. The project's
+own flat checks miss clock insertion by 4 ps (599.0 ps at SS, at most 595;
+skew 98.3 ps, within 100) and flat setup in func at SS by 60.6 ps. The flat
+gap is read in `runs/flat_gap.rst`: the tile's timing view hides the cost of
+slow input slews at the tile pins, so the top's repair never sees these
+paths. Figures below name the record under `runs/` that holds them and come
+from the commits those records name. The RTL was frozen at `f765fb8`; the
+changes after it are listed in `doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -45,33 +39,38 @@ listed in `doc/specification.rst` (RTL freeze).
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +5.4 ps, hold +3.7 ps | `second_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | met in every mode and corner (sign-off's slack item); flow report setup -1.5 ps at SS, hold +1.4 ps at FF | `third_pass` |
+| top routed setup and hold, sign-off | met | setup -6.1 ps (func SS, 3 endpoints), hold -23.6 ps (FF, 2 endpoints), sign-off's slack item (open) | `fourth_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 629.9 ps at SS with 5% derate (599.9 without), routed views (open; first routed top 580.0 ps) | `third_pass` |
-| clock skew, flat | at most 100 ps | 120.3 ps at SS (open), 89.2 ps at FF, routed views; first routed top 94.3 ps | `third_pass` |
+| clock insertion, flat | at most 595 ps | 599.0 ps at SS with 5% derate, 380.9 ps at FF, routed views (open by 4 ps; third build 629.9 ps) | `fourth_pass` |
+| clock skew, flat | at most 100 ps | 98.3 ps at SS, 78.6 ps at FF, routed views | `fourth_pass` |
 | SLVT share per level | at most 35% | tile 1.75%, top 4.02%, routed (`make check-slvt`) | `third_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
-| DRC and LVS | clean | tile clean; top passes sign-off's drc (its 497 drawn windows of 2,482) and lvs items | `second_pass`, `third_pass` |
-| setup and hold, every mode, flat | met | func SS -59.9 ps, 33 endpoints (bank-to-tile crossing -18.6 ps, open); func FF, shift SS and FF met, worst hold +1.4 ps | `third_pass` |
+| DRC and LVS | clean | tile clean; top passes sign-off's drc and lvs items | `second_pass`, `fourth_pass` |
+| setup and hold, every mode, flat | met | func SS -60.6 ps on 29 endpoints (open, cause in `flat_gap`); hold at FF -23.6 ps in func and shift (open) | `fourth_pass` |
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL of every unit, the
-self-checking testbenches of both levels (12 top runs and 5 tile runs,
-every output word checked against the model), coverage (100%) and mutants
-at both levels, the four-state reset simulation, the scan shift simulation
-of both levels' chains on the routed netlists, the SLVT share, the
-crossings list, and the tile through sign-off. On the second routed top,
-sign-off's gate-level simulation, RTL comparison, taps, LVS, DRC and
-slack items pass.
+self-checking testbenches of both levels (12 top runs, two of which run a
+second test for review cases S2 and S3, and 5 tile runs, every output word
+checked against the model), coverage (100%) and mutants at both levels (the
+two top survivors argued in `doc/design_review.rst`), the four-state reset
+simulation, the scan shift simulation of both levels' chains on the routed
+netlists (third build), the SLVT share, the crossings list, the review
+cases S1 to S4, and the tile through sign-off. On the fourth routed top,
+sign-off's gate-level simulation, RTL comparison, clocks, IR drop, routing,
+LVS and DRC items pass.
 
-Open, each in `signoff/pending` with its figure from the second whole top
-run (build of `dd70f25`): clock slew at TT (12 pins, 62.9 ps) and slew
-at SS (20 pins, 0.354 ns); and the project's flat checks, clock
-insertion (629.9 ps) and skew (120.3 ps) at SS and flat setup in func at SS
-(-59.9 ps). A whole `make signoff` run as one command has not been made:
-its steps ran one by one on an empty build folder, the tile's sign-off run
-beside the top's build (`runs/third_pass.rst`).
+Open, each in `signoff/pending` with its figure from the fourth top build:
+setup and hold slack (sign-off's `slack`), slew on 4 pins (`electrical`),
+flat clock insertion (599.0 ps) and flat setup and hold. Every ECO stage
+routes the whole design again and moves slack by 20 to 30 ps, and routing
+only the changed nets in place has not yet worked (`runs/fourth_pass.rst`).
+The tile view that would let the top's repair see the flat paths, and a
+realistic minimum delay on the tile's window inputs, need a tile rebuild
+and its sign-off run. A whole `make signoff` run as one command has not been
+made. `make handoff` and `make check-handoff` gather and read back the
+hand-off views (run on the build of `dd70f25`); release 1.0 is not made.
 The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
 by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
@@ -94,7 +93,8 @@ Test command: `bash scripts/ci.sh`
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/` |
 | `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
 | `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks and the hand-off |
+| `make handoff`, `check-handoff`, `check-handoff-bad`, `handoff-latency`, `pin-table` | hand-off views with a manifest, their read-back check and its bad input, the stream registers' clock latency, the pin table |
 | `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` |
