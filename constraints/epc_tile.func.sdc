@@ -30,10 +30,16 @@ set early [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_marg
 
 # The bank read register reaches win_* in one cycle: 85 ps clock to output, 60 ps select and up to 175 ps of
 # repeated wire at SS, with OCV, 100 ps of skew and margin, leave the tile about 290 ps of the 889 ps.
-# At FF the register and the select alone take at least 40 ps, which spares the inputs hold buffers.
 set window_inputs [get_ports {win_valid win_index[*] win_data[*] win_apply}]
 set_input_delay {*}$outside -max 600 $window_inputs
-set_input_delay {*}$outside -min [expr {40 + $early}] $window_inputs
+
+# Window data passes the 8-to-1 select and the spine wire, which at FF on the routed top arrive at least
+# 75 ps after the tile registers' mean clock (u_tile3, the tile nearest the banks). We take 50 ps and keep
+# the rest for a top rebuild. The handshake comes straight from sequencer registers and stays at 40 ps,
+# although it reaches u_tile3 about 15 ps ahead of that mean. Flat hold there rests on the hold buffers
+# that the shift constraints (0 ps) put on these inputs.
+set_input_delay {*}$outside -min [expr {50 + $early}] [get_ports {win_data[*]}]
+set_input_delay {*}$outside -min [expr {40 + $early}] [get_ports {win_valid win_index[*] win_apply}]
 
 # Write-back and window handshake, registered on the top side with the same distance
 set writeback_outputs [get_ports {wb_valid wb_row[*] wb_data[*] win_free}]

@@ -29,6 +29,12 @@ set outside [at_mean_arrival clk]
 set early [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $inputs
-set_input_delay {*}$outside -min $early $inputs
+
+# Window data keeps its functional minimum, since the select and the wire are the same in shift. At 0 ps
+# the D pins of the window input registers, which shift ignores, would take two hold buffers per bit.
+set window_data [get_ports {win_data[*]}]
+set other_inputs [lmap port $inputs {expr {$port in $window_data ? [continue] : $port}}]
+set_input_delay {*}$outside -min $early $other_inputs
+set_input_delay {*}$outside -min [expr {50 + $early}] $window_data
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

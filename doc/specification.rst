@@ -774,7 +774,10 @@ given 600 ps, so the tile keeps 289 ps, or 262 ps after the uncertainty.
    * - tile ports
      - max delay
      - min delay
-   * - ``win_valid``, ``win_index``, ``win_data``, ``win_apply``
+   * - ``win_data``
+     - 600 ps input
+     - 50 ps input, also in ``shift``
+   * - ``win_valid``, ``win_index``, ``win_apply``
      - 600 ps input
      - 40 ps input
    * - ``wb_valid``, ``wb_row``, ``wb_data``, ``win_free``, ``scan_out``
@@ -785,8 +788,27 @@ given 600 ps, so the tile keeps 289 ps, or 262 ps after the uncertainty.
      - 600 ps input
      - 0
 
-The 40 ps minimum on the window inputs is the bank read register and select
-at FF, which spares the tile hold buffers on its 72 window inputs.
+The minimum on ``win_data`` is the earliest that a window word reaches a tile,
+counted like every tile budget from the mean clock arrival at the tile's
+registers. It was measured flat at FF on the routed top, and the nearest
+tile to the network core (``u_tile3``) binds: a bank read register, its
+8-to-1 select and 4 ps of wire bring the word there 75 ps after that mean
+(``runs/tile_view.rst``). We take 50 ps and keep 25 ps for a top rebuild
+that makes this path faster. The tile's hold repair works 10 ps under the
+budget with 10 ps of margin on top, so flat hold at FF holds as long as a
+rebuilt top takes less than 45 ps off this path. ``shift`` uses the same
+50 ps, because the select and the wire are the same in both modes. With the
+earlier budgets (40 ps in ``func``, 0 in ``shift``) the window input
+registers took two or three hold buffers on each data bit, 143 ps of the
+crossing at SS, almost all for their D pins in shift, which shift does not
+use.
+
+``win_valid``, ``win_index`` and ``win_apply`` come straight from sequencer
+registers and keep 40 ps in ``func`` and 0 in ``shift``. On the routed top
+``win_valid`` and ``win_index`` reach ``u_tile3`` up to 15 ps before the
+mean, so their flat hold at FF (3 ps) rests on the hold buffers that the
+``shift`` budget puts on them.
+
 ``rst_n`` and ``ring_rst_n`` of the top are bounded to one period of their
 clock with clock latency ignored and have no removal check, because their
 synchronizers take the release to the clock.

@@ -16,7 +16,18 @@ sdc = ["constraints/epc_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/epc_tile.shift.sdc"]
 
-# Port budgets, derived from the top's one-cycle bank-to-tile crossing
+# Port budgets, derived from the top's one-cycle bank-to-tile crossing. Window data keeps a
+# 50 ps minimum in both modes, from its select and spine wire at FF (the specification's Port budgets).
+[[timing.port]]
+name = "win_data*"
+modes = ["func"]
+input_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "win_data*"
+modes = ["shift"]
+input_ns = [0.05, 2.5]
+
 [[timing.port]]
 name = "win_*"
 modes = ["func"]
