@@ -16,7 +16,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load. The timing views are written with the clock port undriven
 # (views_undriven_clock), because the timing model would count its delay into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+# Their input tables are measured with every input undriven (views_undriven_inputs), since a
+# driving cell would fix the slew at the pin.
+if {![info exists ::views_undriven_inputs]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+}
 if {![info exists ::views_undriven_clock]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
 }

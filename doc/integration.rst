@@ -103,6 +103,17 @@ when it exists and from its placement otherwise, with the tile's extracted
 parasitics when they are present. The top reads the slow and fast tile views.
 The top's own views have no target yet.
 
+The timing model alone gives each tile input one setup and one hold value,
+measured behind a ``BUFx4_ASAP7_75t_L`` edge of about 13 ps and without the
+derate. At the top the window inputs see slews of up to about 520 ps, and
+the first cell inside the tile then takes up to 70 ps more than the model
+says. A second OpenROAD run per corner therefore times the tile with every
+input undriven, from an ideal edge and with the ``func`` derate, at data
+slews of 10 to 640 ps and clock slews of 10 to 80 ps, and
+``flow/epc_tile/view_tables.py`` puts these as tables in place of the scalar
+arcs. It also gives every input pin the kit's 320 ps slew limit, so
+that the top's repair sees a slow edge at a tile pin as a violation.
+
 The SRAM has only a typical Liberty view, which every corner uses with a 10%
 derate, so every timing figure through an SRAM is an estimate.
 

@@ -77,12 +77,21 @@ TILE_VIEW_STAGE ?= final
 TILE_VIEWS := $(TILE)/views/epc_tile.lef $(foreach role,slow typical fast,$(TILE)/views/epc_tile_$(role).lib)
 tile-views: $(TILE_VIEWS)
 
-$(TILE)/views.inputs.md5: private STAMP_SETTINGS = $(TILE_VIEW_STAGE)
-$(TILE)/views.inputs.md5: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SETUP) flow/epc_tile/views.tcl
+# Input setup and hold become tables over data and clock slew, with the derate, and every input
+# gets the kit's 320 ps slew limit, so that the top's repair sees what a slow edge costs inside.
+# The model and the tables take a session each for every corner.
+TILE_VIEW_MAX_TRANSITION_PS := 320
+TILE_VIEW_SCRIPTS := flow/epc_tile/views.tcl flow/epc_tile/view_tables.tcl flow/epc_tile/view_tables.py
+
+$(TILE)/views.inputs.md5: private STAMP_SETTINGS = $(TILE_VIEW_STAGE) $(TILE_VIEW_MAX_TRANSITION_PS)
+$(TILE)/views.inputs.md5: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SETUP) $(TILE_VIEW_SCRIPTS)
 
 $(TILE)/views/epc_tile_%.lib: $(TILE)/views.inputs.md5
 	@mkdir -p $(TILE)/logs
 	VIEW_ROLE=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -log $(TILE)/logs/views_$*.log flow/epc_tile/views.tcl
+	VIEW_ROLE=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -log $(TILE)/logs/view_tables_$*.log flow/epc_tile/view_tables.tcl
+	python3 flow/epc_tile/view_tables.py $(TILE)/views/epc_tile_$*.scalar.lib $(TILE)/views/epc_tile_$*.arcs.tsv $@ \
+	  --max-transition $(TILE_VIEW_MAX_TRANSITION_PS)
 
 $(TILE)/views/epc_tile.lef: $(TILE)/views/epc_tile_slow.lib
 

@@ -24,7 +24,8 @@ if {[file exists build/$level/${stage}_$role.spef]} {
 }
 
 file mkdir build/$level/views
-write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.lib
+# Scalar input arcs, which view_tables.py replaces by tables
+write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.scalar.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
 }
