@@ -40,5 +40,8 @@ top clock tree and repair             dd94336 clock tree   +10.2  0          +8.
 top global route, ten rounds, repair  dd70f25 global route -28.8  -44.0      -10.3  420          9,247 third_pass
 top ECO and finish                    dd70f25 final        -1.5   -1.6       +1.4   0        0   9,277 third_pass
 top sign-off run, SIGNOFF FAIL        dd70f25 sign-off     +14.1  0          +1.4   0        0   8,694 third_pass
+tile clock tree, win_data min 50 ps   592ae03 clock tree   +4.2   0          +9.9                7,058 tile_view
+tile route, stopped at 10 GB limit    592ae03 route                                                    tile_view
+top, table tile view, hierarchical    be42a53 final        -58.6  -381.3                               tile_view
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 
