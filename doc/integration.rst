@@ -252,6 +252,15 @@ are delay arcs. Setup and hold arcs are checks and are not derated, so the
 chip must add this margin at the three input groups itself, for instance
 41 ps to setup and 37 ps to hold at SS.
 
+The tile's own views, which the top's flow and sign-off read, get input
+arcs that know the slew: a second OpenROAD run per corner times the routed
+tile with every input undriven, from an ideal edge and with the ``func``
+derate, at data slews of 10 to 640 ps and clock slews of 10 to 80 ps, and
+``flow/epc_tile/view_tables.py`` puts these tables in place of the scalar
+arcs and gives every tile input the kit's 320 ps slew limit
+(``runs/tile_view.rst``). No top has been built on such views yet, and the
+top's own hand-off views still hold the scalar arcs described above.
+
 The views list ``VDD`` and ``VSS`` as plain input pins without arcs, as the
 model writer does. A chip netlist without supply ports leaves them
 unconnected, and its timing tools report them as unconnected inputs.

@@ -46,5 +46,8 @@ top detailed route, extracted         7d28e94 route        -30.0  -61.2      -0.
 top first ECO, its route extracted    7d28e94 route        +4.1   0          -12.7  0        0   9,219 fourth_pass
 top second ECO and finish             84ddc7f final        -13.5  -23.5      -23.6  0        0   9,232 fourth_pass
 top sign-off run, SIGNOFF FAIL        84ddc7f sign-off     -6.1   -10.0      -23.6  0        0   8,650 fourth_pass
+tile clock tree, win_data min 50 ps   592ae03 clock tree   +4.2   0          +9.9                7,058 tile_view
+tile route, stopped at 10 GB limit    592ae03 route                                                    tile_view
+top, table tile view, hierarchical    be42a53 final        -58.6  -381.3                               tile_view
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 
