@@ -69,7 +69,11 @@ only the changed nets in place has not yet worked (`runs/fourth_pass.rst`).
 The tile view that would let the top's repair see the flat paths, and a
 realistic minimum delay on the tile's window inputs, need a tile rebuild
 and its sign-off run. A whole `make signoff` run as one command has not been
-made. `make handoff` and `make check-handoff` gather and read back the
+made. From `c7c089b` on, the tile's constraints give `win_data` a 50 ps
+minimum delay and its views carry slew and derate tables
+(`runs/tile_view.rst`); no tile has been routed or signed off with them yet,
+so the tile figures above come from the tile of `f4beed4`, and the next
+`make` rebuilds the tile and then the top. `make handoff` and `make check-handoff` gather and read back the
 hand-off views (run on the build of `dd70f25`); release 1.0 is not made.
 The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
