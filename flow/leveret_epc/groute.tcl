@@ -38,6 +38,66 @@ foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.1 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock nets between clock buffers (the trunk, the tile chains and the upper levels of each
+# register group's tree) are routed first, with every other net set aside, on M6 and M7 alone.
+# With the clock layers set for them in one route of all nets, global route still put 8 of
+# these 162 nets on M4 and M5, the trunk segments among them, and routing the clock nets alone
+# left 11 there. The east register group's second-level net (137 um, 13 leaf buffers beside
+# u_bank4) then arrived 43 ps later than the clock stage's M6 and M7 estimate, which made the
+# latest register of the fourth build 599.0 ps at SS (runs/fourth_pass.rst). Their guides from
+# this first route are kept, and the route of all nets below still counts their tracks.
+set block [ord::get_db_block]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    incr loads
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match "BUF*" $master] || [string match "INV*" $master]} {
+      incr buffers
+    }
+  }
+  if {$loads && $loads == $buffers} {
+    lappend tree_nets $net
+  }
+}
+pin_access
+set set_aside {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [lsearch -exact $tree_nets $net] < 0} {
+    $net setSpecial
+    lappend set_aside $net
+  }
+}
+set_routing_layers -signal M6-$::top_layer -clock M6-$::top_layer
+global_route -allow_congestion
+set tree_guides {}
+foreach net $tree_nets {
+  foreach guide [$net getGuides] {
+    lappend tree_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+}
+foreach net $set_aside {
+  $net clearSpecial
+}
+set_routing_layers -signal $::min_layer-$::top_layer -clock M6-$::top_layer
+puts "groute: [llength $tree_nets] clock tree nets routed first, [llength $tree_guides] guides"
+
+# The tree's buffers stay where they are during repair, so that its nets are not routed again
+set tree_cells {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend tree_cells $inst
+    }
+  }
+}
+
 # Global route and repair
 set reports build/$level/reports
 # Ten rounds of rip-up, then what overflow is left goes to the detailed router. Without the
@@ -46,7 +106,6 @@ set reports build/$level/reports
 # network core, and read -153.9 ps of setup at SS before repair, against -133.6 ps on the first
 # top and -3,160.7 ps on the second build, whose later rounds detoured the core's nets
 # (runs/third_pass.rst).
-pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report $level 4_groute.before
@@ -61,6 +120,35 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 flow_report $level 4_groute
+
+# The tree nets get back the guides of their own route
+foreach net $tree_nets {
+  $net clearGuides
+}
+foreach item $tree_guides {
+  lassign $item net layer via_layer box congested to_term
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsConnectedToTerm $to_term
+}
+set dbu [$block getDbUnitsPerMicron]
+set low_nets 0
+foreach net $tree_nets {
+  set low_length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {max([$box dx], [$box dy])}]
+    if {[[$guide getLayer] getName] ni {M6 M7} && $length > $dbu} {
+      set low_length [expr {$low_length + $length}]
+    }
+  }
+  if {$low_length > 5 * $dbu} {
+    incr low_nets
+  }
+}
+puts "groute: $low_nets clock tree nets with guides below M6 longer than 5 um"
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 report_checks -path_delay max -group_path_count 10 -format end > $reports/4_groute.paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_groute.paths.rpt
 flow_save $level 4_groute
