@@ -812,3 +812,116 @@ mean, so their flat hold at FF (3 ps) rests on the hold buffers that the
 ``rst_n`` and ``ring_rst_n`` of the top are bounded to one period of their
 clock with clock latency ignored and have no removal check, because their
 synchronizers take the release to the clock.
+
+Known risks
+-----------
+
+The requirements name five risks. The table gives the figure that answers
+each one now and the record or test that gave it. A later build or run
+replaces a figure together with its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - risk
+     - figure
+     - source
+   * - network wires between the SRAMs
+     - Not counted on a build. The 1,480 wires under `Die size`_ are a count
+       of pins. The fourth build's global route ended with no overflow on any
+       layer and used 20.2% of M2, 12.0% of M3, 15.3% of M4, 5.9% of M5,
+       15.9% of M6 and 1.3% of M7 over the whole die. Its detailed route
+       ended with 0 markers. The network core alone was not read on that
+       build. On the placement that it reuses, the third pass's trial global
+       route used 78.8% of M2 and 82.0% of M6 in the core.
+     - ``runs/fourth_pass.rst``, ``runs/leveret_epc_route.txt``,
+       ``runs/third_pass.rst``
+   * - bank-to-tile crossing in one cycle
+     - Missed. Flat in ``func`` at SS the fourth build reads -60.6 ps on 29
+       endpoints. Sign-off, which times the tiles by their view, reads
+       -6.1 ps on 3 endpoints into ``u_tile7`` ``win_data``. On the third
+       build the worst crossing (``u_bank0.read_data[49]`` to ``u_tile0``)
+       took 852.6 ps of data path against 834.0 ps, -18.6 ps flat.
+     - ``runs/fourth_pass.rst`` (``make check-flat``),
+       ``runs/flat_gap.rst``
+   * - bank address to tile window in at most five cycles
+     - 4 cycles to the tile's window input register, worst and typical, in
+       the workload run (13,064 words, 294 reads lost their bank to a
+       stream) and in the W = 8 run (3,080 words, 433 reads lost their
+       bank).
+     - probe run of the top testbench with ``tb/leveret_epc_probes.sv``
+       (``scripts/probes.sh``, step ``probes`` of ``scripts/ci.sh``), the
+       line ``bank-to-window latency``
+   * - updates of an iteration in the window before the next one reads them
+     - In order in the stream run of the tile testbench. The smallest margin
+       is 8 cycles in the dose plane and 19 in the intensity plane over
+       43,264 plane reads.
+     - probe run of the tile testbench with ``tb/epc_tile_probes.sv``
+       (``scripts/probes.sh``, step ``probes`` of ``scripts/ci.sh``), the
+       line ``iteration ordering``
+   * - clock to the far tiles within the insertion cap
+     - Missed by 4 ps. Flat insertion at SS with the 5% derate is 599.0 ps
+       against 595 ps, and the skew 98.3 ps against 100 ps. At FF they are
+       380.9 ps and 78.6 ps. The tile clock pins lie at 400.7 to 418.4 ps,
+       and the latest registers are the bank registers of ``u_bank4`` and
+       ``u_bank5``, not those of the far tiles.
+     - ``runs/fourth_pass.rst`` (``make check-clock``)
+
+``runs/leveret_epc_grt.txt`` holds the network core's layer use from the
+second placement (commit ``1dc8f4f``), so it is not the fourth build's.
+
+The two timing figures of the crossing differ because the tile's view has
+scalar input arcs, written behind a sharp input edge and without derate. At
+the window inputs they read up to 87 ps better than flat timing, from the
+slew at the pins and the derate (``runs/flat_gap.rst``), so the top's repair
+does not see these paths. On the third build's top a view with slew tables
+reads -58.6 ps, near the flat -59.9 ps (``runs/tile_view.rst``). No top has
+been built with that view yet.
+
+The top probe times every window word from the cycle in which its
+read's address is at the ``epc_bank`` ports, the cycle before edge 0 under
+`Crossings and latency`_, to the first cycle in which the word is in the
+tile's window input register (edge 3). It also checks the word against the
+bank's content and fails the run on any word over five cycles. The window
+units name the tile and the index of each read in that cycle, for own and
+shared reads alike. A read whose bank a stream takes in that cycle
+(``win_cancel``) has met a bank conflict. It never reaches the SRAM, and its
+word is timed from the read that later keeps the bank. An offer lost in the
+matcher delays the address and not the path behind it. The window buffer
+takes the word on the next edge, five cycles after the address, which is
+exactly the requirement's limit if the window buffer is meant. The probe
+does not time that edge.
+
+The tile probe follows every pixel group that enters the lanes with a
+plane write due, and takes the write where it lands, at the clock gate of
+its plane location. Iteration ``k+1`` reads dose rows 0 to 2 and intensity
+rows 0 and 1 on the edge on which it starts, and then dose row centre + 3
+and intensity row centre + 2 on each advance edge. Every location it reads
+must hold the write of iteration ``k``, landed on an earlier edge, and the
+margin is the number of edges between the landing and the read. At
+``LANES`` = 2 the dose plane binds with 8 edges, so the lanes could be seven
+stages deeper without a pause between iterations. That agrees with
+``epc_tile_control``, which adds a pause (``JACOBI_GAP``) only for lanes of
+20 stages or more.
+
+Both probes look inside the design, at registers named by their
+hierarchical paths. The sign-off testbenches must see the design only at its
+ports, and sign-off also runs them on netlists that have none of these
+names. The probes therefore run beside the sign-off testbenches rather than
+in them. Each probe file is bound (``bind``) into its level's unchanged
+testbench, and only ``scripts/probes.sh`` builds the two together, in
+Verilator (``--binary --timing``) as sign-off builds its testbenches. That
+build takes the three kit cells of the RTL from ``tb/kit_cell_models.sv``,
+because with the kit's own cell models Verilator releases
+``epc_reset_sync`` one edge early and the top testbench then fails its ring
+status checks. Run with the plusargs of the other ten top runs and the other
+four tile runs, the same build gives the same worst latency and margins as
+the table.
+
+``scripts/probe_bad.sh`` runs each probe on a patched copy of ``rtl/``, and
+each one stops at its own assertion. With two more register stages behind
+the read selects (``tests/cases/probe_readnet_delay.patch``) a word takes 6
+cycles. With the dose plane's writes 8 cycles late
+(``tests/cases/probe_plane_write_delay.patch``) iteration 2 reads dose row 2
+before the write of iteration 1 has landed.

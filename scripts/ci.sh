@@ -25,6 +25,7 @@ step() {
 step model python3 tests/test_model.py
 step tile_function signoff run -j 4 signoff/epc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function &
 step top_function signoff run -j 5 signoff/leveret_epc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function &
+step probes bash scripts/probes.sh --out build/ci/probes &
 step tile_place make ci-tile-place &
 wait
 
@@ -33,7 +34,7 @@ step tile_floorplan make check-floorplan-tile &
 step top_early make ci-top-early &
 wait
 
-steps=(model tile_function top_function tile_place tile_early tile_floorplan top_early)
+steps=(model tile_function top_function probes tile_place tile_early tile_floorplan top_early)
 passed=0
 failed=0
 for name in "${steps[@]}"; do
