@@ -49,5 +49,13 @@ top sign-off run, SIGNOFF FAIL        84ddc7f sign-off     -6.1   -10.0      -23
 tile clock tree, win_data min 50 ps   592ae03 clock tree   +4.2   0          +9.9                7,058 tile_view
 tile route, stopped at 10 GB limit    592ae03 route                                                    tile_view
 top, table tile view, hierarchical    be42a53 final        -58.6  -381.3                               tile_view
+tile rebuilt, win_data min 50 ps      c7c089b final        +2.2   0          +2.9   0        0   7,079 fifth_pass
+tile sign-off run, SIGNOFF PASS       c7c089b sign-off     +5.8   0          +2.9   0        0   7,032 fifth_pass
+top clock tree and repair, table view 326c2e4 clock tree   +10.1  0          +7.8                9,117 fifth_pass
+top global route, tree nets first     326c2e4 global route +2.8   0          +9.8   0            9,191 fifth_pass
+top detailed route, extracted         326c2e4 route        -23.3  -189.4     -0.6   0        0         fifth_pass
+top first ECO, its route extracted    326c2e4 route        +10.0  0          +6.1   0        0   9,216 fifth_pass
+top second ECO and finish             88f3862 final        +29.9  0          -14.8  0        0   9,227 fifth_pass
+top sign-off run, SIGNOFF OPEN        88f3862 sign-off     +29.9  0          -14.8  0        0   8,644 fifth_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 
