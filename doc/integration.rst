@@ -8,10 +8,16 @@ channel, so the rasterizer chip places six of them. These notes give what
 the chip needs to place, clock, power and test the macro. Its function and
 ports are given in the specification and in the interface document.
 
-The design is not signed off yet (see the README). Every figure below comes
-from the build of dd70f25, the top built and run through sign-off as
-recorded in ``runs/third_pass.rst`` with the tile rebuilt at ``f4beed4``, and
-names the run that made it. Figures from a later build replace them.
+The design is not signed off yet (see the README). Most figures below come
+from the build of 88f3862, recorded in ``runs/fifth_pass.rst``. There the
+tile was rebuilt from its floorplan with the constraints and views of
+``c7c089b`` and passed its own sign-off run, and the top was rebuilt from its
+floorplan on that tile with the flow of ``326c2e4``. The top's sign-off run
+on this build was still running when these notes were updated, so the
+figures of that run (power, IR drop and the clock arrival with a driver on
+``clk``) still come from the build of dd70f25, the top built and run through
+sign-off as recorded in ``runs/third_pass.rst`` with the tile rebuilt at
+``f4beed4``. Every figure names its build and the run that made it.
 
 Hand-off set
 ------------
@@ -49,13 +55,18 @@ it after the builds and the checks, followed by ``make check-handoff``.
 
 ``build/handoff/manifest.csv`` lists every file with its source, stage,
 commit and SHA-256. The commit is read from ``build/LEVEL/final.commit``,
-which the finish stage writes. The build of dd70f25 predates that file, so
-its manifest says "commit not recorded" for both levels. Before the manifest
-is written, ``make handoff`` checks that each SDC is the one that the finish
-stage read and that the views were written from the present final database,
-as the stage stamps record them. For both levels of the build of dd70f25,
-the GDS handed over and the final database that the views come from are the
-ones that the level's sign-off run read (same SHA-256 as in its report).
+which the finish stage writes. On the build of 88f3862 it reads
+``88f3862-dirty`` for the top and ``5bd74cf-dirty`` for the tile. The suffix
+marks uncommitted changes in the work tree, which on the top were run
+records only, and ``5bd74cf`` differs from ``c7c089b`` only in the README.
+Before the manifest is written, ``make handoff`` checks that each SDC is the
+one that the finish stage read and that the views were written from the
+present final database, as the stage stamps record them. These checks
+passed for both levels of the build of 88f3862. For its tile, the GDS
+handed over and the final database that the views come from are the ones
+that the tile's sign-off run read (same SHA-256 as in its report). The same
+comparison has not been made for the top, whose sign-off run had not
+finished.
 
 ``make check-handoff`` reads the handed-off views back and fails on any
 mismatch:
@@ -69,17 +80,19 @@ mismatch:
   within 5 ps of the flat top's timing at that port, with the twelve tiles
   as netlists with their own SPEF.
 
-On the build of dd70f25 it passed: 396 arcs of 132 ports compared, none more
-than 0.1 ps from the flat figure. It compares no arc at TT or FF with flat
-timing, and it does not read the GDS or the SPEF at TT and FF back.
+On the build of 88f3862 it passed: 396 arcs of 132 ports compared, none more
+than 0.1 ps from the flat figure (the worst is the fall of ``in_ready``).
+The build of dd70f25 gave the same count and the same worst difference.
+The check compares no arc at TT or FF with flat timing, and it does not read
+the GDS or the SPEF at TT and FF back.
 ``make check-handoff-bad`` runs the same check on a copy whose SS Liberty
 lacks ``out_ready`` and must see it fail with a mismatch.
 
 Pins
 ----
 
-The pin table, generated from the routed abstract of the build of dd70f25,
-is in :doc:`pins`. The
+The pin table, generated from the routed abstract of the build of 88f3862,
+is in :doc:`pins`. Every pin sits where it sat on the build of dd70f25. The
 stream pins sit on the spine, in the middle of the die's height: the 64-bit
 input with ``in_valid`` and ``in_ready`` on the west edge within 6.3 um, and
 the output with ``out_valid`` and ``out_ready`` opposite on the east edge,
@@ -110,12 +123,25 @@ Clocks
      - 100 MHz, 200 MHz in shift
      - the configuration ring and scan chain 12, asynchronous to ``clk``
 
-The macro's clock tree starts at the ``clk`` pin. The SS Liberty view of the
-build of dd70f25 gives its rising edge 355.2 ps to the earliest register
-and 592.2 ps to the latest, with nominal delays. ``make check-clock`` on that
-build read the insertion to the latest tile register as 629.9 ps with
-120.3 ps of skew at SS, with the derate, and 401.8 ps and 89.2 ps at FF. The specification's 595 ps and 100 ps are missed at SS and
-stand open (README).
+The macro's clock tree starts at the ``clk`` pin. ``make check-clock`` on
+the build of 88f3862, with the tiles as netlists and the derate of the
+constraints, read the insertion to the latest register as 560.0 ps with
+73.1 ps of skew at SS, and 353.4 ps with 60.4 ps of skew at FF. The
+specification's 595 ps and 100 ps are therefore met at both corners. At SS
+the latest register is inside ``u_tile2`` and the earliest is a sequencer
+register at 486.8 ps. The flow's own report on the final database
+(``reports/final.insertion.rpt``) gives the top's registers 486.8 to
+552.0 ps and the tile clock pins 377.0 to 395.2 ps at SS, a spread of
+70.5 ps to the tile registers. Its FF line adds the tile's latency from the
+SS view, so its FF spread (119.7 ps) is overstated.
+
+The SS Liberty view of the build of 88f3862 gives the rising edge at ``clk``
+a clock tree path of 341.9 ps at least and 368.7 ps at most, with nominal
+delays. Both lie below the earliest register arrival that ``make
+check-clock`` read without the derate (463.7 ps), so on this build the
+view's clock tree path does not give the latency of the macro's registers.
+The cause has not been found. The chip should take that latency from the
+table below.
 
 ``ring_clk`` serves only the ring. It may stop once the ring's ``busy`` bit
 reads 0, with one exception: after a ``clk`` reset the macro fetches its
@@ -124,16 +150,15 @@ configuration from the ring through the ring's request and acknowledge, so
 held low, in which case the defaults are taken at once (specification,
 Configuration ring). Until the fetch completes ``in_ready`` stays low.
 
-Clock latency for the stream registers (build of dd70f25)
+Clock latency for the stream registers (build of 88f3862)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. note::
 
-   The figures in this subsection come from the build of dd70f25, measured
+   The figures in this subsection come from the build of 88f3862, measured
    with ``make handoff-latency`` (``scripts/port_latency.tcl`` in OpenSTA on
    the handed-off top netlist and SPEF, the tiles as their Liberty views, the
-   ``func`` SDC, ``clk`` undriven as in the views). The closing run replaces
-   them.
+   ``func`` SDC, ``clk`` undriven as in the views).
 
 The port budgets count from the mean clock arrival at the top's own
 registers, so the chip's registers that launch into ``in_*`` and capture from
@@ -153,33 +178,36 @@ constraints.
      - mean arrival, FF
      - window, FF
    * - ``in_valid``, ``in_data`` (chip launches)
-     - 502.7 ps
-     - 397.6 to 580.5 ps
-     - 356.6 ps
-     - 309.9 to 606.8 ps
+     - 468.9 ps
+     - 335.6 to 538.0 ps
+     - 328.2 ps
+     - 284.3 to 565.1 ps
    * - ``in_ready`` (chip captures)
-     - 502.7 ps
-     - 333.0 to 761.4 ps
-     - 356.6 ps
-     - 78.2 to 506.6 ps
+     - 468.9 ps
+     - 290.5 to 692.7 ps
+     - 328.2 ps
+     - 73.9 to 475.2 ps
    * - ``out_valid``, ``out_data`` (chip captures)
-     - 502.7 ps
-     - 374.0 to 797.2 ps
-     - 356.6 ps
-     - 82.0 to 530.7 ps
+     - 468.9 ps
+     - 307.1 to 744.4 ps
+     - 328.2 ps
+     - 29.0 to 481.4 ps
    * - ``out_ready`` (chip launches)
-     - 502.7 ps
-     - 397.5 to 670.6 ps
-     - 356.6 ps
-     - 304.3 to 668.1 ps
+     - 468.9 ps
+     - 321.5 to 619.2 ps
+     - 328.2 ps
+     - 239.8 to 606.3 ps
 
-The narrow ends are setup of the input words at SS (43.0 ps of slack into
-``u_instream.hold_data[31]``) and hold of ``in_valid`` and ``out_ready`` at
-FF (23.0 ps and 28.6 ps). The budgets count from the register nearest the
-mean, ``u_bank3.write_data_q[6]`` at SS (468.0 to 537.5 ps early to late) and
-``u_sequencer.g_window[2].u_window.x_zero`` at FF (332.9 to 380.3 ps). The
-sign-off run read the mean as 510.0 ps at SS and 360.2 ps at FF with a
-driver on ``clk``, which adds its own delay.
+The narrow ends are both on the west inputs: setup at SS (36.9 ps of slack
+into ``u_instream.valid_hold``) and hold at FF (22.2 ps into
+``u_instream.hold_data[2]``). ``out_ready`` is next, with 66.7 ps of hold
+slack at FF. The budgets count from the register nearest the mean,
+``u_sequencer.g_window[9].u_window.slot[1]`` at SS (436.7 to 501.1 ps early
+to late) and ``u_outstream.queue_data[1][19]`` at FF (306.4 to 349.9 ps).
+On the build of dd70f25 the same run read the mean as 502.7 ps at SS and
+356.6 ps at FF. The top's sign-off run on the build of dd70f25 read the mean
+as 510.0 ps at SS and 360.2 ps at FF with a driver on ``clk``, which adds its
+own delay. That figure has not been read on the build of 88f3862.
 
 Resets
 ------
@@ -226,7 +254,7 @@ the mean arrival, and the scan ports carry arcs of their chain's clock in the
 
 The models hold nominal delays. The 5% OCV derate and the uncertainty of the
 macro's constraints are not in them. The hand-off check on the build of
-dd70f25 found the arcs equal to the flat top's timing without derates, and
+88f3862 found the arcs equal to the flat top's timing without derates, and
 the derated flat timing up to the following amounts more demanding at SS:
 
 .. list-table::
@@ -235,22 +263,22 @@ the derated flat timing up to the following amounts more demanding at SS:
    * - arcs
      - the derates add up to
    * - setup of ``in_valid`` and ``in_data``
-     - 35.7 ps
+     - 37.5 ps
    * - hold of ``in_valid`` and ``in_data``
-     - 36.2 ps
+     - 37.9 ps
    * - setup of ``out_ready``
-     - 40.2 ps
+     - 37.6 ps
    * - hold of ``out_ready``
-     - 36.4 ps
+     - 34.8 ps
    * - clock to ``in_ready``
-     - 38.9 ps
+     - 36.7 ps
    * - clock to ``out_valid`` and ``out_data``
-     - 46.9 ps
+     - 43.5 ps
 
 A chip that derates cell delays by 5% covers the clock-to-output arcs, which
 are delay arcs. Setup and hold arcs are checks and are not derated, so the
 chip must add this margin at the three input groups itself, for instance
-41 ps to setup and 37 ps to hold at SS.
+38 ps to setup and 38 ps to hold at SS.
 
 The tile's own views, which the top's flow and sign-off read, get input
 arcs that know the slew: a second OpenROAD run per corner times the routed
@@ -258,8 +286,9 @@ tile with every input undriven, from an ideal edge and with the ``func``
 derate, at data slews of 10 to 640 ps and clock slews of 10 to 80 ps, and
 ``flow/epc_tile/view_tables.py`` puts these tables in place of the scalar
 arcs and gives every tile input the kit's 320 ps slew limit
-(``runs/tile_view.rst``). No top has been built on such views yet, and the
-top's own hand-off views still hold the scalar arcs described above.
+(``runs/tile_view.rst``). The top of the build of 88f3862 was built on
+these views (``runs/fifth_pass.rst``). The top's own hand-off views
+still hold scalar setup and hold arcs, as described above.
 
 The views list ``VDD`` and ``VSS`` as plain input pins without arcs, as the
 model writer does. A chip netlist without supply ports leaves them
@@ -273,8 +302,10 @@ at ``scan_in[t]``, runs through the four chains of tile ``t`` in series and
 then through the top's ``clk`` flops nearest that tile, and leaves at
 ``scan_out[t]``. Chain 12 holds the ``ring_clk`` flops. The reset
 synchronizers and clock-domain synchronizers are on no chain. The lengths
-below are those that ``make check-scan`` traced and shifted on the build of
-dd70f25 (``runs/third_pass.rst``).
+below are those that the scan shift check (``scripts/scan_shift.sh``, as
+``make check-scan`` runs it) traced and shifted on the build of 88f3862, with
+4,160 bits checked through the top's chains and 1,280 through the tile's, and
+no mismatch. They equal those of the build of dd70f25.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +331,10 @@ dd70f25 (``runs/third_pass.rst``).
      - 220
      - as shifted in
 
-The tile's four chains hold 1,976, 1,976, 1,975 and 1,975 flops. Every flop
-shifts through its inverting output, so a chain whose length is odd returns
-the complement of what was shifted in. A full load takes 8,628 shifts, or
-43.1 us at 200 MHz.
+The tile's four chains hold 1,976, 1,976, 1,975 and 1,975 flops on the same
+build. Every flop shifts through its inverting output, so a chain whose
+length is odd returns the complement of what was shifted in. A full load
+takes 8,628 shifts, or 43.1 us at 200 MHz.
 
 ``scan_en`` high selects every flop's scan input and enables every clock
 gate. The ``shift`` mode holds it high and the ``func`` mode low, so neither
@@ -317,9 +348,11 @@ of several macros must time those joins itself.
 Power
 -----
 
-The top's sign-off run on the build of dd70f25 gives 328.0 mW at TT in the
-``func`` mode, with the activity of the top testbench's workload run
-(4,119 ns at 0.889 ns per cycle).
+The power figures come from the top's sign-off run on the build of dd70f25
+and were not rerun on the build of 88f3862, whose sign-off run had not
+finished. That run gives 328.0 mW at TT in the ``func`` mode, with the
+activity of the top testbench's workload run (4,119 ns at 0.889 ns per
+cycle).
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +377,10 @@ The top's sign-off run on the build of dd70f25 gives 328.0 mW at TT in the
      -
 
 Activity comes from a simulation without cell delays, so glitch power is
-not counted. No power was computed at SS or FF.
+not counted. No power was computed at SS or FF. The tile's own sign-off run
+on the build of 88f3862 reads 20.10 mW on its stream test, against 20.18 mW
+for the tile of ``f4beed4``. The top's figures above have not been
+recomputed with it.
 
 Static IR drop and the supply grid
 ----------------------------------
@@ -352,7 +388,9 @@ Static IR drop and the supply grid
 The specification holds static IR drop to 3% of the supply on each rail,
 2.0% for the top and 1.0% for each tile, since the drops of the levels add.
 Each level's sign-off run computes its drop with an ideal supply on every
-one of its supply pin shapes.
+one of its supply pin shapes. The figures in the table come from the build
+of dd70f25 and were not rerun on the build of 88f3862, whose top sign-off
+run had not finished.
 
 .. list-table::
    :header-rows: 1
@@ -378,14 +416,19 @@ one of its supply pin shapes.
      - 3.0%
      -
 
-The chip's grid must therefore hold all 67 ``VDD`` and all 67 ``VSS`` straps
-at the supply, since the top's drop was computed with each strap fed. The
-straps are on M9, the kit's top metal below the pad layer, and the abstract
-blocks M9 elsewhere over the macro, so the chip reaches them from the pad
-layer through V9 or with M9 straps laid over them. Each macro draws 328 mW,
-about 469 mA at 0.70 V, at TT on the workload. The chip's own drop up to the
-straps adds to the figures above. Within the specification's 3%, 0.86%
-(6.0 mV) is left for it, and the chip sets its own budget.
+The chip's grid must hold all 67 ``VDD`` and all 67 ``VSS`` straps at the
+supply, since the top's drop was computed with each strap fed. The straps
+are on M9, the kit's top metal below the pad layer, and the abstract blocks
+M9 elsewhere over the macro, so the chip reaches them from the pad layer
+through V9 or with M9 straps laid over them. Each macro draws 328 mW, about
+469 mA at 0.70 V, at TT on the workload (build of dd70f25). The chip's own
+drop up to the straps adds to the figures above. With the sums of the build
+of dd70f25, 0.86% (6.0 mV) of the specification's 3% is left for it, and the
+chip sets its own budget.
+
+The tile's own sign-off run on the build of 88f3862 reads 0.47% (3.29 mV)
+on ``VDD`` and 0.51% (3.55 mV) on ``VSS``, within 0.03 mV of the tile's
+figures in the table. The sums have not been recomputed with it.
 
 Estimates
 ---------
@@ -393,7 +436,8 @@ Estimates
 The SRAM has only a typical Liberty view, which every corner uses with a 10%
 derate. These figures rest on it and are estimates:
 
-* the SRAMs' 49.4 mW, and with them the macro's 328.0 mW and its current;
+* the SRAMs' 49.4 mW, and with them the macro's 328.0 mW and its current
+  (build of dd70f25);
 * the top's IR drop, whose worst ``VDD`` point is at an SRAM;
 * the slack of every path into or out of an SRAM, and hold at FF on the
   SRAM inputs, inside the macro;
@@ -444,4 +488,4 @@ own data path.
        formatter
    * - ``VDD``, ``VSS``
      - the chip's grid
-     - every one of its 134 straps fed, 328 mW at TT
+     - every one of its 134 straps fed, 328 mW at TT (build of dd70f25)

@@ -829,21 +829,21 @@ replaces a figure together with its source.
      - source
    * - network wires between the SRAMs
      - Not counted on a build. The 1,480 wires under `Die size`_ are a count
-       of pins. The fourth build's global route ended with no overflow on any
-       layer and used 20.2% of M2, 12.0% of M3, 15.3% of M4, 5.9% of M5,
-       15.9% of M6 and 1.3% of M7 over the whole die. Its detailed route
-       ended with 0 markers. The network core alone was not read on that
-       build. On the placement that it reuses, the third pass's trial global
-       route used 78.8% of M2 and 82.0% of M6 in the core.
-     - ``runs/fourth_pass.rst``, ``runs/leveret_epc_route.txt``,
+       of pins. The fifth build's global route ended with no overflow on any
+       layer and used 20.6% of M2, 12.0% of M3, 15.0% of M4, 5.8% of M5,
+       15.9% of M6 and 1.2% of M7 over the whole die. Its detailed route and
+       both ECO routes ended with 0 markers. The network core alone was not
+       read on that build. On the placement of the third build, the third
+       pass's trial global route used 78.8% of M2 and 82.0% of M6 in the
+       core.
+     - ``runs/fifth_pass.rst``, ``runs/leveret_epc_route.txt``,
        ``runs/third_pass.rst``
    * - bank-to-tile crossing in one cycle
-     - Missed. Flat in ``func`` at SS the fourth build reads -60.6 ps on 29
-       endpoints. Sign-off, which times the tiles by their view, reads
-       -6.1 ps on 3 endpoints into ``u_tile7`` ``win_data``. On the third
-       build the worst crossing (``u_bank0.read_data[49]`` to ``u_tile0``)
-       took 852.6 ps of data path against 834.0 ps, -18.6 ps flat.
-     - ``runs/fourth_pass.rst`` (``make check-flat``),
+     - Met. Flat in ``func`` at SS the fifth build reads +14.2 ps over
+       the design and +28.0 ps on the worst crossing
+       (``u_bank1.read_data[61]`` to ``u_tile0``). The fourth build, built
+       on the tile's scalar view, read -60.6 ps.
+     - ``runs/fifth_pass.rst`` (``make check-flat``),
        ``runs/flat_gap.rst``
    * - bank address to tile window in at most five cycles
      - 4 cycles to the tile's window input register, worst and typical, in
@@ -861,23 +861,24 @@ replaces a figure together with its source.
        (``scripts/probes.sh``, step ``probes`` of ``scripts/ci.sh``), the
        line ``iteration ordering``
    * - clock to the far tiles within the insertion cap
-     - Missed by 4 ps. Flat insertion at SS with the 5% derate is 599.0 ps
-       against 595 ps, and the skew 98.3 ps against 100 ps. At FF they are
-       380.9 ps and 78.6 ps. The tile clock pins lie at 400.7 to 418.4 ps,
-       and the latest registers are the bank registers of ``u_bank4`` and
-       ``u_bank5``, not those of the far tiles.
-     - ``runs/fourth_pass.rst`` (``make check-clock``)
+     - Met. Flat insertion at SS with the 5% derate is 560.0 ps against
+       595 ps, and the skew 73.1 ps against 100 ps. At FF they are 353.4 ps
+       and 60.4 ps. The tile clock pins lie at 377.0 to 395.2 ps at SS. The
+       fourth build missed by 4 ps (599.0 ps), at the bank registers of
+       ``u_bank4`` and ``u_bank5``, whose tree net had been routed on M4 and
+       M5.
+     - ``runs/fifth_pass.rst`` (``make check-clock``)
 
 ``runs/leveret_epc_grt.txt`` holds the network core's layer use from the
-second placement (commit ``1dc8f4f``), so it is not the fourth build's.
+second placement (commit ``1dc8f4f``), so it is not the fifth build's.
 
-The two timing figures of the crossing differ because the tile's view has
+On the fourth build the two timing figures of the crossing differed because the tile's view had
 scalar input arcs, written behind a sharp input edge and without derate. At
 the window inputs they read up to 87 ps better than flat timing, from the
 slew at the pins and the derate (``runs/flat_gap.rst``), so the top's repair
 does not see these paths. On the third build's top a view with slew tables
-reads -58.6 ps, near the flat -59.9 ps (``runs/tile_view.rst``). No top has
-been built with that view yet.
+reads -58.6 ps, near the flat -59.9 ps (``runs/tile_view.rst``). The fifth
+build was built on that view, and its repair closed the crossing.
 
 The top probe times every window word from the cycle in which its
 read's address is at the ``epc_bank`` ports, the cycle before edge 0 under

@@ -9,23 +9,24 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 dose correction, and the corrected rows leave in raster order.
 
 The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run (`SIGNOFF PASS epc_tile`, rebuilt from an empty build folder at
-`f4beed4`, `runs/third_pass.rst`). The top was rebuilt from its placement
-with the flow of `7d28e94` (the fourth build, `runs/fourth_pass.rst`): the
-clock stage now estimates clock wires on the layers they are routed on,
-global route ends with no overflow, and two ECO stages repair on extracted
-parasitics. Its whole sign-off run (`signoff run --record`, figures in
-`runs/signoff.csv`) ended SIGNOFF FAIL with 26 items passing and these
-misses, each in `signoff/pending`: setup -6.1 ps on 3 endpoints and hold
--23.6 ps on 2 scan inputs (`slack`), and slew over 0.32 ns on 4 pins, worst
-0.421 ns (`electrical`). Clock slew and port skew now pass. The project's
-own flat checks miss clock insertion by 4 ps (599.0 ps at SS, at most 595;
-skew 98.3 ps, within 100) and flat setup in func at SS by 60.6 ps. The flat
-gap is read in `runs/flat_gap.rst`: the tile's timing view hides the cost of
-slow input slews at the tile pins, so the top's repair never sees these
-paths. Figures below name the record under `runs/` that holds them and come
-from the commits those records name. The RTL was frozen at `f765fb8`; the
-changes after it are listed in `doc/specification.rst` (RTL freeze).
+sign-off run and its release run (`SIGNOFF PASS epc_tile`, tile of
+`c7c089b`, `runs/fifth_pass.rst`). The top was rebuilt from its floorplan
+on that tile with the flow of `326c2e4` (finish at `88f3862`, the fifth
+build): the tile's timing view now carries slew and derate tables, and the
+clock nets between clock buffers are routed first on M6 and M7. Its whole
+sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) ended
+SIGNOFF OPEN with 27 items passing and two items open under their rows in
+`signoff/pending`: hold -14.8 ps at FF on 3 scan inputs of bank registers
+(`slack`; setup is met at +29.9 ps) and slew 0.3209 ns on one pin against
+0.32 ns (`electrical`). The project's own checks pass for clock insertion
+(560.0 ps at SS, at most 595) and skew (73.1 ps), scan shift, SLVT share and
+the four-state simulation; flat setup is met (+14.2 ps, the bank-to-tile
+crossing +28.0 ps) and flat hold misses on the same three scan inputs. Each
+remaining miss comes from the second ECO's full route of the design, which
+moved hold by about 25 ps from its estimate. Figures below name the record
+under `runs/` that holds them and come from the commits those records name.
+The RTL was frozen at `f765fb8`; the changes after it are listed in
+`doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -37,16 +38,16 @@ changes after it are listed in `doc/specification.rst` (RTL freeze).
 | cycles per block, every tile run | at most 120 | 96 | `second_pass` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
-| tile setup and hold, both modes, SS, TT, FF | met | setup +5.4 ps, hold +3.7 ps | `second_pass` |
+| tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `fifth_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | setup -6.1 ps (func SS, 3 endpoints), hold -23.6 ps (FF, 2 endpoints), sign-off's slack item (open) | `fourth_pass` |
+| top routed setup and hold, sign-off | met | setup +29.9 ps; hold -14.8 ps (FF, 3 scan inputs), sign-off's slack item (open) | `fifth_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 599.0 ps at SS with 5% derate, 380.9 ps at FF, routed views (open by 4 ps; third build 629.9 ps) | `fourth_pass` |
-| clock skew, flat | at most 100 ps | 98.3 ps at SS, 78.6 ps at FF, routed views | `fourth_pass` |
-| SLVT share per level | at most 35% | tile 1.75%, top 4.02%, routed (`make check-slvt`) | `third_pass` |
+| clock insertion, flat | at most 595 ps | 560.0 ps at SS with 5% derate, 353.4 ps at FF, routed (`make check-clock`) | `fifth_pass` |
+| clock skew, flat | at most 100 ps | 73.1 ps at SS, 60.4 ps at FF, routed | `fifth_pass` |
+| SLVT share per level | at most 35% | tile 1.80%, top 3.36%, routed (`make check-slvt`) | `fifth_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
-| DRC and LVS | clean | tile clean; top passes sign-off's drc and lvs items | `second_pass`, `fourth_pass` |
-| setup and hold, every mode, flat | met | func SS -60.6 ps on 29 endpoints (open, cause in `flat_gap`); hold at FF -23.6 ps in func and shift (open) | `fourth_pass` |
+| DRC and LVS | clean | both levels pass sign-off's drc and lvs items | `fifth_pass` |
+| setup and hold, every mode, flat | met | setup met, func SS +14.2 ps; hold -14.8 ps at FF and -2.2 ps at SS in func and shift on 3 scan inputs (open) | `fifth_pass` |
 
 ## What is closed and what is open
 
@@ -56,26 +57,27 @@ second test for review cases S2 and S3, and 5 tile runs, every output word
 checked against the model), coverage (100%) and mutants at both levels (the
 two top survivors argued in `doc/design_review.rst`), the four-state reset
 simulation, the scan shift simulation of both levels' chains on the routed
-netlists (third build), the SLVT share, the crossings list, the review
-cases S1 to S4, and the tile through sign-off. On the fourth routed top,
-sign-off's gate-level simulation, RTL comparison, clocks, IR drop, routing,
-LVS and DRC items pass.
+netlists (fifth build), the SLVT share, the crossings list, the review
+cases S1 to S4, the tile through sign-off and its release run, the flat
+clock insertion and skew, and flat setup. On the fifth routed top, every
+sign-off item but slack and electrical passes, DRC, LVS, IR drop, clocks
+and gate-level simulation among them.
 
-Open, each in `signoff/pending` with its figure from the fourth top build:
-setup and hold slack (sign-off's `slack`), slew on 4 pins (`electrical`),
-flat clock insertion (599.0 ps) and flat setup and hold. Every ECO stage
-routes the whole design again and moves slack by 20 to 30 ps, and routing
-only the changed nets in place has not yet worked (`runs/fourth_pass.rst`).
-The tile view that would let the top's repair see the flat paths, and a
-realistic minimum delay on the tile's window inputs, need a tile rebuild
-and its sign-off run. A whole `make signoff` run as one command has not been
-made. From `c7c089b` on, the tile's constraints give `win_data` a 50 ps
-minimum delay and its views carry slew and derate tables
-(`runs/tile_view.rst`); no tile has been routed or signed off with them yet,
-so the tile figures above come from the tile of `f4beed4`, and the next
-`make` rebuilds the tile and then the top. `make handoff` and `make check-handoff` gather and read back the
-hand-off views (run on the build of `dd70f25`); release 1.0 is not made.
-The top is 2.9 times its cell estimate and the tile 1.7 times
+Open, each in `signoff/pending` with its figure from the fifth build: hold
+on three scan inputs (sign-off's `slack`, and flat hold), and slew on one
+pin by 0.9 ps (`electrical`). Every ECO stage routes the whole design again
+and moves slack by 20 to 30 ps; routing only the changed nets in place has
+not yet worked (`runs/fourth_pass.rst`). A whole `make signoff` run as one
+command from an empty build folder has not been made, and release 1.0 is
+not made, since the top is not signed off. `make handoff` and `make
+check-handoff` gather and read back the hand-off views of the fifth build
+(396 arcs within 0.1 ps), and `doc/integration.rst` names the build of each
+figure; the top's power and IR figures there are still those of the build
+of `dd70f25`. The top's own timing view gives `clk` a clock tree path below
+its registers' arrivals; the cause is not yet found. Probe runs beside the
+sign-off benches (`scripts/probes.sh`) measure the bank-address-to-window
+latency (4 cycles) and the iteration order for the specification's known
+risks. The top is 2.9 times its cell estimate and the tile 1.7 times
 (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
 by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
 square.
