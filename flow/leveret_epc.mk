@@ -110,11 +110,22 @@ $(TOP)/6_eco.inputs.md5: $(TOP)/5_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs.md5
 	$(call TOP_RUN,eco_final,$(TOP_ROUTE_THREADS))
 
+# Last ECO: threshold-voltage swaps on the second ECO's route, which change no wire. The stage
+# reads the tile's views at SS, TT and FF, as sign-off does.
+.PHONY: top-eco-vt
+top-eco-vt: $(TOP)/7_vt.odb
+TOP_VIEWS_TYPICAL_HASH = $(shell cat $(TOP_VIEWS) $(TOP_TILE_VIEWS)/epc_tile_typical.lib | md5sum)
+$(TOP)/7_vt.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_TYPICAL_HASH)
+$(TOP)/7_vt.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/lib/vt_swap.tcl flow/leveret_epc/eco_vt.tcl
+
+$(TOP)/7_vt.odb: $(TOP)/7_vt.inputs.md5
+	$(call TOP_RUN,eco_vt)
+
 # Fill, final database, netlist, parasitics and GDS. The SRAM model has no layout, so its
 # cell stays empty in the GDS.
 top-finish: $(TOP)/final.gds
 $(TOP)/final.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_HASH)
-$(TOP)/final.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_clock.tcl flow/leveret_epc/finish.tcl
+$(TOP)/final.inputs.md5: $(TOP)/7_vt.odb $(TOP_SETUP) flow/lib/top_clock.tcl flow/leveret_epc/finish.tcl
 
 $(TOP)/final.odb: $(TOP)/final.inputs.md5
 	$(call TOP_RUN,finish)

@@ -3,7 +3,7 @@ source flow/leveret_epc/setup.tcl
 source flow/lib/top_clock.tcl
 
 set ::clock_tree_built 1
-top_open 6_eco
+top_open 7_vt
 set_propagated_clock [all_clocks]
 
 # Fill in every flavour, to match the neighbours' implant. No decap after routing.
