@@ -19,6 +19,11 @@ set before [eco_masters]
 global_route -start_incremental
 eco_repair_design 25 15
 flow_repair_timing $sdc $shift_sdc $route_setup_margin $hold_margin 0 $max_utilization
+# Scan inputs whose hold rests on a clock skew of 40 ps or more (at FF, with uncertainty) and
+# reads under 25 ps get one BUFx2 ahead of them (about 19 ps at FF on a tile trial), at most
+# 150, since the route below can move such a path by 25 ps. Their setup is checked in the
+# functional mode at 889 ps, where a scan input has hundreds of ps to spare.
+puts "eco final: [eco_skewed_scan_hold 25 40 100 BUFx2_ASAP7_75t_R 150] scan hold buffers"
 eco_legalize $before
 global_connect
 global_route -end_incremental -allow_congestion

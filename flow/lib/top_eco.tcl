@@ -81,3 +81,36 @@ proc eco_reroute {report} {
   detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
   return [detailed_route_num_drvs]
 }
+
+# Scan inputs whose hold rests on a wide clock skew. Such a path's slack depends on two clock
+# branches and its own data wire, and each full route of the design has moved it by up to 25 ps
+# (runs/fifth_pass.rst: three bank-register scan inputs launched from sequencer registers). Each
+# scan input under slack_max of hold, whose capture clock comes skew_min or more after its launch
+# clock (with the hold uncertainty and less the pessimism removal), and whose setup has setup_min
+# to spare, gets one buffer of buffer_cell ahead of it. The
+# caller legalizes and routes. Returns the number of buffers.
+proc eco_skewed_scan_hold {slack_max skew_min setup_min buffer_cell max_count} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $slack_max -sort_by_slack] {
+    set pin [$path_end pin]
+    # The timer's skew is launch less capture, uncertainty and pessimism removal included
+    set skew [expr {-[sta::time_sta_ui [$path_end clk_skew]]}]
+    if {[get_property $pin lib_pin_name] eq "SI" && $skew >= $skew_min} {
+      lappend pins [list $pin [sta::time_sta_ui [$path_end slack]] $skew]
+    }
+  }
+  set count 0
+  foreach entry [lrange $pins 0 [expr {$max_count - 1}]] {
+    lassign $entry pin slack skew
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup ne "INF" && $setup < $setup_min} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -load_pins $pin -buffer_cell $buffer_cell -buffer_name eco_scan_hold_$count \
+      -net_name eco_scan_hold_net_$count
+    puts [format "eco scan hold: %s hold %.1f ps, clock skew %.1f ps, setup %.1f ps" $name $slack $skew $setup]
+    incr count
+  }
+  return $count
+}
