@@ -57,5 +57,12 @@ top detailed route, extracted         326c2e4 route        -23.3  -189.4     -0.
 top first ECO, its route extracted    326c2e4 route        +10.0  0          +6.1   0        0   9,216 fifth_pass
 top second ECO and finish             88f3862 final        +29.9  0          -14.8  0        0   9,227 fifth_pass
 top sign-off run, SIGNOFF OPEN        88f3862 sign-off     +29.9  0          -14.8  0        0   8,644 fifth_pass
+tile rebuilt, empty build folder      58b173c final        +2.2   0          +2.9   0        0   7,079 sixth_pass
+tile sign-off run, SIGNOFF PASS       58b173c sign-off     +5.8   0          +2.9   0        0   7,032 sixth_pass
+top global route, empty build folder  4811c8c global route +2.8   0          +9.8   0            9,191 sixth_pass
+top detailed route, extracted         4811c8c route        -22.1  -159.0     -0.0   0        0         sixth_pass
+top first ECO, its route extracted    4811c8c route        +25.1  0          +6.9   0        0   9,216 sixth_pass
+top second ECO, its route extracted   4811c8c route        +29.8  0          -15.6  0        0   9,238 sixth_pass
+top flavour swaps and finish          4811c8c final        +29.8  0          -5.9   0        0   9,238 sixth_pass
 ===================================== ======= ============ ====== ========== ====== ======== === ===== ===================
 
