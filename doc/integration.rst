@@ -8,16 +8,14 @@ channel, so the rasterizer chip places six of them. These notes give what
 the chip needs to place, clock, power and test the macro. Its function and
 ports are given in the specification and in the interface document.
 
-The design is not signed off yet (see the README). Most figures below come
-from the build of 88f3862, recorded in ``runs/fifth_pass.rst``. There the
-tile was rebuilt from its floorplan with the constraints and views of
-``c7c089b`` and passed its own sign-off run, and the top was rebuilt from its
-floorplan on that tile with the flow of ``326c2e4``. The top's sign-off run
-on this build was still running when these notes were updated, so the
-figures of that run (power, IR drop and the clock arrival with a driver on
-``clk``) still come from the build of dd70f25, the top built and run through
-sign-off as recorded in ``runs/third_pass.rst`` with the tile rebuilt at
-``f4beed4``. Every figure names its build and the run that made it.
+The design is not signed off (see the README). Release 1.0 comes from the
+sixth build, recorded in ``runs/sixth_pass.rst`` and ``runs/release_1.0.rst``:
+both levels built from an empty build folder, the tile with the files of
+``58b173c`` (it passes its sign-off and release runs) and the top with the
+flow of ``4811c8c``. Where a figure below comes from an earlier build, it
+names that build and the run that made it: the fifth build (tile of
+``c7c089b``, top finished at ``88f3862``, ``runs/fifth_pass.rst``) and the
+build of ``dd70f25`` (``runs/third_pass.rst``).
 
 Hand-off set
 ------------

@@ -829,21 +829,21 @@ replaces a figure together with its source.
      - source
    * - network wires between the SRAMs
      - Not counted on a build. The 1,480 wires under `Die size`_ are a count
-       of pins. The fifth build's global route ended with no overflow on any
-       layer and used 20.6% of M2, 12.0% of M3, 15.0% of M4, 5.8% of M5,
-       15.9% of M6 and 1.2% of M7 over the whole die. Its detailed route and
-       both ECO routes ended with 0 markers. The network core alone was not
-       read on that build. On the placement of the third build, the third
-       pass's trial global route used 78.8% of M2 and 82.0% of M6 in the
-       core.
-     - ``runs/fifth_pass.rst``, ``runs/leveret_epc_route.txt``,
-       ``runs/third_pass.rst``
+       of pins. On the sixth build the global route of the placement
+       (``make top-runs``) used 79.5% of M2, 67.0% of M3, 66.6% of M4,
+       47.5% of M5, 81.4% of M6 and 42.7% of M7 in the network core (x 333.4
+       to 386.6 um, y 115.0 to 221.7 um), with no gcell over its capacity.
+       The flow's global route after the clock tree ended with no overflow
+       on any layer, and its detailed route and both ECO routes ended with
+       0 markers.
+     - ``runs/sixth_pass.rst``, ``runs/leveret_epc_grt.txt``,
+       ``runs/leveret_epc_route.txt``
    * - bank-to-tile crossing in one cycle
-     - Met. Flat in ``func`` at SS the fifth build reads +14.2 ps over
-       the design and +28.0 ps on the worst crossing
-       (``u_bank1.read_data[61]`` to ``u_tile0``). The fourth build, built
+     - Met. Flat in ``func`` at SS the sixth build reads +11.8 ps over
+       the design and +35.9 ps on the worst crossing
+       (``u_bank1.read_data[30]`` to ``u_tile0``). The fourth build, built
        on the tile's scalar view, read -60.6 ps.
-     - ``runs/fifth_pass.rst`` (``make check-flat``),
+     - ``runs/sixth_pass.rst`` (``make check-flat``),
        ``runs/flat_gap.rst``
    * - bank address to tile window in at most five cycles
      - 4 cycles to the tile's window input register, worst and typical, in
@@ -861,16 +861,12 @@ replaces a figure together with its source.
        (``scripts/probes.sh``, step ``probes`` of ``scripts/ci.sh``), the
        line ``iteration ordering``
    * - clock to the far tiles within the insertion cap
-     - Met. Flat insertion at SS with the 5% derate is 560.0 ps against
-       595 ps, and the skew 73.1 ps against 100 ps. At FF they are 353.4 ps
-       and 60.4 ps. The tile clock pins lie at 377.0 to 395.2 ps at SS. The
-       fourth build missed by 4 ps (599.0 ps), at the bank registers of
-       ``u_bank4`` and ``u_bank5``, whose tree net had been routed on M4 and
-       M5.
-     - ``runs/fifth_pass.rst`` (``make check-clock``)
-
-``runs/leveret_epc_grt.txt`` holds the network core's layer use from the
-second placement (commit ``1dc8f4f``), so it is not the fifth build's.
+     - Met. Flat insertion at SS with the 5% derate is 559.9 ps against
+       595 ps, and the skew 73.0 ps against 100 ps. At FF they are 351.4 ps
+       and 58.3 ps (sixth build). The fourth build missed by 4 ps
+       (599.0 ps), at the bank registers of ``u_bank4`` and ``u_bank5``,
+       whose tree net had been routed on M4 and M5.
+     - ``runs/sixth_pass.rst`` (``make check-clock``)
 
 On the fourth build the two timing figures of the crossing differed because the tile's view had
 scalar input arcs, written behind a sharp input edge and without derate. At

@@ -8,24 +8,36 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-The design is **not signed off**. The tile (`epc_tile`) passes its whole
-sign-off run and its release run (`SIGNOFF PASS epc_tile`, tile of
-`c7c089b`, `runs/fifth_pass.rst`). The top was rebuilt from its floorplan
-on that tile with the flow of `326c2e4` (finish at `88f3862`, the fifth
-build): the tile's timing view now carries slew and derate tables, and the
-clock nets between clock buffers are routed first on M6 and M7. Its whole
-sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) ended
-SIGNOFF OPEN with 27 items passing and two items open under their rows in
-`signoff/pending`: hold -14.8 ps at FF on 3 scan inputs of bank registers
-(`slack`; setup is met at +29.9 ps) and slew 0.3209 ns on one pin against
-0.32 ns (`electrical`). The project's own checks pass for clock insertion
-(560.0 ps at SS, at most 595) and skew (73.1 ps), scan shift, SLVT share and
-the four-state simulation; flat setup is met (+14.2 ps, the bank-to-tile
-crossing +28.0 ps) and flat hold misses on the same three scan inputs. Each
-remaining miss comes from the second ECO's full route of the design, which
-moved hold by about 25 ps from its estimate. Figures below name the record
-under `runs/` that holds them and come from the commits those records name.
-The RTL was frozen at `f765fb8`; the changes after it are listed in
+The design is **not signed off**. Release 1.0 is described under
+[Release 1.0](#release-10). Every level was rebuilt from an empty build
+folder for it (the sixth build, `runs/sixth_pass.rst`): the tile with the
+files of `58b173c`, the top with the flow of `4811c8c`. The tile
+(`epc_tile`) passes its whole sign-off run and its release run
+(`SIGNOFF PASS epc_tile`). The top's whole sign-off run (`signoff run
+--record`, figures in `runs/signoff.csv`) ended __TOPVERDICT__, with these
+items not passing:
+
+- `slack` (open under its row in `signoff/pending`): hold -5.9 ps at FF on
+  one scan input, `u_bank3.write_data_q[46]` SI, in `func` and `shift`.
+  Setup is met at +29.8 ps. The launching register drives it straight, and
+  the second ECO timed it on stale figures for a net it had split.
+- `lvs`: 9 wires, vias or pins of the database, all on M2 inside scan
+  flops, are missing from the GDS. The DEF that the GDS is streamed from
+  holds the same routing as sign-off's own export of the database, so they
+  are lost between DEF and GDS (`flow/lib/def2gds.py`); the cause is not
+  found. The fifth build's GDS passed this item.
+- `electrical` failed only because its row in `signoff/pending` had nothing
+  left to cover: no pin is over any limit. The row is removed.
+
+The project's own checks pass for clock insertion (559.9 ps at SS, at most
+595) and skew (73.0 ps), scan shift of both levels, SLVT share, the
+four-state simulation and the hand-off read-back; flat setup is met
+(+11.8 ps, the bank-to-tile crossing +35.9 ps) and flat hold misses on the
+same scan input (-5.9 ps at FF). A whole `make signoff` run as one command
+has not been made: this build ran level by level, with the commands in
+`runs/sixth_pass.rst`. Figures below name the record under `runs/` that
+holds them and come from the commits those records name. The RTL was
+frozen at `f765fb8`; the changes after it are listed in
 `doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
@@ -38,16 +50,16 @@ The RTL was frozen at `f765fb8`; the changes after it are listed in
 | cycles per block, every tile run | at most 120 | 96 | `second_pass` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
-| tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `fifth_pass` |
+| tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `sixth_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | setup +29.9 ps; hold -14.8 ps (FF, 3 scan inputs), sign-off's slack item (open) | `fifth_pass` |
+| top routed setup and hold, sign-off | met | setup +29.8 ps; hold -5.9 ps (FF, 1 scan input), sign-off's slack item (open) | `sixth_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 560.0 ps at SS with 5% derate, 353.4 ps at FF, routed (`make check-clock`) | `fifth_pass` |
-| clock skew, flat | at most 100 ps | 73.1 ps at SS, 60.4 ps at FF, routed | `fifth_pass` |
-| SLVT share per level | at most 35% | tile 1.80%, top 3.36%, routed (`make check-slvt`) | `fifth_pass` |
+| clock insertion, flat | at most 595 ps | 559.9 ps at SS with 5% derate, 351.4 ps at FF, routed (`make check-clock`) | `sixth_pass` |
+| clock skew, flat | at most 100 ps | 73.0 ps at SS, 58.3 ps at FF, routed | `sixth_pass` |
+| SLVT share per level | at most 35% | tile 1.80%, top 3.35%, routed (`make check-slvt`) | `sixth_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
-| DRC and LVS | clean | both levels pass sign-off's drc and lvs items | `fifth_pass` |
-| setup and hold, every mode, flat | met | setup met, func SS +14.2 ps; hold -14.8 ps at FF and -2.2 ps at SS in func and shift on 3 scan inputs (open) | `fifth_pass` |
+| DRC and LVS | clean | tile: both pass; top: __TOPDRC__, lvs fails on 9 M2 shapes missing from the GDS | `sixth_pass` |
+| setup and hold, every mode, flat | met | setup met, func SS +11.8 ps (crossing +35.9 ps); hold -5.9 ps at FF in func and shift on 1 scan input (open), +18.0 ps at SS | `sixth_pass` |
 
 ## What is closed and what is open
 
@@ -57,30 +69,53 @@ second test for review cases S2 and S3, and 5 tile runs, every output word
 checked against the model), coverage (100%) and mutants at both levels (the
 two top survivors argued in `doc/design_review.rst`), the four-state reset
 simulation, the scan shift simulation of both levels' chains on the routed
-netlists (fifth build), the SLVT share, the crossings list, the review
-cases S1 to S4, the tile through sign-off and its release run, the flat
-clock insertion and skew, and flat setup. On the fifth routed top, every
-sign-off item but slack and electrical passes, DRC, LVS, IR drop, clocks
-and gate-level simulation among them.
+netlists, the SLVT share, the crossings list, the review cases S1 to S4,
+the tile through sign-off and its release run, the flat clock insertion and
+skew, flat setup, and the hand-off views with their read-back (`make
+handoff`, `make check-handoff`). On the sixth routed top every sign-off
+item but `slack`, `lvs` and `electrical` passes (DRC as listed in the
+table, IR drop, clocks and gate-level simulation among them), and
+`electrical` fails only on its stale pending row.
 
-Open, each in `signoff/pending` with its figure from the fifth build: hold
-on three scan inputs (sign-off's `slack`, and flat hold), and slew on one
-pin by 0.9 ps (`electrical`). Every ECO stage routes the whole design again
-and moves slack by 20 to 30 ps; routing only the changed nets in place has
-not yet worked (`runs/fourth_pass.rst`). A whole `make signoff` run as one
-command from an empty build folder has not been made, and release 1.0 is
-not made, since the top is not signed off. `make handoff` and `make
-check-handoff` gather and read back the hand-off views of the fifth build
-(396 arcs within 0.1 ps), and `doc/integration.rst` names the build of each
-figure; the top's power and IR figures there are still those of the build
-of `dd70f25`. The top's own timing view gives `clk` a clock tree path below
-its registers' arrivals; the cause is not yet found. Probe runs beside the
-sign-off benches (`scripts/probes.sh`) measure the bank-address-to-window
-latency (4 cycles) and the iteration order for the specification's known
-risks. The top is 2.9 times its cell estimate and the tile 1.7 times
-(`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about 720
-by 337 um instead of the planned 610 by 300, because the tile is 110.16 um
-square.
+Open:
+
+- Hold on one scan input (`slack` in `signoff/pending`, and flat hold):
+  -5.9 ps at FF. The second ECO split the QN net of the launching register
+  and timed the scan input, which stayed on that net, with the nine-load
+  net's delay; its route leaves one short wire. The last stage's flavour
+  swaps took the miss from -15.6 to -5.9 ps and cannot go further, since the
+  path has no cell but the register. The next change, not yet made, is to
+  time each ECO's hold repair on fresh estimates for the nets that its own
+  earlier repairs changed (`runs/sixth_pass.rst`).
+- LVS on the top: 9 M2 shapes of the database are missing from the GDS
+  (listed in `signoff/pending` with what is known).
+- A whole `make signoff` run as one command from an empty build folder has
+  not been made, and `signoff run --release` was run on the tile only,
+  since the top's run does not pass.
+- The top is 2.9 times its cell estimate and the tile 1.7 times
+  (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about
+  720 by 337 um instead of the planned 610 by 300, because the tile is
+  110.16 um square.
+
+The top's own Liberty view gives `clk` a clock tree path of 342.2 to
+368.6 ps at SS. Its largest value equals the latest arrival at the twelve
+tile clock pins without the 5% derate (387.0 ps / 1.05), read on the same
+database; the top's own registers arrive later, so the chip takes the
+stream registers' latency from the table in `doc/integration.rst`. Probe
+runs beside the sign-off benches (`scripts/probes.sh`) measure the
+bank-address-to-window latency (4 cycles) and the iteration order for the
+specification's known risks.
+
+## Release 1.0
+
+Version 1.0 is the commit tagged `v1.0`. Its hand-off views come from the
+sixth build: the tile built with the files of `58b173c` and the top with
+the flow of `4811c8c`, from an empty build folder; `make handoff` gathers
+them with a manifest of checksums, and `make check-handoff` reads them back
+(`runs/release_1.0.rst`). The release is made from the best routed
+database although the design is not signed off: the tile passes its
+sign-off and release runs, and the top's sign-off run ends with the open
+items listed above.
 
 ## Tools
 
