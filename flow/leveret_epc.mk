@@ -116,10 +116,12 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs.md5
 top-eco-vt: $(TOP)/7_vt.odb
 TOP_VIEWS_TYPICAL_HASH = $(shell cat $(TOP_VIEWS) $(TOP_TILE_VIEWS)/epc_tile_typical.lib | md5sum)
 $(TOP)/7_vt.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_TYPICAL_HASH)
-$(TOP)/7_vt.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/lib/vt_swap.tcl flow/leveret_epc/eco_vt.tcl
+$(TOP)/7_vt.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/lib/vt_swap.tcl flow/leveret_epc/eco_vt.tcl \
+  flow/leveret_epc/eco_vt_apply.tcl
 
 $(TOP)/7_vt.odb: $(TOP)/7_vt.inputs.md5
 	$(call TOP_RUN,eco_vt)
+	$(call TOP_RUN,eco_vt_apply)
 
 # Fill, final database, netlist, parasitics and GDS. The SRAM model has no layout, so its
 # cell stays empty in the GDS.

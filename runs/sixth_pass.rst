@@ -127,7 +127,21 @@ it further (the register is R already). The next change is to time each
 ECO's hold repair on fresh estimates for every net that the same ECO's
 earlier repairs changed. Not yet made.
 
-Sign-off and the project's checks
----------------------------------
+The first flavour-swap stage broke the GDS
+------------------------------------------
 
-(Filled in from the sign-off run below.)
+The whole sign-off run of this build (``signoff run -j 10
+signoff/leveret_epc.toml --out build/leveret_epc/signoff --record``) failed
+``drc`` on 2 of 9 items, among them 52,896 markers of V1 enclosure by M2
+(``V1.M2.EN.2``), 3,782 of M3 corner spacing and 607 of M2 corner spacing,
+in 497 of the die's 2,482 windows, and ``lvs`` on 9 M2 shapes of the
+database missing from the GDS. The fifth build passed both.
+
+The cause is in ``3cbd734``: the stage extracted the routed database to time
+it and then saved that same database. Extraction drops the detailed
+router's patches (the small shapes that it adds for via enclosure and
+minimum area), which is why the finish stage writes its database before it
+extracts. ``flow/leveret_epc/eco_vt.tcl`` now writes its swaps to
+``7_vt.swaps.tsv`` and saves nothing, and ``eco_vt_apply.tcl`` applies them
+to the second ECO's database in a session of its own.
+

@@ -46,4 +46,9 @@ foreach line $::vt_log {
 close $channel
 puts "eco vt: $swaps swaps[expr {$::vt_capped ? ", stopped at the cap of $::vt_max_swaps" : ""}]"
 flow_report $level 7_vt
-flow_save $level 7_vt
+
+# Extraction drops the detailed router's patches from the database (see the finish stage), so
+# this session's database is not saved: the swaps are written out and applied to the second
+# ECO's database in a session of their own (flow/leveret_epc/eco_vt_apply.tcl). A first run
+# saved it here, and its GDS broke V1 enclosure by M2 52,896 times (runs/sixth_pass.rst).
+vt_write_swaps build/$level/7_vt.swaps.tsv

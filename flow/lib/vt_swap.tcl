@@ -8,6 +8,8 @@
 # Flavours from slowest to fastest
 set ::vt_order {R L SL}
 set ::vt_log {}
+# Swaps in order, as instance, old master and new master
+set ::vt_swaps {}
 # Swaps stop at this count, and the stage says so: more would mean that the routed database is
 # far from closed, which a swap of flavours is not meant to mend
 set ::vt_max_swaps 400
@@ -142,6 +144,7 @@ proc vt_try {inst_name step floor why} {
     vt_swap $inst_name $old
     return 0
   }
+  lappend ::vt_swaps [list $inst_name $old $new]
   lappend ::vt_log [format "%-8s %-60s %-28s -> %-28s %s slack at outputs %.1f -> %.1f ps" \
     $why $inst_name $old $new $guard $before $after]
   return 1
@@ -256,4 +259,31 @@ proc vt_pass {mode hold_target setup_target hold_floor setup_floor rounds} {
     $mode $slew $hold $setup [sta::worst_slack -max] \
     [sta::worst_slack -min] [sta::max_slew_violation_count]]
   return [expr {$slew + $hold + $setup}]
+}
+
+# The swaps in order, one line each: instance, old master, new master
+proc vt_write_swaps {file} {
+  set channel [open $file w]
+  foreach swap $::vt_swaps {
+    puts $channel [join $swap "\t"]
+  }
+  close $channel
+}
+
+# Apply a swap list to the open database. Each instance must still have the old master.
+proc vt_apply_swaps {file} {
+  set channel [open $file r]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] inst_name old new
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      close $channel
+      error "vt apply: $inst_name is not a $old"
+    }
+    vt_swap $inst_name $new
+    incr count
+  }
+  close $channel
+  return $count
 }
