@@ -53,18 +53,17 @@ it after the builds and the checks, followed by ``make check-handoff``.
 
 ``build/handoff/manifest.csv`` lists every file with its source, stage,
 commit and SHA-256. The commit is read from ``build/LEVEL/final.commit``,
-which the finish stage writes. On the build of 88f3862 it reads
-``88f3862-dirty`` for the top and ``5bd74cf-dirty`` for the tile. The suffix
-marks uncommitted changes in the work tree, which on the top were run
-records only, and ``5bd74cf`` differs from ``c7c089b`` only in the README.
+which the finish stage writes. On the sixth build it reads ``58b173c``
+for the tile and ``0cc8f78-dirty`` for the top. The suffix marks
+uncommitted changes in the work tree: the top's last finish ran with the
+flavour-swap stage that ``ff31a2c`` then committed unchanged
+(``runs/sixth_pass.rst``).
 Before the manifest is written, ``make handoff`` checks that each SDC is the
 one that the finish stage read and that the views were written from the
 present final database, as the stage stamps record them. These checks
-passed for both levels of the build of 88f3862. For its tile, the GDS
-handed over and the final database that the views come from are the ones
-that the tile's sign-off run read (same SHA-256 as in its report). The same
-comparison has not been made for the top, whose sign-off run had not
-finished.
+passed for both levels of the sixth build. The top's GDS handed over is
+the one of its second finish, which only ``signoff run --only drc,lvs`` read
+(``runs/release_1.0.rst``); the top's whole sign-off run read the first.
 
 ``make check-handoff`` reads the handed-off views back and fails on any
 mismatch:
@@ -78,9 +77,10 @@ mismatch:
   within 5 ps of the flat top's timing at that port, with the twelve tiles
   as netlists with their own SPEF.
 
-On the build of 88f3862 it passed: 396 arcs of 132 ports compared, none more
-than 0.1 ps from the flat figure (the worst is the fall of ``in_ready``).
-The build of dd70f25 gave the same count and the same worst difference.
+On the sixth build it passed: 396 arcs of 132 ports compared, none more
+than 0.1 ps from the flat figure (the worst is the rise of ``in_ready``).
+The fifth build and the build of dd70f25 gave the same count and the same
+worst difference.
 The check compares no arc at TT or FF with flat timing, and it does not read
 the GDS or the SPEF at TT and FF back.
 ``make check-handoff-bad`` runs the same check on a copy whose SS Liberty
@@ -89,8 +89,8 @@ lacks ``out_ready`` and must see it fail with a mismatch.
 Pins
 ----
 
-The pin table, generated from the routed abstract of the build of 88f3862,
-is in :doc:`pins`. Every pin sits where it sat on the build of dd70f25. The
+The pin table, generated from the routed abstract of the sixth build, is
+in :doc:`pins`. Every pin sits where it sat on the build of dd70f25. The
 stream pins sit on the spine, in the middle of the die's height: the 64-bit
 input with ``in_valid`` and ``in_ready`` on the west edge within 6.3 um, and
 the output with ``out_valid`` and ``out_ready`` opposite on the east edge,
@@ -122,24 +122,20 @@ Clocks
      - the configuration ring and scan chain 12, asynchronous to ``clk``
 
 The macro's clock tree starts at the ``clk`` pin. ``make check-clock`` on
-the build of 88f3862, with the tiles as netlists and the derate of the
-constraints, read the insertion to the latest register as 560.0 ps with
-73.1 ps of skew at SS, and 353.4 ps with 60.4 ps of skew at FF. The
-specification's 595 ps and 100 ps are therefore met at both corners. At SS
-the latest register is inside ``u_tile2`` and the earliest is a sequencer
-register at 486.8 ps. The flow's own report on the final database
-(``reports/final.insertion.rpt``) gives the top's registers 486.8 to
-552.0 ps and the tile clock pins 377.0 to 395.2 ps at SS, a spread of
-70.5 ps to the tile registers. Its FF line adds the tile's latency from the
-SS view, so its FF spread (119.7 ps) is overstated.
+the sixth build, with the tiles as netlists and the derate of the
+constraints, read the insertion to the latest register as 559.9 ps with
+73.0 ps of skew at SS, and 351.4 ps with 58.3 ps of skew at FF. The
+specification's 595 ps and 100 ps are therefore met at both corners. The
+flow's own report on the final database (``reports/final.insertion.rpt``)
+gives the top's registers 486.9 to 549.6 ps and the tile clock pins 377.4 to
+395.1 ps at SS, a spread of 70.3 ps to the tile registers. Its FF line adds
+the tile's latency from the SS view, so its FF spread (117.6 ps) is
+overstated.
 
-The SS Liberty view of the build of 88f3862 gives the rising edge at ``clk``
-a clock tree path of 341.9 ps at least and 368.7 ps at most, with nominal
-delays. Both lie below the earliest register arrival that ``make
-check-clock`` read without the derate (463.7 ps), so on this build the
-view's clock tree path does not give the latency of the macro's registers.
-The cause has not been found. The chip should take that latency from the
-table below.
+The Liberty views give ``clk`` a clock tree path that lies below the
+top's register arrivals: it is the arrival at the tile clock pins (see
+`Timing views`_). The chip should take the latency of the stream registers
+from the table below.
 
 ``ring_clk`` serves only the ring. It may stop once the ring's ``busy`` bit
 reads 0, with one exception: after a ``clk`` reset the macro fetches its
@@ -148,14 +144,14 @@ configuration from the ring through the ring's request and acknowledge, so
 held low, in which case the defaults are taken at once (specification,
 Configuration ring). Until the fetch completes ``in_ready`` stays low.
 
-Clock latency for the stream registers (build of 88f3862)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock latency for the stream registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. note::
 
-   The figures in this subsection come from the build of 88f3862, measured
-   with ``make handoff-latency`` (``scripts/port_latency.tcl`` in OpenSTA on
-   the handed-off top netlist and SPEF, the tiles as their Liberty views, the
+   The figures in this subsection come from the sixth build, measured with
+   ``make handoff-latency`` (``scripts/port_latency.tcl`` in OpenSTA on the
+   handed-off top netlist and SPEF, the tiles as their Liberty views, the
    ``func`` SDC, ``clk`` undriven as in the views).
 
 The port budgets count from the mean clock arrival at the top's own
@@ -176,36 +172,37 @@ constraints.
      - mean arrival, FF
      - window, FF
    * - ``in_valid``, ``in_data`` (chip launches)
-     - 468.9 ps
-     - 335.6 to 538.0 ps
-     - 328.2 ps
-     - 284.3 to 565.1 ps
+     - 468.4 ps
+     - 333.3 to 536.0 ps
+     - 327.9 ps
+     - 282.2 to 563.2 ps
    * - ``in_ready`` (chip captures)
-     - 468.9 ps
-     - 290.5 to 692.7 ps
-     - 328.2 ps
-     - 73.9 to 475.2 ps
+     - 468.4 ps
+     - 288.5 to 692.6 ps
+     - 327.9 ps
+     - 72.4 to 474.8 ps
    * - ``out_valid``, ``out_data`` (chip captures)
-     - 468.9 ps
-     - 307.1 to 744.4 ps
-     - 328.2 ps
-     - 29.0 to 481.4 ps
+     - 468.4 ps
+     - 307.3 to 741.8 ps
+     - 327.9 ps
+     - 30.5 to 479.2 ps
    * - ``out_ready`` (chip launches)
-     - 468.9 ps
-     - 321.5 to 619.2 ps
-     - 328.2 ps
-     - 239.8 to 606.3 ps
+     - 468.4 ps
+     - 322.0 to 618.1 ps
+     - 327.9 ps
+     - 240.5 to 608.1 ps
 
-The narrow ends are both on the west inputs: setup at SS (36.9 ps of slack
-into ``u_instream.valid_hold``) and hold at FF (22.2 ps into
-``u_instream.hold_data[2]``). ``out_ready`` is next, with 66.7 ps of hold
+The narrow ends are both on the west inputs: setup at SS (35.3 ps of slack
+into ``u_instream.valid_hold``) and hold at FF (24.0 ps into
+``u_instream.hold_data[2]``). ``out_ready`` is next, with 65.7 ps of hold
 slack at FF. The budgets count from the register nearest the mean,
-``u_sequencer.g_window[9].u_window.slot[1]`` at SS (436.7 to 501.1 ps early
-to late) and ``u_outstream.queue_data[1][19]`` at FF (306.4 to 349.9 ps).
-On the build of dd70f25 the same run read the mean as 502.7 ps at SS and
-356.6 ps at FF. The top's sign-off run on the build of dd70f25 read the mean
-as 510.0 ps at SS and 360.2 ps at FF with a driver on ``clk``, which adds its
-own delay. That figure has not been read on the build of 88f3862.
+``u_bank4.read_data[26]`` at SS (436.2 to 500.7 ps early to late) and
+``u_outstream.queue_data[3][54]`` at FF (306.2 to 349.5 ps). The fifth build
+read the mean as 468.9 ps at SS and 328.2 ps at FF, and the build of dd70f25
+as 502.7 ps and 356.6 ps. The top's sign-off run on the build of dd70f25
+read the mean as 510.0 ps at SS and 360.2 ps at FF with a driver on
+``clk``, which adds its own delay; that figure was not read on a later
+build.
 
 Resets
 ------
@@ -250,9 +247,18 @@ routed top, its SPEF and the tiles' own views, in the ``func`` mode only. The
 the mean arrival, and the scan ports carry arcs of their chain's clock in the
 ``func`` views.
 
+The views give ``clk`` a clock tree path (``min_clock_tree_path`` and
+``max_clock_tree_path``), 342.2 to 368.6 ps for a rising edge at SS on the
+sixth build. The largest value equals the latest arrival at the twelve tile
+clock pins without the 5% derate (387.0 ps / 1.05 = 368.6 ps, read with
+``clk`` undriven on the same database and SPEF); the smallest was not
+compared. The top's own registers take their clock later, up to 541.5 ps at
+SS with derate, so this path is not the latency of the stream registers:
+take that from the table under `Clock latency for the stream registers`_.
+
 The models hold nominal delays. The 5% OCV derate and the uncertainty of the
-macro's constraints are not in them. The hand-off check on the build of
-88f3862 found the arcs equal to the flat top's timing without derates, and
+macro's constraints are not in them. The hand-off check on the sixth build
+found the arcs equal to the flat top's timing without derates, and
 the derated flat timing up to the following amounts more demanding at SS:
 
 .. list-table::
@@ -261,22 +267,22 @@ the derated flat timing up to the following amounts more demanding at SS:
    * - arcs
      - the derates add up to
    * - setup of ``in_valid`` and ``in_data``
-     - 37.5 ps
+     - 37.4 ps
    * - hold of ``in_valid`` and ``in_data``
-     - 37.9 ps
+     - 37.8 ps
    * - setup of ``out_ready``
-     - 37.6 ps
+     - 38.6 ps
    * - hold of ``out_ready``
      - 34.8 ps
    * - clock to ``in_ready``
-     - 36.7 ps
+     - 36.6 ps
    * - clock to ``out_valid`` and ``out_data``
      - 43.5 ps
 
 A chip that derates cell delays by 5% covers the clock-to-output arcs, which
 are delay arcs. Setup and hold arcs are checks and are not derated, so the
 chip must add this margin at the three input groups itself, for instance
-38 ps to setup and 38 ps to hold at SS.
+39 ps to setup and 38 ps to hold at SS.
 
 The tile's own views, which the top's flow and sign-off read, get input
 arcs that know the slew: a second OpenROAD run per corner times the routed
@@ -284,7 +290,7 @@ tile with every input undriven, from an ideal edge and with the ``func``
 derate, at data slews of 10 to 640 ps and clock slews of 10 to 80 ps, and
 ``flow/epc_tile/view_tables.py`` puts these tables in place of the scalar
 arcs and gives every tile input the kit's 320 ps slew limit
-(``runs/tile_view.rst``). The top of the build of 88f3862 was built on
+(``runs/tile_view.rst``). The tops of the fifth and sixth builds were built on
 these views (``runs/fifth_pass.rst``). The top's own hand-off views
 still hold scalar setup and hold arcs, as described above.
 
@@ -301,9 +307,10 @@ then through the top's ``clk`` flops nearest that tile, and leaves at
 ``scan_out[t]``. Chain 12 holds the ``ring_clk`` flops. The reset
 synchronizers and clock-domain synchronizers are on no chain. The lengths
 below are those that the scan shift check (``scripts/scan_shift.sh``, as
-``make check-scan`` runs it) traced and shifted on the build of 88f3862, with
+``make check-scan`` runs it) traced and shifted on the sixth build, with
 4,160 bits checked through the top's chains and 1,280 through the tile's, and
-no mismatch. They equal those of the build of dd70f25.
+no mismatch. They equal those of the fifth build and of the build of
+dd70f25.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +353,10 @@ of several macros must time those joins itself.
 Power
 -----
 
-The power figures come from the top's sign-off run on the build of dd70f25
-and were not rerun on the build of 88f3862, whose sign-off run had not
-finished. That run gives 328.0 mW at TT in the ``func`` mode, with the
-activity of the top testbench's workload run (4,119 ns at 0.889 ns per
-cycle).
+The power figures come from the top's whole sign-off run on the sixth build
+(the ``power`` item and its ``power/instances.tsv``), at TT in the ``func``
+mode, with the activity of the top testbench's workload run. That run
+gives __POWER__ mW.
 
 .. list-table::
    :header-rows: 1
@@ -359,26 +365,25 @@ cycle).
      - power
      - basis
    * - twelve tiles
-     - 242.2 mW
-     - 20.18 mW each, the power of the tile's own sign-off run (its stream
-       test, rebuild at ``f4beed4``), not of the top's workload
+     - 241.2 mW
+     - 20.10 mW each, the power of the tile's own sign-off run (its stream
+       test), not of the top's workload
    * - eight SRAMs
      - 49.4 mW
      - as the sign-off run counts them: 25.4 mW from the SRAM's typical
        Liberty view on the workload's activity, plus the specification's
        3 mW per SRAM (24.0 mW)
    * - the top's own logic
-     - 36.4 mW
-     - clock tree 10.8 mW, registers 14.4 mW, other logic 11.2 mW
+     - 35.5 mW
+     - cells named as clock buffers (``clk*``) 9.9 mW, registers 14.3 mW,
+       other logic 11.3 mW, summed from ``power/instances.tsv``
    * - macro
-     - 328.0 mW
+     - __POWER__ mW
      -
 
 Activity comes from a simulation without cell delays, so glitch power is
-not counted. No power was computed at SS or FF. The tile's own sign-off run
-on the build of 88f3862 reads 20.10 mW on its stream test, against 20.18 mW
-for the tile of ``f4beed4``. The top's figures above have not been
-recomputed with it.
+not counted. No power was computed at SS or FF. The build of dd70f25 read
+328.0 mW.
 
 Static IR drop and the supply grid
 ----------------------------------
@@ -386,9 +391,8 @@ Static IR drop and the supply grid
 The specification holds static IR drop to 3% of the supply on each rail,
 2.0% for the top and 1.0% for each tile, since the drops of the levels add.
 Each level's sign-off run computes its drop with an ideal supply on every
-one of its supply pin shapes. The figures in the table come from the build
-of dd70f25 and were not rerun on the build of 88f3862, whose top sign-off
-run had not finished.
+one of its supply pin shapes. The figures in the table come from the
+sixth build's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +404,17 @@ run had not finished.
      - run
    * - ``leveret_epc``
      - 1.62% (11.3 mV at ``u_bank4.u_sram``)
-     - 1.63% (11.4 mV at ``clk_tap_u_tile9``)
+     - 1.58% (11.0 mV at ``u_bank4.u_sram``)
      - 2.0%
-     - the top's sign-off run, build of dd70f25, 328 mW at 0.70 V
+     - the top's whole sign-off run, __POWER__ mW at 0.70 V
    * - ``epc_tile``
      - 0.47% (3.29 mV)
-     - 0.51% (3.58 mV)
+     - 0.51% (3.55 mV)
      - 1.0%
-     - the tile's sign-off run, rebuild at ``f4beed4``
+     - the tile's sign-off run
    * - sum of the worst points
      - 2.09%
-     - 2.14%
+     - 2.09%
      - 3.0%
      -
 
@@ -418,15 +422,11 @@ The chip's grid must hold all 67 ``VDD`` and all 67 ``VSS`` straps at the
 supply, since the top's drop was computed with each strap fed. The straps
 are on M9, the kit's top metal below the pad layer, and the abstract blocks
 M9 elsewhere over the macro, so the chip reaches them from the pad layer
-through V9 or with M9 straps laid over them. Each macro draws 328 mW, about
-469 mA at 0.70 V, at TT on the workload (build of dd70f25). The chip's own
-drop up to the straps adds to the figures above. With the sums of the build
-of dd70f25, 0.86% (6.0 mV) of the specification's 3% is left for it, and the
-chip sets its own budget.
-
-The tile's own sign-off run on the build of 88f3862 reads 0.47% (3.29 mV)
-on ``VDD`` and 0.51% (3.55 mV) on ``VSS``, within 0.03 mV of the tile's
-figures in the table. The sums have not been recomputed with it.
+through V9 or with M9 straps laid over them. Each macro draws __POWER__ mW,
+about __CURRENT__ mA at 0.70 V, at TT on the workload. The chip's own drop up
+to the straps adds to the figures above. With these sums, 0.91% (6.4 mV) of
+the specification's 3% is left for it, and the chip sets its own budget.
+The build of dd70f25 read 1.62% and 1.63% at the top.
 
 Estimates
 ---------
@@ -434,8 +434,7 @@ Estimates
 The SRAM has only a typical Liberty view, which every corner uses with a 10%
 derate. These figures rest on it and are estimates:
 
-* the SRAMs' 49.4 mW, and with them the macro's 328.0 mW and its current
-  (build of dd70f25);
+* the SRAMs' 49.4 mW, and with them the macro's __POWER__ mW and its current;
 * the top's IR drop, whose worst ``VDD`` point is at an SRAM;
 * the slack of every path into or out of an SRAM, and hold at FF on the
   SRAM inputs, inside the macro;
@@ -486,4 +485,4 @@ own data path.
        formatter
    * - ``VDD``, ``VSS``
      - the chip's grid
-     - every one of its 134 straps fed, 328 mW at TT (build of dd70f25)
+     - every one of its 134 straps fed, __POWER__ mW at TT (sixth build)

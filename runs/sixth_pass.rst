@@ -145,3 +145,49 @@ extracts. ``flow/leveret_epc/eco_vt.tcl`` now writes its swaps to
 ``7_vt.swaps.tsv`` and saves nothing, and ``eco_vt_apply.tcl`` applies them
 to the second ECO's database in a session of its own.
 
+Sign-off and the project's checks
+---------------------------------
+
+The whole sign-off run read the first finish, whose database had lost the
+router's patches (above). It ended ``__TOPVERDICT__``: __TOPITEMS__. Its
+figures are in ``runs/signoff.csv``. From its report::
+
+    OPEN  slack       hold/func/FF and hold/shift/FF: -0.005851 ns, u_sequencer.g_window[5].u_window.d2_column[3]
+                      QN to u_bank3.write_data_q[46] SI; 1 of 19417 endpoints miss
+    FAIL  electrical  pending/*: nothing fails under the pending row leveret_epc:electrical: remove the row
+    FAIL  lvs         gds/wires: 9 wires, vias or pins of the database are missing from the GDS, on M2
+    FAIL  drc         gds/wires as above; V1.M2.EN.2 52,896, M3.S.6 3,782, M2.S.6 607, V1.S.3 16,
+                      M4.S.2 10 and M2.S.2 3 markers, in 497 of the die's 2,482 windows
+
+The ``electrical`` row was removed from ``signoff/pending``, and ``signoff
+run -j 3 signoff/leveret_epc.toml --only electrical --out
+build/leveret_epc/signoff_electrical`` then passed 13 of 13 items (``SIGNOFF
+PARTIAL``, one check only).
+
+With the swaps applied in their own session (``ff31a2c``), the flavour-swap
+stage, the finish stage, the GDS and the views were built again on the same
+second-ECO database: the same 3 swaps, and the same figures in
+``reports/final.rpt``. ``signoff run -j 12 signoff/leveret_epc.toml --only
+drc,lvs --out build/leveret_epc/signoff_drc`` on that GDS: __DRCLVS__
+
+The project's own checks, on the first finish (the second has the same
+netlist and wires; the checks read netlists and SPEF, not the GDS):
+
+=================================== ===================== =====================
+check                               fifth build           sixth build
+=================================== ===================== =====================
+clock insertion at SS, derate       560.0 ps (PASS)       559.9 ps (PASS)
+clock skew at SS                    73.1 ps               73.0 ps
+clock insertion and skew at FF      353.4 ps, 60.4 ps     351.4 ps, 58.3 ps
+flat setup, func at SS              +14.2 ps              +11.8 ps
+bank-to-tile crossing, flat, SS     +28.0 ps              +35.9 ps
+flat hold, func and shift           -14.8 ps at FF        -5.9 ps at FF, +18.0
+                                                          ps at SS (FAIL)
+scan shift, both levels             PASS                  PASS
+SLVT share, tile and top            1.80%, 3.36%          1.80%, 3.35%
+four-state simulation               PASS                  PASS
+hand-off read-back (check-handoff)  PASS, 396 arcs        PASS, 396 arcs, worst
+                                                          0.1 ps
+=================================== ===================== =====================
+
+``check-handoff`` ran on the views of each finish, with the same outcome.
