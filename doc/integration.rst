@@ -356,7 +356,7 @@ Power
 The power figures come from the top's whole sign-off run on the sixth build
 (the ``power`` item and its ``power/instances.tsv``), at TT in the ``func``
 mode, with the activity of the top testbench's workload run. That run
-gives __POWER__ mW.
+gives 326.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ gives __POWER__ mW.
      - cells named as clock buffers (``clk*``) 9.9 mW, registers 14.3 mW,
        other logic 11.3 mW, summed from ``power/instances.tsv``
    * - macro
-     - __POWER__ mW
+     - 326.1 mW
      -
 
 Activity comes from a simulation without cell delays, so glitch power is
@@ -406,7 +406,7 @@ sixth build's sign-off runs.
      - 1.62% (11.3 mV at ``u_bank4.u_sram``)
      - 1.58% (11.0 mV at ``u_bank4.u_sram``)
      - 2.0%
-     - the top's whole sign-off run, __POWER__ mW at 0.70 V
+     - the top's whole sign-off run, 326.1 mW at 0.70 V
    * - ``epc_tile``
      - 0.47% (3.29 mV)
      - 0.51% (3.55 mV)
@@ -422,8 +422,8 @@ The chip's grid must hold all 67 ``VDD`` and all 67 ``VSS`` straps at the
 supply, since the top's drop was computed with each strap fed. The straps
 are on M9, the kit's top metal below the pad layer, and the abstract blocks
 M9 elsewhere over the macro, so the chip reaches them from the pad layer
-through V9 or with M9 straps laid over them. Each macro draws __POWER__ mW,
-about __CURRENT__ mA at 0.70 V, at TT on the workload. The chip's own drop up
+through V9 or with M9 straps laid over them. Each macro draws 326.1 mW,
+about 466 mA at 0.70 V, at TT on the workload. The chip's own drop up
 to the straps adds to the figures above. With these sums, 0.91% (6.4 mV) of
 the specification's 3% is left for it, and the chip sets its own budget.
 The build of dd70f25 read 1.62% and 1.63% at the top.
@@ -434,7 +434,7 @@ Estimates
 The SRAM has only a typical Liberty view, which every corner uses with a 10%
 derate. These figures rest on it and are estimates:
 
-* the SRAMs' 49.4 mW, and with them the macro's __POWER__ mW and its current;
+* the SRAMs' 49.4 mW, and with them the macro's 326.1 mW and its current;
 * the top's IR drop, whose worst ``VDD`` point is at an SRAM;
 * the slack of every path into or out of an SRAM, and hold at FF on the
   SRAM inputs, inside the macro;
@@ -485,4 +485,4 @@ own data path.
        formatter
    * - ``VDD``, ``VSS``
      - the chip's grid
-     - every one of its 134 straps fed, __POWER__ mW at TT (sixth build)
+     - every one of its 134 straps fed, 326.1 mW at TT (sixth build)

@@ -13,15 +13,18 @@ detailed routes on 14, the tile on 6, as the make files set them.
 - Top: ``make top-finish top-views`` from synthesis (3 hours 16 minutes).
   The chain started at ``3cbd734``; the change of ``4811c8c`` to the second
   ECO was committed while the chain was at global route, before that stage
-  ran, so every top stage ran on the files of ``4811c8c``. ``final.commit``
-  reads ``4811c8c-dirty``: the only change in the work tree was the recipe
-  of ``make top-records``, which no stage reads.
+  ran, so every top stage ran on the files of ``4811c8c``. Its first
+  ``final.commit`` read ``4811c8c-dirty``: the only change in the work tree
+  was the recipe of ``make top-records``, which no stage reads. The
+  flavour-swap stage, the finish and the views were then built again with
+  the fix of ``ff31a2c`` (below); that ``final.commit`` reads
+  ``0cc8f78-dirty``, the work tree holding the files that ``ff31a2c``
+  committed unchanged.
 - Top sign-off: ``signoff run -j 10 signoff/leveret_epc.toml --out
   build/leveret_epc/signoff --record`` (the command of ``make
   top-signoff``).
 
-These are single commands per level, not the one ``make signoff`` run that
-the closure asks for.
+These are single commands per level, not one ``make signoff`` run.
 
 Tile
 ----
@@ -149,7 +152,8 @@ Sign-off and the project's checks
 ---------------------------------
 
 The whole sign-off run read the first finish, whose database had lost the
-router's patches (above). It ended ``__TOPVERDICT__``: __TOPITEMS__. Its
+router's patches (above). It ended ``SIGNOFF FAIL leveret_epc (not signed off): 24 passed; failed:
+routing, drc, lvs, electrical; open: slack``. Its
 figures are in ``runs/signoff.csv``. From its report::
 
     OPEN  slack       hold/func/FF and hold/shift/FF: -0.005851 ns, u_sequencer.g_window[5].u_window.d2_column[3]
@@ -158,6 +162,8 @@ figures are in ``runs/signoff.csv``. From its report::
     FAIL  lvs         gds/wires: 9 wires, vias or pins of the database are missing from the GDS, on M2
     FAIL  drc         gds/wires as above; V1.M2.EN.2 52,896, M3.S.6 3,782, M2.S.6 607, V1.S.3 16,
                       M4.S.2 10 and M2.S.2 3 markers, in 497 of the die's 2,482 windows
+    FAIL  routing     5 of 24 items; corner spacing on M2 to M7 (639, 4,386, 1,113, 176, 7 and 3)
+                      and more, in routing/violations.txt
 
 The ``electrical`` row was removed from ``signoff/pending``, and ``signoff
 run -j 3 signoff/leveret_epc.toml --only electrical --out
@@ -168,7 +174,13 @@ With the swaps applied in their own session (``ff31a2c``), the flavour-swap
 stage, the finish stage, the GDS and the views were built again on the same
 second-ECO database: the same 3 swaps, and the same figures in
 ``reports/final.rpt``. ``signoff run -j 12 signoff/leveret_epc.toml --only
-drc,lvs --out build/leveret_epc/signoff_drc`` on that GDS: __DRCLVS__
+drc,lvs --out build/leveret_epc/signoff_drc`` on that GDS: ``drc`` passed 3
+of 3 items (the deck on 497 of the die's 2,482 windows, as in the whole
+run), and ``lvs`` passed every item but the pending row for the 9 missing
+shapes, which had been added after the whole run and had nothing left to
+cover; the row is removed. ``signoff run -j 10 signoff/leveret_epc.toml
+--only routing --out build/leveret_epc/signoff_routing`` on the same
+database: __ROUTING2__
 
 The project's own checks, on the first finish (the second has the same
 netlist and wires; the checks read netlists and SPEF, not the GDS):

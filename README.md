@@ -11,23 +11,26 @@ dose correction, and the corrected rows leave in raster order.
 The design is **not signed off**. Release 1.0 is described under
 [Release 1.0](#release-10). Every level was rebuilt from an empty build
 folder for it (the sixth build, `runs/sixth_pass.rst`): the tile with the
-files of `58b173c`, the top with the flow of `4811c8c`. The tile
+files of `58b173c`, the top with the flow of `4811c8c` (the last ECO
+stage of `ff31a2c`). The tile
 (`epc_tile`) passes its whole sign-off run and its release run
 (`SIGNOFF PASS epc_tile`). The top's whole sign-off run (`signoff run
---record`, figures in `runs/signoff.csv`) ended __TOPVERDICT__, with these
-items not passing:
+--record`, figures in `runs/signoff.csv`) ended `SIGNOFF FAIL leveret_epc:
+24 passed; failed: routing, drc, lvs, electrical; open: slack`:
 
 - `slack` (open under its row in `signoff/pending`): hold -5.9 ps at FF on
   one scan input, `u_bank3.write_data_q[46]` SI, in `func` and `shift`.
   Setup is met at +29.8 ps. The launching register drives it straight, and
   the second ECO timed it on stale figures for a net it had split.
-- `lvs`: 9 wires, vias or pins of the database, all on M2 inside scan
-  flops, are missing from the GDS. The DEF that the GDS is streamed from
-  holds the same routing as sign-off's own export of the database, so they
-  are lost between DEF and GDS (`flow/lib/def2gds.py`); the cause is not
-  found. The fifth build's GDS passed this item.
+- `routing`, `drc` and `lvs`: the new flavour-swap stage saved its database
+  after extracting it, which drops the detailed router's patches, so the
+  GDS broke V1 enclosure by M2 52,896 times, and 9 M2 shapes of the database
+  were missing from it. Fixed in
+  `ff31a2c` (the swaps are applied in a session of their own) and built
+  again: on the rebuilt GDS, `signoff run --only drc,lvs` finds lvs clean
+  and drc passes 3 of 3 items (the deck on 497 of the die's 2,482 windows), and `--only routing` __ROUTING2__.
 - `electrical` failed only because its row in `signoff/pending` had nothing
-  left to cover: no pin is over any limit. The row is removed.
+  left to cover; with the row removed, `--only electrical` passes 13 of 13.
 
 The project's own checks pass for clock insertion (559.9 ps at SS, at most
 595) and skew (73.0 ps), scan shift of both levels, SLVT share, the
@@ -58,7 +61,7 @@ frozen at `f765fb8`; the changes after it are listed in
 | clock skew, flat | at most 100 ps | 73.0 ps at SS, 58.3 ps at FF, routed | `sixth_pass` |
 | SLVT share per level | at most 35% | tile 1.80%, top 3.35%, routed (`make check-slvt`) | `sixth_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top passes sign-off's check, fed over its M9 pin shapes (no bump map) | `second_pass`, `top_route` |
-| DRC and LVS | clean | tile: both pass; top: __TOPDRC__, lvs fails on 9 M2 shapes missing from the GDS | `sixth_pass` |
+| DRC and LVS | clean | tile: both pass; top: both fail in the whole run (router patches lost, fixed in `ff31a2c`), both pass `--only drc,lvs` on the rebuilt GDS | `sixth_pass` |
 | setup and hold, every mode, flat | met | setup met, func SS +11.8 ps (crossing +35.9 ps); hold -5.9 ps at FF in func and shift on 1 scan input (open), +18.0 ps at SS | `sixth_pass` |
 
 ## What is closed and what is open
@@ -73,9 +76,9 @@ netlists, the SLVT share, the crossings list, the review cases S1 to S4,
 the tile through sign-off and its release run, the flat clock insertion and
 skew, flat setup, and the hand-off views with their read-back (`make
 handoff`, `make check-handoff`). On the sixth routed top every sign-off
-item but `slack`, `lvs` and `electrical` passes (DRC as listed in the
-table, IR drop, clocks and gate-level simulation among them), and
-`electrical` fails only on its stale pending row.
+item but `slack`, `routing`, `drc`, `lvs` and `electrical` passes (IR
+drop, clocks, power, equivalence and gate-level simulation among them);
+the last four are explained above.
 
 Open:
 
@@ -87,8 +90,10 @@ Open:
   path has no cell but the register. The next change, not yet made, is to
   time each ECO's hold repair on fresh estimates for the nets that its own
   earlier repairs changed (`runs/sixth_pass.rst`).
-- LVS on the top: 9 M2 shapes of the database are missing from the GDS
-  (listed in `signoff/pending` with what is known).
+- The top's whole sign-off run read the first finish of the sixth build,
+  whose GDS had lost the router's patches. The rebuilt GDS passed `drc` and
+  `lvs` in a run of those checks alone and `routing` __ROUTING3__, but no
+  whole run has read it.
 - A whole `make signoff` run as one command from an empty build folder has
   not been made, and `signoff run --release` was run on the tile only,
   since the top's run does not pass.
@@ -110,7 +115,8 @@ specification's known risks.
 
 Version 1.0 is the commit tagged `v1.0`. Its hand-off views come from the
 sixth build: the tile built with the files of `58b173c` and the top with
-the flow of `4811c8c`, from an empty build folder; `make handoff` gathers
+the flow of `4811c8c` and the flavour-swap stage of `ff31a2c`, from an
+empty build folder; `make handoff` gathers
 them with a manifest of checksums, and `make check-handoff` reads them back
 (`runs/release_1.0.rst`). The release is made from the best routed
 database although the design is not signed off: the tile passes its
