@@ -44,7 +44,7 @@ The top's items that do not pass, with their figures:
   that second finish. On it, ``signoff run --only drc,lvs`` found ``lvs``
   clean (it failed only on the pending row written after the first run,
   now removed) and ``drc`` passes 3 of 3 items (the deck on 497 of the die's 2,482 windows); ``signoff run --only routing``
-  __ROUTING2__.
+  passed 6 of 6 items.
 - ``electrical``: no pin is over any limit; the item failed only because
   its pending row from the fifth build had nothing left to cover. The row
   is removed.

@@ -180,7 +180,7 @@ run), and ``lvs`` passed every item but the pending row for the 9 missing
 shapes, which had been added after the whole run and had nothing left to
 cover; the row is removed. ``signoff run -j 10 signoff/leveret_epc.toml
 --only routing --out build/leveret_epc/signoff_routing`` on the same
-database: __ROUTING2__
+database: ``routing`` passed 6 of 6 items (``SIGNOFF PARTIAL``).
 
 The project's own checks, on the first finish (the second has the same
 netlist and wires; the checks read netlists and SPEF, not the GDS):

@@ -24,11 +24,12 @@ stage of `ff31a2c`). The tile
   the second ECO timed it on stale figures for a net it had split.
 - `routing`, `drc` and `lvs`: the new flavour-swap stage saved its database
   after extracting it, which drops the detailed router's patches, so the
-  GDS broke V1 enclosure by M2 52,896 times, and 9 M2 shapes of the database
-  were missing from it. Fixed in
-  `ff31a2c` (the swaps are applied in a session of their own) and built
-  again: on the rebuilt GDS, `signoff run --only drc,lvs` finds lvs clean
-  and drc passes 3 of 3 items (the deck on 497 of the die's 2,482 windows), and `--only routing` __ROUTING2__.
+  GDS broke V1 enclosure by M2 52,896 times, and 9 M2 shapes of the
+  database were missing from it. Fixed in `ff31a2c` (the swaps are applied
+  in a session of their own) and built again. On the rebuilt GDS, `signoff run --only drc,lvs` passes drc (3 of 3
+  items, the deck on 497 of the die's 2,482 windows) and every lvs item
+  but a pending row written after the whole run, now removed; `--only
+  routing` passes 6 of 6 items.
 - `electrical` failed only because its row in `signoff/pending` had nothing
   left to cover; with the row removed, `--only electrical` passes 13 of 13.
 
@@ -92,7 +93,7 @@ Open:
   earlier repairs changed (`runs/sixth_pass.rst`).
 - The top's whole sign-off run read the first finish of the sixth build,
   whose GDS had lost the router's patches. The rebuilt GDS passed `drc` and
-  `lvs` in a run of those checks alone and `routing` __ROUTING3__, but no
+  `lvs` in a run of those checks alone and `routing` in a run of its own, but no
   whole run has read it.
 - A whole `make signoff` run as one command from an empty build folder has
   not been made, and `signoff run --release` was run on the tile only,
