@@ -8,7 +8,7 @@ source flow/lib/top_eco.tcl
 source flow/lib/vt_swap.tcl
 
 set ::clock_tree_built 1
-read_db build/$level/6_eco.odb
+read_db build/$level/6_hold.odb
 flow_read_liberty {slow typical fast}
 top_read_macro_liberty
 set_dont_use $::kit_dont_use

@@ -3,6 +3,6 @@
 source flow/leveret_epc/setup.tcl
 source flow/lib/vt_swap.tcl
 
-read_db build/$level/6_eco.odb
+read_db build/$level/6_hold.odb
 puts "eco vt apply: [vt_apply_swaps build/$level/7_vt.swaps.tsv] swaps"
 flow_save $level 7_vt
