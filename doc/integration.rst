@@ -8,14 +8,18 @@ channel, so the rasterizer chip places six of them. These notes give what
 the chip needs to place, clock, power and test the macro. Its function and
 ports are given in the specification and in the interface document.
 
-The design is not signed off (see the README). Release 1.0 comes from the
-sixth build, recorded in ``runs/sixth_pass.rst`` and ``runs/release_1.0.rst``:
-both levels built from an empty build folder, the tile with the files of
-``58b173c`` (it passes its sign-off and release runs) and the top with the
-flow of ``4811c8c``. Where a figure below comes from an earlier build, it
-names that build and the run that made it: the fifth build (tile of
-``c7c089b``, top finished at ``88f3862``, ``runs/fifth_pass.rst``) and the
-build of ``dd70f25`` (``runs/third_pass.rst``).
+Release 1.1 comes from the seventh pass (``runs/seventh_pass.rst``,
+``runs/release_1.1.rst``): the tile of the sixth build, built with the files
+of ``58b173c``, and the top of the sixth build up to its second ECO (flow of
+``4811c8c``), followed by the hold ECO of ``2557d79``, which added six hold
+buffers on four endpoints and routed only their ten nets. Release 1.0
+(``runs/release_1.0.rst``) was the sixth build (``runs/sixth_pass.rst``),
+both levels from an empty build folder; it was not signed off. A figure
+below that the seventh pass did not measure again names the build it
+comes from: the sixth build (the same database but for those ten nets),
+the fifth build (tile of ``c7c089b``, top finished at ``88f3862``,
+``runs/fifth_pass.rst``) or the build of ``dd70f25``
+(``runs/third_pass.rst``).
 
 Hand-off set
 ------------
@@ -53,17 +57,15 @@ it after the builds and the checks, followed by ``make check-handoff``.
 
 ``build/handoff/manifest.csv`` lists every file with its source, stage,
 commit and SHA-256. The commit is read from ``build/LEVEL/final.commit``,
-which the finish stage writes. On the sixth build it reads ``58b173c``
-for the tile and ``0cc8f78-dirty`` for the top. The suffix marks
-uncommitted changes in the work tree: the top's last finish ran with the
-flavour-swap stage that ``ff31a2c`` then committed unchanged
-(``runs/sixth_pass.rst``).
+which the finish stage writes. In release 1.1 it reads ``58b173c`` for
+the tile and ``v1.0-dirty`` for the top. The suffix marks uncommitted
+changes in the work tree: the top's finish ran on the files of the hold
+ECO before ``2557d79`` committed them unchanged (``runs/seventh_pass.rst``).
 Before the manifest is written, ``make handoff`` checks that each SDC is the
 one that the finish stage read and that the views were written from the
 present final database, as the stage stamps record them. These checks
-passed for both levels of the sixth build. The top's GDS handed over is
-the one of its second finish, which only ``signoff run --only drc,lvs`` read
-(``runs/release_1.0.rst``); the top's whole sign-off run read the first.
+passed for both levels in the seventh pass. The GDS handed over at each
+level is the one that its whole sign-off run read.
 
 ``make check-handoff`` reads the handed-off views back and fails on any
 mismatch:
@@ -77,10 +79,9 @@ mismatch:
   within 5 ps of the flat top's timing at that port, with the twelve tiles
   as netlists with their own SPEF.
 
-On the sixth build it passed: 396 arcs of 132 ports compared, none more
-than 0.1 ps from the flat figure (the worst is the rise of ``in_ready``).
-The fifth build and the build of dd70f25 gave the same count and the same
-worst difference.
+In the seventh pass it passed: 396 arcs of 132 ports compared, none more
+than 0.1 ps from the flat figure. The sixth and fifth builds and the build
+of dd70f25 gave the same count and the same worst difference.
 The check compares no arc at TT or FF with flat timing, and it does not read
 the GDS or the SPEF at TT and FF back.
 ``make check-handoff-bad`` runs the same check on a copy whose SS Liberty
@@ -89,7 +90,7 @@ lacks ``out_ready`` and must see it fail with a mismatch.
 Pins
 ----
 
-The pin table, generated from the routed abstract of the sixth build, is
+The pin table, generated from the routed abstract of the seventh pass, is
 in :doc:`pins`. Every pin sits where it sat on the build of dd70f25. The
 stream pins sit on the spine, in the middle of the die's height: the 64-bit
 input with ``in_valid`` and ``in_ready`` on the west edge within 6.3 um, and
@@ -121,8 +122,8 @@ Clocks
      - 100 MHz, 200 MHz in shift
      - the configuration ring and scan chain 12, asynchronous to ``clk``
 
-The macro's clock tree starts at the ``clk`` pin. ``make check-clock`` on
-the sixth build, with the tiles as netlists and the derate of the
+The macro's clock tree starts at the ``clk`` pin. ``make check-clock`` in
+the seventh pass, with the tiles as netlists and the derate of the
 constraints, read the insertion to the latest register as 559.9 ps with
 73.0 ps of skew at SS, and 351.4 ps with 58.3 ps of skew at FF. The
 specification's 595 ps and 100 ps are therefore met at both corners. The
@@ -149,7 +150,7 @@ Clock latency for the stream registers
 
 .. note::
 
-   The figures in this subsection come from the sixth build, measured with
+   The figures in this subsection come from the seventh pass, measured with
    ``make handoff-latency`` (``scripts/port_latency.tcl`` in OpenSTA on the
    handed-off top netlist and SPEF, the tiles as their Liberty views, the
    ``func`` SDC, ``clk`` undriven as in the views).
@@ -180,12 +181,12 @@ constraints.
      - 468.4 ps
      - 288.5 to 692.6 ps
      - 327.9 ps
-     - 72.4 to 474.8 ps
+     - 72.0 to 475.2 ps
    * - ``out_valid``, ``out_data`` (chip captures)
      - 468.4 ps
      - 307.3 to 741.8 ps
      - 327.9 ps
-     - 30.5 to 479.2 ps
+     - 30.1 to 479.6 ps
    * - ``out_ready`` (chip launches)
      - 468.4 ps
      - 322.0 to 618.1 ps
@@ -193,11 +194,12 @@ constraints.
      - 240.5 to 608.1 ps
 
 The narrow ends are both on the west inputs: setup at SS (35.3 ps of slack
-into ``u_instream.valid_hold``) and hold at FF (24.0 ps into
-``u_instream.hold_data[2]``). ``out_ready`` is next, with 65.7 ps of hold
+into ``u_instream.valid_hold``) and hold at FF (23.8 ps into
+``u_instream.hold_data[2]``). ``out_ready`` is next, with 65.5 ps of hold
 slack at FF. The budgets count from the register nearest the mean,
 ``u_bank4.read_data[26]`` at SS (436.2 to 500.7 ps early to late) and
-``u_outstream.queue_data[3][54]`` at FF (306.2 to 349.5 ps). The fifth build
+``u_instream.queue_entry[4][7]`` at FF (306.0 to 349.7 ps). The sixth build read the same means, and FF
+windows within 0.4 ps of these. The fifth build
 read the mean as 468.9 ps at SS and 328.2 ps at FF, and the build of dd70f25
 as 502.7 ps and 356.6 ps. The top's sign-off run on the build of dd70f25
 read the mean as 510.0 ps at SS and 360.2 ps at FF with a driver on
@@ -307,10 +309,10 @@ then through the top's ``clk`` flops nearest that tile, and leaves at
 ``scan_out[t]``. Chain 12 holds the ``ring_clk`` flops. The reset
 synchronizers and clock-domain synchronizers are on no chain. The lengths
 below are those that the scan shift check (``scripts/scan_shift.sh``, as
-``make check-scan`` runs it) traced and shifted on the sixth build, with
+``make check-scan`` runs it) traced and shifted in the seventh pass, with
 4,160 bits checked through the top's chains and 1,280 through the tile's, and
-no mismatch. They equal those of the fifth build and of the build of
-dd70f25.
+no mismatch. They equal those of the sixth and fifth builds and of the
+build of dd70f25.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +358,8 @@ Power
 The power figures come from the top's whole sign-off run on the sixth build
 (the ``power`` item and its ``power/instances.tsv``), at TT in the ``func``
 mode, with the activity of the top testbench's workload run. That run
-gives 326.1 mW.
+gives 326.1 mW, and the seventh pass's run gives the same (326.113 against
+326.112 mW); its split was not summed again.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +395,8 @@ The specification holds static IR drop to 3% of the supply on each rail,
 2.0% for the top and 1.0% for each tile, since the drops of the levels add.
 Each level's sign-off run computes its drop with an ideal supply on every
 one of its supply pin shapes. The figures in the table come from the
-sixth build's sign-off runs.
+sixth build's sign-off runs; the seventh pass's top run read the same
+1.62% on ``VDD``.
 
 .. list-table::
    :header-rows: 1

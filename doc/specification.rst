@@ -834,16 +834,17 @@ replaces a figure together with its source.
        47.5% of M5, 81.4% of M6 and 42.7% of M7 in the network core (x 333.4
        to 386.6 um, y 115.0 to 221.7 um), with no gcell over its capacity.
        The flow's global route after the clock tree ended with no overflow
-       on any layer, and its detailed route and both ECO routes ended with
-       0 markers.
-     - ``runs/sixth_pass.rst``, ``runs/leveret_epc_grt.txt``,
+       on any layer, and its detailed route, both ECO routes and the hold
+       ECO's route ended with 0 markers.
+     - ``runs/sixth_pass.rst``, ``runs/seventh_pass.rst``, ``runs/leveret_epc_grt.txt``,
        ``runs/leveret_epc_route.txt``
    * - bank-to-tile crossing in one cycle
-     - Met. Flat in ``func`` at SS the sixth build reads +11.8 ps over
-       the design and +35.9 ps on the worst crossing
-       (``u_bank1.read_data[30]`` to ``u_tile0``). The fourth build, built
+     - Met. Flat in ``func`` at SS release 1.1 (seventh pass) reads
+       +13.1 ps over the design and +35.9 ps on the worst crossing
+       (``u_bank1.read_data[30]`` to ``u_tile0``); the sixth build read
+       +11.8 and +35.9 ps. The fourth build, built
        on the tile's scalar view, read -60.6 ps.
-     - ``runs/sixth_pass.rst`` (``make check-flat``),
+     - ``runs/seventh_pass.rst`` (``make check-flat``),
        ``runs/flat_gap.rst``
    * - bank address to tile window in at most five cycles
      - 4 cycles to the tile's window input register, worst and typical, in
@@ -863,10 +864,10 @@ replaces a figure together with its source.
    * - clock to the far tiles within the insertion cap
      - Met. Flat insertion at SS with the 5% derate is 559.9 ps against
        595 ps, and the skew 73.0 ps against 100 ps. At FF they are 351.4 ps
-       and 58.3 ps (sixth build). The fourth build missed by 4 ps
+       and 58.3 ps (seventh pass, and the same on the sixth build). The fourth build missed by 4 ps
        (599.0 ps), at the bank registers of ``u_bank4`` and ``u_bank5``,
        whose tree net had been routed on M4 and M5.
-     - ``runs/sixth_pass.rst`` (``make check-clock``)
+     - ``runs/seventh_pass.rst`` (``make check-clock``)
 
 On the fourth build the two timing figures of the crossing differed because the tile's view had
 scalar input arcs, written behind a sharp input edge and without derate. At

@@ -66,5 +66,8 @@ top second ECO, its route extracted   4811c8c route        +29.8  0          -15
 top flavour swaps and finish          4811c8c final        +29.8  0          -5.9   0        0      9,238 sixth_pass
 top sign-off run, SIGNOFF FAIL        4811c8c sign-off     +29.8  0          -5.9   0        57,314 8,655 sixth_pass
 top swaps applied apart, drc and lvs  ff31a2c sign-off                                       0            sixth_pass
+top hold ECO, its route extracted     2557d79 route        +29.8  0          +9.1            0      9,239 seventh_pass
+top flavour swaps and finish          2557d79 final        +29.8  0          +9.1            0      9,239 seventh_pass
+top sign-off run, pending row left    2557d79 sign-off     +29.8  0          +9.1            0      8,656 seventh_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
 
