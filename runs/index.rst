@@ -69,5 +69,7 @@ top swaps applied apart, drc and lvs  ff31a2c sign-off                          
 top hold ECO, its route extracted     2557d79 route        +29.8  0          +9.1            0      9,239 seventh_pass
 top flavour swaps and finish          2557d79 final        +29.8  0          +9.1            0      9,239 seventh_pass
 top sign-off run, pending row left    2557d79 sign-off     +29.8  0          +9.1            0      8,656 seventh_pass
+top release run, SIGNOFF PASS         2557d79 sign-off     +29.8  0          +9.1            0      8,656 seventh_pass
+tile release run, SIGNOFF PASS        58b173c sign-off     +5.8   0          +2.9            0      7,032 seventh_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
 
