@@ -12,6 +12,9 @@ YOSYS := yosys -q
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 SIGNOFF := signoff
 PYTHON_EXE ?= python3
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 .PHONY: all FORCE
 all: tile-finish tile-views
@@ -32,10 +35,12 @@ build/liberty/%.lib: $(KIT_LIBERTY)/%.lib.gz
 # Stage stamps: a stamp holds the hash of its inputs and settings and is
 # rewritten only when that changes, so a stage reruns on content, not dates.
 # Inputs are the stamp's own prerequisites; STAMP_SETTINGS adds make variables.
+# The new hash goes through a file of the shell's own, so that makes that run side by side
+# (make signoff's lanes) can both check a stamp.
 %.inputs.md5: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { md5sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(basename $(basename $@)) changed"; fi
 
 FORCE:
 
@@ -50,36 +55,15 @@ SIGNOFF_RECORD ?=
 SIGNOFF_JOBS ?=
 
 # Every level from a clean checkout to GDS and views, sign-off of both levels, then the project's
-# own checks. A failed step does not stop the others (see flow/checks.mk). Each step's verdict and
-# time go to build/signoff_summary.txt, and the target fails if any step missed. A level counts
-# only with SIGNOFF PASS. With make -n the steps print their commands into their logs.
+# own checks, in phases whose lanes run side by side (scripts/signoff_steps.sh): the tile's
+# build; then the tile's sign-off beside the top's build; then the top's sign-off beside the
+# project's checks. A failed step does not stop the others, and a failed build step stops only
+# the later builds and sign-off runs. Each step's verdict and time go to build/signoff_summary.txt,
+# and the target fails if any step missed. A level counts only with SIGNOFF PASS. With make -n
+# the steps print their commands into their logs.
 .PHONY: signoff
 signoff:
-	@[ -n "$(SIGNOFF_STEPS)" ] || { echo "signoff: no steps, flow/checks.mk was not read"; exit 1; }
-	@mkdir -p $(SIGNOFF_LOGS); \
-	dry=$(if $(findstring n,$(firstword -$(MAKEFLAGS))),1,0); \
-	summary=$(SIGNOFF_SUMMARY); [ $$dry = 0 ] || summary=$(SIGNOFF_LOGS)/dry_run_summary.txt; \
-	rm -f $$summary; failed=0; broken=; \
-	for step in $(SIGNOFF_STEPS); do \
-	  begin=$$SECONDS; log=$(SIGNOFF_LOGS)/$$step.log; status=0; \
-	  if [ -n "$$broken" ] && [[ $$step == tile-* || $$step == top-* ]]; then \
-	    status=1; verdict="not run, since $$broken failed"; \
-	  else \
-	    $(MAKE) --no-print-directory $$step > $$log 2>&1 || status=$$?; \
-	    verdict=$$(grep -E '^SIGNOFF [A-Z]+|^[a-z_]+: (PASS|FAIL)' $$log | tail -n 1 || true); \
-	    if [ $$dry = 1 ]; then \
-	      verdict="dry run, $$(grep -c . $$log || true) lines in $$log"; \
-	    elif [[ $$step == *-signoff && $$verdict != "SIGNOFF PASS"* ]]; then \
-	      status=1; \
-	    fi; \
-	    [ -n "$$verdict" ] || verdict="exit status $$status, see $$log"; \
-	  fi; \
-	  if [ $$status != 0 ]; then \
-	    failed=1; \
-	    if [ -z "$$broken" ] && [[ " $(SIGNOFF_BUILDS) " == *" $$step "* ]]; then broken=$$step; fi; \
-	  fi; \
-	  printf '%-13s %s %6d s  %s\n' $$step $$([ $$status = 0 ] && echo PASS || echo FAIL) $$((SECONDS - begin)) "$$verdict" \
-	    | tee -a $$summary; \
-	done; \
-	echo "summary in $$summary"; \
-	exit $$failed
+	@[ -n "$(SIGNOFF_CHECKS)" ] || { echo "signoff: no checks, flow/checks.mk was not read"; exit 1; }
+	MAKE="$(MAKE)" bash scripts/signoff_steps.sh $(SIGNOFF_SUMMARY) $(SIGNOFF_LOGS) "$(SIGNOFF_BUILDS)" \
+	  "liberty" "tile-finish,tile-views | top-synth" "tile-signoff | top-finish,top-views" \
+	  "top-signoff | $(subst $(space),$(comma),$(strip $(SIGNOFF_CHECKS)))"

@@ -24,10 +24,9 @@ check-flat: $(LIBERTY)
 fourstate:
 	bash scripts/fourstate.sh
 
-# Steps of make signoff. After a failed build step the later builds and sign-off runs are not
-# started, since each would rebuild what failed, and the project's checks still run.
-SIGNOFF_BUILDS := tile-finish tile-views top-finish top-views
-SIGNOFF_STEPS := tile-finish tile-views tile-signoff top-finish top-views top-signoff \
-  check-scan check-slvt check-clock check-flat fourstate
+# Steps of make signoff (Makefile). After a failed build step the later builds and sign-off runs
+# are not started, since each would rebuild what failed, and the project's checks still run.
+SIGNOFF_BUILDS := liberty tile-finish tile-views top-synth top-finish top-views
+SIGNOFF_CHECKS := check-scan check-slvt check-clock check-flat fourstate
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS := build/signoff_logs

@@ -55,8 +55,8 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(wildcard $(foreach level,$(HANDOFF_L
 	@echo "handoff: $$(($$(wc -l < $@) - 1)) files in $(HANDOFF), listed in $@"
 
 # make signoff ends with the hand-off and its read-back, so that one clean run delivers both
-ifdef SIGNOFF_STEPS
-SIGNOFF_STEPS += handoff check-handoff
+ifdef SIGNOFF_CHECKS
+SIGNOFF_CHECKS += handoff check-handoff
 endif
 
 .PHONY: handoff check-handoff check-handoff-bad
