@@ -44,12 +44,17 @@ $(TILE)/3_cts.inputs.md5: $(TILE)/2_place.odb $(TILE_SETUP) flow/lib/clock_gates
 $(TILE)/3_cts.odb: $(TILE)/3_cts.inputs.md5
 	$(call TILE_RUN,clock)
 
-# Global and detailed routing
+# Global and detailed routing. The stage's two detailed routes take most of the tile's build time
+# and scale with threads, so it runs on 14. Its result does not depend on the count: on 14 threads
+# the router reported the same markers at every pass as on 6, and the final DEF and netlist came
+# out byte for byte the same (runs/eighth_pass.rst), so the count is not among the stamp's inputs.
+TILE_ROUTE_THREADS := 14
 tile-route: $(TILE)/4_route.odb
 $(TILE)/4_route.inputs.md5: $(TILE)/3_cts.odb $(TILE_SETUP) flow/epc_tile/route.tcl
 
 $(TILE)/4_route.odb: $(TILE)/4_route.inputs.md5
-	$(call TILE_RUN,route)
+	THREADS=$(TILE_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(TILE_ROUTE_THREADS) \
+	  -log $(TILE)/logs/route.log flow/epc_tile/route.tcl
 
 # Fill, final database and GDS
 tile-finish: $(TILE)/final.gds
