@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# CI steps: model checks, testbenches, coverage and mutants at both levels, the tile
-# through global placement, early sign-off of both levels, floorplan checks.
+# CI steps: model checks, make signoff's step runner, testbenches, coverage and mutants at both
+# levels, the tile through global placement, early sign-off of both levels, floorplan checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 rm -rf build/ci
@@ -23,6 +23,7 @@ step() {
 }
 
 step model python3 tests/test_model.py
+step signoff_steps bash tests/test_signoff_steps.sh
 step tile_function signoff run -j 4 signoff/epc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function &
 step top_function signoff run -j 5 signoff/leveret_epc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function &
 step probes bash scripts/probes.sh --out build/ci/probes &
@@ -34,7 +35,7 @@ step tile_floorplan make check-floorplan-tile &
 step top_early make ci-top-early &
 wait
 
-steps=(model tile_function top_function probes tile_place tile_early tile_floorplan top_early)
+steps=(model signoff_steps tile_function top_function probes tile_place tile_early tile_floorplan top_early)
 passed=0
 failed=0
 for name in "${steps[@]}"; do

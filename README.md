@@ -119,7 +119,7 @@ Test command: `bash scripts/ci.sh`
 
 | command | what it does |
 |---|---|
-| `bash scripts/ci.sh` | model checks, benches, coverage and mutants of both levels, tile through global placement, early sign-off of both levels, floorplan check |
+| `bash scripts/ci.sh` | model checks, the test of make signoff's step runner, benches, coverage and mutants of both levels, tile through global placement, early sign-off of both levels, floorplan check |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/` |
 | `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
 | `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-hold`, `top-eco-vt`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
