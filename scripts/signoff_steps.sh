@@ -8,9 +8,11 @@
 # sessions of their own, and liberty run their targets three at a time.
 #
 # usage: signoff_steps.sh SUMMARY LOGS BUILD_STEPS PHASE...
-#   a phase is its lanes separated by '|', a lane its steps separated by ',':
+#   a phase is its lanes separated by '|', a lane its steps separated by ','; a lane written
+#   with a leading '~' runs at a lower priority (nice 10), so that the lanes beside it keep the
+#   processors:
 #   signoff_steps.sh build/signoff_summary.txt build/signoff_logs "tile-views top-views" \
-#     "tile-views" "tile-signoff | top-views" "top-signoff | check-scan,check-flat"
+#     "tile-views" "tile-signoff | top-views" "top-signoff | ~check-scan,check-flat"
 # MAKE names the make to call; with -n in MAKEFLAGS the steps print their commands into their
 # logs and the summary goes to LOGS/dry_run_summary.txt.
 set -uo pipefail
@@ -64,10 +66,19 @@ for phase in "$@"; do
   IFS='|' read -ra lanes <<< "$phase"
   pids=()
   for lane in "${lanes[@]}"; do
-    IFS=',' read -ra lane_steps <<< "${lane// /}"
+    lane=${lane// /}
+    low=0
+    if [[ $lane == "~"* ]]; then
+      low=1
+      lane=${lane#"~"}
+    fi
+    IFS=',' read -ra lane_steps <<< "$lane"
     [ ${#lane_steps[@]} -gt 0 ] || continue
     steps+=("${lane_steps[@]}")
-    ( for step in "${lane_steps[@]}"; do run_step "$step"; done ) &
+    (
+      [ $low = 0 ] || renice -n 10 -p $BASHPID > /dev/null
+      for step in "${lane_steps[@]}"; do run_step "$step"; done
+    ) &
     pids+=($!)
   done
   for pid in "${pids[@]}"; do

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Test of make signoff's step runner (scripts/signoff_steps.sh) with a stand-in for make: every
 # step passes; a failed build step stops the later build and sign-off steps and no check; a
-# sign-off run that ends without SIGNOFF PASS counts as a miss. Each case checks the exit status,
-# the summary lines and the steps that ran.
+# sign-off run that ends without SIGNOFF PASS counts as a miss; a lane written with '~' runs at a
+# lower priority. Each case checks the exit status, the summary lines and the steps that ran.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 export MAKE=$PWD/tests/cases/signoff_steps_make.sh MAKEFLAGS=
-phases=("liberty" "tile-views | top-synth" "tile-signoff | top-views" "top-signoff | check-scan,check-flat")
+phases=("liberty" "tile-views | top-synth" "tile-signoff | top-views" "top-signoff | ~check-scan,check-flat")
 builds="liberty tile-views top-synth top-views"
 failed=0
 
@@ -49,6 +49,13 @@ FAIL_STEP= SIGNOFF_VERDICT=PASS run pass 0
 ran pass "$all"
 expect pass '^top-signoff +PASS .*SIGNOFF PASS'
 [ "$(grep -c ' PASS ' "$work/pass/summary.txt")" = 8 ] || { echo "FAIL pass: not 8 passed steps"; failed=1; }
+# The lane written with '~' runs 10 steps of niceness below the sign-off run beside it
+low=$(awk '$1 == "check-flat" {print $2}' "$work/pass/ran.nice")
+high=$(awk '$1 == "top-signoff" {print $2}' "$work/pass/ran.nice")
+if [ -z "$low" ] || [ -z "$high" ] || [ $((low - high)) != 10 ]; then
+  echo "FAIL pass: check-flat at niceness '$low', top-signoff at '$high', expected 10 apart"
+  failed=1
+fi
 
 FAIL_STEP=tile-views SIGNOFF_VERDICT=PASS run build_fails 1
 ran build_fails "liberty tile-views top-synth check-scan check-flat"

@@ -4,6 +4,7 @@
 # verdict line of a sign-off run, SIGNOFF_VERDICT giving its word (PASS by default).
 step=${*: -1}
 echo "$step" >> "$STEPS_RAN"
+echo "$step $(nice)" >> "$STEPS_RAN.nice"
 if [ "$step" = "${FAIL_STEP:-}" ]; then
   echo "$step: stand-in failure"
   exit 2
