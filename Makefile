@@ -57,14 +57,14 @@ SIGNOFF_JOBS ?=
 # Every level from a clean checkout to GDS and views, sign-off of both levels, then the project's
 # own checks, in phases whose lanes run side by side (scripts/signoff_steps.sh): the tile's
 # build; then the tile's sign-off beside the top's build; then the top's sign-off beside the
-# project's checks, which run at a lower priority, since the sign-off run is the longer. A failed
-# step does not stop the others, and a failed build step stops only the later builds and sign-off
-# runs. Each step's verdict and time go to build/signoff_summary.txt, and the target fails if any
-# step missed. A level counts only with SIGNOFF PASS. With make -n the steps print their commands
-# into their logs.
+# project's checks. The tile's sign-off and the checks run at a lower priority, since the lane
+# beside each is the longer. A failed step does not stop the others, and a failed build step
+# stops only the later builds and sign-off runs. Each step's verdict and time go to
+# build/signoff_summary.txt, and the target fails if any step missed. A level counts only with
+# SIGNOFF PASS. With make -n the steps print their commands into their logs.
 .PHONY: signoff
 signoff:
 	@[ -n "$(SIGNOFF_CHECKS)" ] || { echo "signoff: no checks, flow/checks.mk was not read"; exit 1; }
 	MAKE="$(MAKE)" bash scripts/signoff_steps.sh $(SIGNOFF_SUMMARY) $(SIGNOFF_LOGS) "$(SIGNOFF_BUILDS)" \
-	  "liberty" "tile-finish,tile-views | top-synth" "tile-signoff | top-finish,top-views" \
+	  "liberty" "tile-finish,tile-views | top-synth" "~tile-signoff | top-finish,top-views" \
 	  "top-signoff | ~$(subst $(space),$(comma),$(strip $(SIGNOFF_CHECKS)))"
