@@ -9,8 +9,8 @@
 #
 # usage: signoff_steps.sh SUMMARY LOGS BUILD_STEPS PHASE...
 #   a phase is its lanes separated by '|', a lane its steps separated by ','; a lane written
-#   with a leading '~' runs at a lower priority (nice 10), so that the lanes beside it keep the
-#   processors:
+#   with a leading '~' runs its steps 10 steps of niceness lower (nice -n 10), so that the lanes
+#   beside it keep the processors:
 #   signoff_steps.sh build/signoff_summary.txt build/signoff_logs "tile-views top-views" \
 #     "tile-views" "tile-signoff | top-views" "top-signoff | ~check-scan,check-flat"
 # MAKE names the make to call; with -n in MAKEFLAGS the steps print their commands into their
@@ -35,16 +35,18 @@ if [[ " -${MAKEFLAGS:-}" =~ \ -[a-zA-Z]*n ]]; then
 fi
 rm -f "$summary" "$logs"/*.status "$logs/broken"
 
-# One step: its verdict line in the summary and its status in LOGS/<step>.status
+# One step, at a lower priority if the second argument is 1: its verdict line in the summary and
+# its status in LOGS/<step>.status
 run_step() {
-  local step=$1 begin=$SECONDS status=0 verdict log=$logs/$step.log
+  local step=$1 low=$2 begin=$SECONDS status=0 verdict log=$logs/$step.log
   if [ -e "$logs/broken" ] && [[ $step == tile-* || $step == top-* ]]; then
     status=1
     verdict="not run, since $(cat "$logs/broken") failed"
   else
-    local jobs=
+    local jobs= priority=
     [[ $step == *-views || $step == liberty ]] && jobs=-j3
-    $make --no-print-directory $jobs "$step" > "$log" 2>&1 || status=$?
+    [ "$low" = 0 ] || priority="nice -n 10"
+    $priority $make --no-print-directory $jobs "$step" > "$log" 2>&1 || status=$?
     verdict=$(grep -E '^SIGNOFF [A-Z]+|^[a-z_]+: (PASS|FAIL)' "$log" | tail -n 1 || true)
     if [ $dry = 1 ]; then
       verdict="dry run, $(grep -c . "$log" || true) lines in $log"
@@ -75,10 +77,7 @@ for phase in "$@"; do
     IFS=',' read -ra lane_steps <<< "$lane"
     [ ${#lane_steps[@]} -gt 0 ] || continue
     steps+=("${lane_steps[@]}")
-    (
-      [ $low = 0 ] || renice -n 10 -p $BASHPID > /dev/null
-      for step in "${lane_steps[@]}"; do run_step "$step"; done
-    ) &
+    ( for step in "${lane_steps[@]}"; do run_step "$step" $low; done ) &
     pids+=($!)
   done
   for pid in "${pids[@]}"; do

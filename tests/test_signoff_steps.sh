@@ -49,11 +49,12 @@ FAIL_STEP= SIGNOFF_VERDICT=PASS run pass 0
 ran pass "$all"
 expect pass '^top-signoff +PASS .*SIGNOFF PASS'
 [ "$(grep -c ' PASS ' "$work/pass/summary.txt")" = 8 ] || { echo "FAIL pass: not 8 passed steps"; failed=1; }
-# The lane written with '~' runs 10 steps of niceness below the sign-off run beside it
+# The lane written with '~' runs 10 steps of niceness below the sign-off run beside it, or at
+# the lowest priority (19) where that is nearer
 low=$(awk '$1 == "check-flat" {print $2}' "$work/pass/ran.nice")
 high=$(awk '$1 == "top-signoff" {print $2}' "$work/pass/ran.nice")
-if [ -z "$low" ] || [ -z "$high" ] || [ $((low - high)) != 10 ]; then
-  echo "FAIL pass: check-flat at niceness '$low', top-signoff at '$high', expected 10 apart"
+if [ -z "$low" ] || [ -z "$high" ] || [ "$low" != $((high + 10 < 19 ? high + 10 : 19)) ]; then
+  echo "FAIL pass: check-flat at niceness '$low', top-signoff at '$high', expected 10 more or 19"
   failed=1
 fi
 
