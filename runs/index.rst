@@ -71,5 +71,9 @@ top flavour swaps and finish          2557d79 final        +29.8  0          +9.
 top sign-off run, pending row left    2557d79 sign-off     +29.8  0          +9.1            0      8,656 seventh_pass
 top release run, SIGNOFF PASS         2557d79 sign-off     +29.8  0          +9.1            0      8,656 seventh_pass
 tile release run, SIGNOFF PASS        58b173c sign-off     +5.8   0          +2.9            0      7,032 seventh_pass
+tile route on 14 threads              1be6b52 final        +2.2   0          +2.9   0        0      7,079 eighth_pass
+make signoff in phases, release 1.1   eec519d sign-off     +29.8  0          +9.1            0            eighth_pass
+top first ECO net by net, stopped     ef8e5ea route                                                       eighth_pass
+top one ECO, wide margins, trial      bff3c5f final        +7.4   0          +8.7   0        0      9,238 eighth_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
 

@@ -19,16 +19,19 @@ ahead of the four hold endpoints that the second ECO's route left under
 8 ps and routed only their ten nets; every later stage ran again on it.
 The figures below come from those runs unless a row names another record.
 
-The same databases went through `make signoff SIGNOFF_RECORD=--record`
-as one command (summary in `runs/seventh_pass.rst`): the tile's sign-off,
-scan shift of both levels, SLVT share, clock insertion and skew, flat
-timing in both modes at SS and FF, the four-state simulation and the
-hand-off read-back all passed. Its top sign-off step failed only on the
-`slack` row left in `signoff/pending` after the miss it covered was
-closed (every timing item passed); the row was removed before the release
-run. That run started from a full build folder, so the `make signoff` run
-from an empty build folder that closure asks for has not been made: the
-whole chain takes about 7 hours on this machine. The RTL was frozen at
+The same databases went through `make signoff` as one command twice. In
+the seventh pass (`runs/seventh_pass.rst`) every step passed but the
+top's sign-off, which failed only on a stale `slack` row in
+`signoff/pending`, removed before the release run. In the eighth pass
+(`runs/eighth_pass.rst`, `make signoff SIGNOFF_JOBS=14` at `eec519d`,
+with the steps in side-by-side phases) every step passed: `SIGNOFF PASS
+epc_tile`, `SIGNOFF PASS leveret_epc`, scan shift of both levels, SLVT
+share, clock insertion and skew, flat timing in both modes at SS and FF,
+the four-state simulation and the hand-off read-back. Both runs started
+from a full build folder, so the `make signoff` run from an empty build
+folder that closure asks for has not been made: with this pass's changes
+the whole chain takes about 5 hours 40 minutes on this machine (about 7
+before). The RTL was frozen at
 `f765fb8`; the changes after it are listed in `doc/specification.rst`
 (RTL freeze).
 
@@ -70,10 +73,15 @@ Open:
 
 - A `make signoff` run as one command from an empty build folder has not
   been made. The release databases were built stage by stage over two
-  sessions (`runs/sixth_pass.rst`, `runs/seventh_pass.rst`), and the one
-  `make signoff` command of the seventh pass found them built. Its top
-  sign-off step failed on a stale pending row, removed before the release
-  run, which passed.
+  sessions (`runs/sixth_pass.rst`, `runs/seventh_pass.rst`). `make
+  signoff` now runs its steps in phases side by side and the tile's route
+  on 14 threads, with results byte for byte the same, which brings the
+  chain from about 7 hours to about 5 hours 40 minutes
+  (`runs/eighth_pass.rst`); that is still longer than a working session
+  leaves. Two trials to shorten the top's ECOs were not kept: the first
+  ECO routed net by net stopped on a pin-access error with 1,730 markers,
+  and one ECO with the second's margins left two pins over the slew limit
+  (361.3 and 354.7 ps against 320).
 - Thin margins, met: flat hold at FF in `func` is +0.1 ps inside two tiles
   (`u_tile0`, `u_tile6`; +2.9 ps in the tile alone), and the top's hold at
   FF is +9.1 ps. The first and second ECOs each route the whole design
@@ -123,7 +131,7 @@ Test command: `bash scripts/ci.sh`
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/` |
 | `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
 | `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-hold`, `top-eco-vt`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks and the hand-off |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks and the hand-off, in phases whose lanes run side by side (`scripts/signoff_steps.sh`); `SIGNOFF_JOBS` sets the sign-off runs' jobs, `SIGNOFF_RECORD=--record` records their figures |
 | `make handoff`, `check-handoff`, `check-handoff-bad`, `handoff-latency`, `pin-table` | hand-off views with a manifest, their read-back check and its bad input, the stream registers' clock latency, the pin table |
 | `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
