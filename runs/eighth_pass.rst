@@ -141,6 +141,17 @@ misses from 114 pins to 2, not to none, so the trial is not kept: on main
 the second ECO stays. The two pins would need a mend that changes a cell's
 outline, routed net by net as the hold ECO routes its buffers.
 
+The trial's top then went through the last phase of ``make signoff`` (the
+step runner with that phase alone, ``SIGNOFF_JOBS=14``): every own check
+passed (scan shift, SLVT share 3.34%, clock insertion and skew, flat timing
+with func SS setup +5.5 ps and func FF hold +0.1 ps, four-state, hand-off
+read-back), and the top's sign-off run failed in 73 minutes: ``electrical``
+on the two slew pins (0.3613 and 0.3547 ns at SS, 0.3212 ns at TT);
+``power``, ``ir`` and ``levels`` could not run, since that build folder
+held no tile sign-off report (the tile's sign-off was not run there), and
+``record`` on the power figure that this left unmeasured. The routing,
+DRC, LVS and timing items passed.
+
 The chain that main builds now
 ------------------------------
 
