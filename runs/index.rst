@@ -75,5 +75,8 @@ tile route on 14 threads              1be6b52 final        +2.2   0          +2.
 make signoff in phases, release 1.1   eec519d sign-off     +29.8  0          +9.1            0            eighth_pass
 top first ECO net by net, stopped     ef8e5ea route                                                       eighth_pass
 top one ECO, wide margins, trial      bff3c5f final        +7.4   0          +8.7   0        0      9,238 eighth_pass
+tile, make signoff from empty folder  38b4285 final        +2.2   0          +2.9   0        0      7,079 ninth_pass
+top, make signoff from empty folder   38b4285 final        +9.2   0          +8.3   0        0      9,226 ninth_pass
+make signoff from empty folder        38b4285 sign-off     +9.2   0          +8.3            0      8,643 ninth_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
 

@@ -8,32 +8,22 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-Both levels are signed off on the databases of release 1.1
-(`runs/seventh_pass.rst`, `runs/release_1.1.rst`):
-`SIGNOFF PASS epc_tile` and `SIGNOFF PASS leveret_epc`, each in a
-`signoff run --release`, with `signoff/pending` empty. The tile is the one
-built from an empty build folder with the files of `58b173c` (the sixth
-build). The top is the sixth build up to its second ECO (flow of
-`4811c8c`), followed by the hold ECO of `2557d79`, which put six buffers
-ahead of the four hold endpoints that the second ECO's route left under
-8 ps and routed only their ten nets; every later stage ran again on it.
-The figures below come from those runs unless a row names another record.
+Both levels are signed off from one `make signoff` run, as one command, on
+a clean checkout of `38b4285` with an empty build folder
+(`runs/ninth_pass.rst`): `SIGNOFF PASS epc_tile`, `SIGNOFF PASS
+leveret_epc`, and every own check passes (scan shift, SLVT share, clock
+insertion and skew, flat timing in both modes at SS and FF, the four-state
+simulation, the hand-off views and their read-back), with
+`signoff/pending` empty. The run took 5 hours 32 minutes. The figures
+below come from that run unless a row names another record;
+`runs/signoff.csv`, the routed picture and `runs/leveret_epc_route.txt`
+are its own. Its tile is byte for byte the tile of release 1.1; its top
+differs from release 1.1's from the clock stage on (see Open).
 
-The same databases went through `make signoff` as one command twice. In
-the seventh pass (`runs/seventh_pass.rst`) every step passed but the
-top's sign-off, which failed only on a stale `slack` row in
-`signoff/pending`, removed before the release run. In the eighth pass
-(`runs/eighth_pass.rst`, `make signoff SIGNOFF_JOBS=14` at `eec519d`,
-with the steps in side-by-side phases) every step passed: `SIGNOFF PASS
-epc_tile`, `SIGNOFF PASS leveret_epc`, scan shift of both levels, SLVT
-share, clock insertion and skew, flat timing in both modes at SS and FF,
-the four-state simulation and the hand-off read-back. Both runs started
-from a full build folder, so the `make signoff` run from an empty build
-folder that closure asks for has not been made: with this pass's changes
-the whole chain takes about 5 hours 40 minutes on this machine (about 7
-before). The RTL was frozen at
-`f765fb8`; the changes after it are listed in `doc/specification.rst`
-(RTL freeze).
+Release 1.1 (`runs/seventh_pass.rst`, `runs/release_1.1.rst`) is signed off
+on its own databases, built stage by stage: `SIGNOFF PASS` for both levels
+in a `signoff run --release`. The RTL was frozen at `f765fb8`; the changes
+after it are listed in `doc/specification.rst` (RTL freeze).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -47,14 +37,14 @@ before). The RTL was frozen at
 | top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `sixth_pass`, `seventh_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | setup +29.8 ps at SS, hold +9.1 ps at FF, sign-off's slack item | `seventh_pass` |
+| top routed setup and hold, sign-off | met | setup +9.2 ps at SS, hold +8.3 ps at FF, sign-off's slack item (release 1.1: +29.8, +9.1) | `ninth_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 559.9 ps at SS with 5% derate, 351.4 ps at FF, routed (`make check-clock`) | `seventh_pass` |
-| clock skew, flat | at most 100 ps | 73.0 ps at SS, 58.3 ps at FF, routed | `seventh_pass` |
-| SLVT share per level | at most 35% | tile 1.80%, top 3.35%, routed (`make check-slvt`) | `seventh_pass` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `seventh_pass` |
-| DRC and LVS | clean | both pass at both levels, sign-off | `seventh_pass` |
-| setup and hold, every mode, flat | met | func SS setup +13.1 ps (bank-to-tile crossing +35.9 ps); hold +0.1 ps at FF in func (inside the tiles), +7.6 ps in shift, +18.0 ps at SS | `seventh_pass` |
+| clock insertion, flat | at most 595 ps | 563.0 ps at SS with 5% derate, 353.5 ps at FF, routed (`make check-clock`) | `ninth_pass` |
+| clock skew, flat | at most 100 ps | 73.0 ps at SS, 57.8 ps at FF, routed | `ninth_pass` |
+| SLVT share per level | at most 35% | tile 1.80%, top 3.37%, routed (`make check-slvt`) | `seventh_pass`, `ninth_pass` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `ninth_pass` |
+| DRC and LVS | clean | both pass at both levels, sign-off | `ninth_pass` |
+| setup and hold, every mode, flat | met | func SS setup +8.2 ps (bank-to-tile crossing +26.5 ps); hold +0.1 ps at FF in func (inside the tiles), +7.6 ps in shift at FF, +15.1 ps at SS | `ninth_pass` |
 
 ## What is closed and what is open
 
@@ -65,26 +55,25 @@ checked against the model), coverage (100%) and mutants at both levels (the
 two top survivors argued in `doc/design_review.rst`), the four-state reset
 simulation, the scan shift simulation of both levels' chains on the routed
 netlists, the SLVT share, the crossings list, the review cases S1 to S4,
-sign-off and release runs of both levels, the flat clock insertion and
+sign-off and release runs of both levels, the one-command `make signoff`
+run from an empty build folder (`runs/ninth_pass.rst`), the flat clock insertion and
 skew, flat setup and hold in both modes, and the hand-off views with their
 read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
-- A `make signoff` run as one command from an empty build folder has not
-  been made. The release databases were built stage by stage over two
-  sessions (`runs/sixth_pass.rst`, `runs/seventh_pass.rst`). `make
-  signoff` now runs its steps in phases side by side and the tile's route
-  on 14 threads, with results byte for byte the same, which brings the
-  chain from about 7 hours to about 5 hours 40 minutes
-  (`runs/eighth_pass.rst`); that is still longer than a working session
-  leaves. Two trials to shorten the top's ECOs were not kept: the first
-  ECO routed net by net stopped on a pin-access error with 1,730 markers,
-  and one ECO with the second's margins left two pins over the slew limit
-  (361.3 and 354.7 ps against 320).
+- The top's clock stage does not repeat from run to run. It numbers the
+  hold buffers ahead of each SRAM's input registers in the order of
+  `lsort -unique` on their database handles (`top_input_registers` in
+  `flow/lib/top_clock.tcl`), and a handle's text is a memory address. The
+  ninth pass's `3_cts.odb` has the same cells on the same places as
+  release 1.1's under other names, and every later stage differs: setup
+  at sign-off +9.2 ps against +29.8 ps. Sorting by instance name would
+  make the stage repeat; it changes every later stage, so it waits for a
+  whole run of its own and is not on main.
 - Thin margins, met: flat hold at FF in `func` is +0.1 ps inside two tiles
-  (`u_tile0`, `u_tile6`; +2.9 ps in the tile alone), and the top's hold at
-  FF is +9.1 ps. The first and second ECOs each route the whole design
+  (`u_tile0`, `u_tile6`; +2.9 ps in the tile alone), the top's hold at
+  FF is +8.3 ps and its setup at SS +9.2 ps. The first and second ECOs each route the whole design
   again, which has moved hold by up to 25 ps a route; a rebuild can move
   these figures.
 - The top is 2.9 times its cell estimate and the tile 1.7 times
