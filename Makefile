@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+THREADS := 6
 export THREADS
 
 YOSYS := yosys -q

@@ -293,7 +293,9 @@ proc top_detach_sram_clocks {} {
   return $srams
 }
 
-# Registers that drive an instance's inputs, through buffers and inverters
+# Registers that drive an instance's inputs, through buffers and inverters, in the order of their
+# names. A database handle's text is a memory address, which differs from run to run, so an order
+# by handles numbered the SRAM hold buffers differently in each run (runs/ninth_pass.rst).
 proc top_input_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -305,14 +307,14 @@ proc top_input_registers {inst} {
       set source [$driver getInst]
       set master [$source getMaster]
       if {[$master isSequential]} {
-        lappend registers $source
+        dict set registers [$source getName] $source
         break
       }
       if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
       set net [[$source findITerm A] getNet]
     }
   }
-  return [lsort -unique $registers]
+  return [lmap name [lsort [dict keys $registers]] {dict get $registers $name}]
 }
 
 # Worst hold slack on an SRAM's inputs, in ps
