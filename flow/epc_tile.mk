@@ -24,6 +24,7 @@ $(TILE)/synth.v: $(TILE)/synth.inputs.md5
 	@mkdir -p $(TILE)/logs
 	LEVEL=epc_tile PERIOD_PS=$(TILE_PERIOD_PS) SYNTH_FILES="$(TILE_RTL)" \
 	  $(YOSYS) -l $(TILE)/logs/synth.log -c flow/synth.tcl
+	mv $@.part $@
 
 # Floorplan, scan flops and power grid
 $(TILE)/1_floorplan.inputs.md5: $(TILE)/synth.v $(TILE_SETUP) flow/scan.tcl flow/epc_tile/floorplan.tcl flow/epc_tile/pdn.tcl
@@ -61,8 +62,8 @@ tile-finish: $(TILE)/final.gds
 $(TILE)/final.inputs.md5: $(TILE)/4_route.odb $(TILE_SETUP) flow/epc_tile/finish.tcl
 
 $(TILE)/final.odb: $(TILE)/final.inputs.md5
-	$(call TILE_RUN,finish)
 	git describe --always --dirty > $(TILE)/final.commit
+	$(call TILE_RUN,finish)
 
 $(TILE)/final.gds: $(TILE)/final.odb flow/lib/def2gds.py
 	$(PYTHON_EXE) flow/lib/def2gds.py epc_tile $(TILE)/final.def $@

@@ -115,4 +115,5 @@ foreach lib [kit_liberty SS {LVT RVT SLVT}] {
 }
 tee -o $out_dir/synth_stat.txt stat {*}$stat_args
 
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+# The make rule gives the netlist its name once it is whole
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v.part

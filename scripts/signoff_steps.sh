@@ -33,6 +33,15 @@ if [[ " -${MAKEFLAGS:-}" =~ \ -[a-zA-Z]*n ]]; then
   dry=1
   summary=$logs/dry_run_summary.txt
 fi
+# A run that follows a stopped or earlier one keeps that run's summary and logs: the summary
+# goes to the end of SUMMARY's history file, the logs to LOGS/earlier
+if [ $dry = 0 ] && [ -e "$summary" ]; then
+  { echo "== earlier run, summary as it was left by $(date -u -r "$summary" '+%Y-%m-%d %H:%M:%S UTC')"
+    cat "$summary"; } >> "${summary%.txt}.history.txt"
+  rm -rf "$logs/earlier"
+  mkdir -p "$logs/earlier"
+  find "$logs" -maxdepth 1 -type f -exec mv {} "$logs/earlier/" \;
+fi
 rm -f "$summary" "$logs"/*.status "$logs/broken"
 
 # One step, at a lower priority if the second argument is 1: its verdict line in the summary and

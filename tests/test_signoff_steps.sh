@@ -2,7 +2,8 @@
 # Test of make signoff's step runner (scripts/signoff_steps.sh) with a stand-in for make: every
 # step passes; a failed build step stops the later build and sign-off steps and no check; a
 # sign-off run that ends without SIGNOFF PASS counts as a miss; a lane written with '~' runs at a
-# lower priority. Each case checks the exit status, the summary lines and the steps that ran.
+# lower priority; a second run in the same folders keeps the first one's summary and logs.
+# Each case checks the exit status, the summary lines and the steps that ran.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
@@ -74,8 +75,21 @@ ran check_fails "$all"
 expect check_fails '^check-scan +FAIL '
 expect check_fails '^check-flat +PASS '
 
+# A second run in the same folders, as after a stop, keeps the first run's summary and logs
+FAIL_STEP= SIGNOFF_VERDICT=PASS run check_fails 0
+ran check_fails "$all"
+expect check_fails '^check-scan +PASS '
+if ! grep -Eq '^check-scan +FAIL ' "$work/check_fails/summary.history.txt" 2>/dev/null; then
+  echo "FAIL rerun: the first run's summary is not in the history file"
+  failed=1
+fi
+if ! grep -q 'stand-in failure' "$work/check_fails/logs/earlier/check-scan.log" 2>/dev/null; then
+  echo "FAIL rerun: the first run's check-scan log is not kept"
+  failed=1
+fi
+
 if [ $failed = 0 ]; then
-  echo "test_signoff_steps: PASS 4 cases"
+  echo "test_signoff_steps: PASS 5 cases"
 else
   echo "test_signoff_steps: FAIL"
 fi

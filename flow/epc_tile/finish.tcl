@@ -16,8 +16,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Database, DEF and netlist are written before extraction, which drops the router's patches
-flow_save $level final
+# Database, DEF and netlist are written before extraction, which drops the router's patches.
+# The database takes its name last, so that a stopped run leaves no final database behind.
+write_db build/$level/final.odb.part
 write_def build/$level/final.def
 write_verilog build/$level/final.v
 
@@ -35,3 +36,5 @@ flow_report $level final
 flow_clock_report $level final
 report_checks -path_delay max -group_path_count 5 -format end > build/$level/reports/final.paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> build/$level/reports/final.paths.rpt
+
+file rename -force build/$level/final.odb.part build/$level/final.odb

@@ -1,5 +1,6 @@
 """epc_tile view with its input setup and hold arcs as slew tables, from view_tables.tcl."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -106,7 +107,10 @@ if missing:
 if re.search(r"_rising;\s*(rise|fall)_constraint\(scalar\)", "".join(result)):
     fail("a setup or hold arc in an unexpected form is still scalar")
 
-with open(options.output, "w") as output:
+# Written under another name first, so that a stopped run leaves no view behind
+partial = options.output + ".part"
+with open(partial, "w") as output:
     output.write("".join(result))
+os.replace(partial, options.output)
 print(f"view_tables: {len(replaced)} arcs of {len(ports)} inputs as tables, max_transition on {inputs} inputs, "
       f"in {options.output}")

@@ -24,8 +24,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Database, DEF and netlist are written before extraction, which drops the router's patches
-flow_save $level final
+# Database, DEF and netlist are written before extraction, which drops the router's patches.
+# The database takes its name last, so that a stopped run leaves no final database behind.
+write_db build/$level/final.odb.part
 write_def build/$level/final.def
 write_verilog build/$level/final.v
 
@@ -45,3 +46,5 @@ flow_clock_report $level final
 top_clock_report $reports/final.insertion.rpt {} [lindex [top_tile_latency $tile_views 595] 0]
 report_checks -path_delay max -group_path_count 10 -format end > $reports/final.paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $reports/final.paths.rpt
+
+file rename -force build/$level/final.odb.part build/$level/final.odb

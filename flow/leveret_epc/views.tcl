@@ -14,8 +14,10 @@ flow_set_rc
 set_propagated_clock [all_clocks]
 read_spef build/$level/final_$role.spef
 
+# The Liberty view is the make target, so it is written last and takes its name once it is whole
 file mkdir build/$level/views
-write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
 }
+write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.lib.part
+file rename -force build/$level/views/${level}_$role.lib.part build/$level/views/${level}_$role.lib

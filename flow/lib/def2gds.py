@@ -59,5 +59,11 @@ if empty:
 output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(args.design).copy_tree(top)
-output.write(args.gds_file)
+# Written under another name first and without time stamps, so that a stopped run leaves no
+# GDS behind and a rebuild gives the same bytes
+partial = os.path.splitext(args.gds_file)[0] + ".part.gds"
+options = db.SaveLayoutOptions()
+options.write_timestamps = False
+output.write(partial, options)
+os.replace(partial, args.gds_file)
 print(f"def2gds: wrote {args.gds_file}")

@@ -144,8 +144,10 @@ proc flow_clock_report {level stage} {
   }
 }
 
+# A stage's database takes its name only once it is whole, so that a stopped run leaves none
 proc flow_save {level stage} {
-  write_db build/$level/$stage.odb
+  write_db build/$level/$stage.odb.part
+  file rename -force build/$level/$stage.odb.part build/$level/$stage.odb
 }
 
 # Standard cell area and its share of the core, taps included and fill left out
