@@ -63,7 +63,7 @@ output.create_cell(args.design).copy_tree(top)
 # GDS behind and a rebuild gives the same bytes
 partial = os.path.splitext(args.gds_file)[0] + ".part.gds"
 options = db.SaveLayoutOptions()
-options.write_timestamps = False
+options.gds2_write_timestamps = False
 output.write(partial, options)
 os.replace(partial, args.gds_file)
 print(f"def2gds: wrote {args.gds_file}")
