@@ -1,5 +1,5 @@
-# leveret_epc ECO on the routed database: timing repair on extracted parasitics, then a route of
-# the whole design again
+# leveret_epc first ECO: timing repair on the route's extracted parasitics, and a route of the
+# changed nets alone
 source flow/leveret_epc/setup.tcl
 source flow/lib/top_eco.tcl
 
@@ -7,19 +7,18 @@ set ::clock_tree_built 1
 top_open 4_route
 set_propagated_clock [all_clocks]
 
-# Clock nets are routed on M6 and M7, as at global route (flow/leveret_epc/groute.tcl).
+# Clock nets are routed on M6 and M7, as at global route (flow/leveret_epc/groute.tcl)
 set_routing_layers -signal $::min_layer-$::top_layer -clock M6-$::top_layer
 set reports build/$level/reports
 
-eco_extract build/$level/5_eco.before.spef
-flow_report $level 5_eco.before
+eco_read_spef build/$level/5_eco.before.spef
 set before [eco_masters]
+set connections [eco_snapshot]
 
-# Repair in both modes on the extracted parasitics: slew and capacitance first (the first
-# routed top left 184 pins over the 0.32 ns slew limit at SS), with a margin, then timing.
-# On the routed database an incremental global route ends with congestion, which stops the
-# run (GRT-0116) unless allowed. It is allowed: the detailed router routes the whole design
-# again below, and the markers it leaves go to sign-off's routing check.
+# Repair in both modes: slew and capacitance first (the first routed top left 184 pins over
+# the 0.32 ns slew limit at SS), with a margin, then timing. On the routed database an
+# incremental global route ends with congestion, which stops the run (GRT-0116) unless
+# allowed. It is allowed: the markers that the route leaves go to sign-off's routing check.
 global_route -start_incremental
 eco_repair_design 15 10
 flow_repair_timing $sdc $shift_sdc $route_setup_margin $hold_margin 0 $max_utilization
@@ -40,12 +39,10 @@ global_connect
 global_route -end_incremental -allow_congestion
 flow_report $level 5_eco.repaired
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco.drv.rpt
+puts "eco: [llength [eco_changed $before]] new or resized cells"
 
-set changed [eco_changed $before]
-puts "eco: [llength $changed] new or resized cells"
-
-# A repair that changed nothing leaves the routing as it was
-if {[llength $changed]} {
-  puts "eco route: [eco_reroute $reports/5_eco_drc.rpt] markers"
+set nets [eco_changed_nets $connections]
+if {[llength $nets]} {
+  puts "eco route: [eco_route_nets $nets $reports/5_eco_drc.rpt] markers"
 }
 flow_save $level 5_eco

@@ -14,6 +14,7 @@ set reports build/$level/reports
 set buffer_cell BUFx2_ASAP7_75t_R
 
 set before [eco_masters]
+set connections [eco_snapshot]
 global_route -start_incremental
 set channel [open build/$level/6_hold.pins.tsv r]
 set index 0
@@ -32,10 +33,8 @@ if {$index} {
   eco_legalize $before
   global_connect
   global_route -end_incremental -allow_congestion
-  set changed [eco_changed $before]
-  puts "eco hold: [llength $changed] new cells, [eco_destroy_changed_wires $changed] nets to route"
-  detailed_route -output_drc $reports/6_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
-  puts "eco hold route: [detailed_route_num_drvs] markers"
+  puts "eco hold: [llength [eco_changed $before]] new cells"
+  puts "eco hold route: [eco_route_nets [eco_changed_nets $connections] $reports/6_hold_drc.rpt] markers"
 } else {
   global_route -end_incremental -allow_congestion
 }

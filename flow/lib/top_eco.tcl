@@ -1,4 +1,4 @@
-# ECO procs of the top: extracted parasitics, changed cells, locked legalization and reroute
+# ECO procs of the top: extracted parasitics, changed cells and nets, locked legalization and route
 
 # Extracted parasitics, the same rules at every corner. extract_parasitics alone annotates no
 # corner of the timer: the first ECO repaired on pin loads without wires (+42.4 ps of setup at
@@ -7,15 +7,28 @@
 # trunk buffers drive nets of their own names) reads in SPEF as a pin of that instance, so such
 # nets are renamed first, as in the finish stage.
 proc eco_extract {spef} {
+  eco_rename_nets
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach role $::flow_roles {
+    read_spef -corner $role $spef
+  }
+}
+
+proc eco_rename_nets {} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
       $net rename "[$net getName]_net"
     }
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+}
+
+# The extraction session's SPEF, read in a session that repairs and routes. Extraction drops
+# the detailed router's patches, so a session that routes must never extract.
+proc eco_read_spef {spef} {
+  eco_rename_nets
   foreach role $::flow_roles {
     read_spef -corner $role $spef
   }
@@ -68,16 +81,81 @@ proc eco_repair_design {slew_margin cap_margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Every net's wires are destroyed and the detailed router routes the whole design again from
-# its guides, which the incremental global route has brought up to date. Routing only the
-# changed nets on the routed database went from 21,198 markers at 10% of the router's first
-# pass to 1,705,551 at 40%, and was stopped (runs/top_route.rst).
-proc eco_reroute {report} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Each instance's master, place and net on every pin, to find what a repair changed
+proc eco_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] $pins]
+  }
+  return $snapshot
+}
+
+# Nets to route again after a repair: every net on an instance that is new, resized or moved,
+# or that a removed instance was on, and both nets of a pin that was connected otherwise
+proc eco_changed_nets {before} {
+  set block [ord::get_db_block]
+  set after [eco_snapshot]
+  set names {}
+  dict for {name entry} $after {
+    if {![dict exists $before $name]} {
+      set old {}
+    } else {
+      set old [dict get $before $name]
+      if {$old eq $entry} continue
+    }
+    if {[lrange $old 0 2] eq [lrange $entry 0 2]} {
+      set pins [dict merge [lindex $old 3] [lindex $entry 3]]
+      foreach pin [dict keys $pins] {
+        set old_net [expr {[dict exists [lindex $old 3] $pin] ? [dict get [lindex $old 3] $pin] : ""}]
+        set new_net [expr {[dict exists [lindex $entry 3] $pin] ? [dict get [lindex $entry 3] $pin] : ""}]
+        if {$old_net ne $new_net} {
+          dict set names $old_net 1
+          dict set names $new_net 1
+        }
+      }
+      continue
+    }
+    foreach {pin net} [concat [lindex $old 3] [lindex $entry 3]] {
+      dict set names $net 1
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $entry 3] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort [dict keys $names]] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Routes only the nets that a repair changed, on a routed database that no extraction has
+# touched in this session. Their wires are destroyed and the router takes their guides from the
+# incremental global route; every other wire stays as it was, with the router's patches.
+# Returns the number of markers left.
+proc eco_route_nets {nets report} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "eco route: [llength $nets] nets to route"
   detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
   return [detailed_route_num_drvs]
 }

@@ -1,4 +1,4 @@
-# Hold ECO procs of the top: endpoints under a hold target, and the wires of changed nets.
+# Hold ECO procs of the top: endpoints under a hold target and their setup slack.
 # Kept apart from top_eco.tcl, whose content the earlier ECO stages count among their inputs.
 
 # Hold endpoints under target at any corner of the session, in each mode of the list (pairs of
@@ -39,26 +39,4 @@ proc eco_setup_slack {modes key} {
     }
   }
   return $worst
-}
-
-# Routes only the nets of the new and resized cells, on a routed database that no extraction has
-# touched in this session: extraction drops the router's patches, and the two earlier trials of
-# such a route, each after an extraction in its own session, went from about 21,000 markers at
-# 10% of the router's first pass to 1.7 million (runs/top_route.rst, runs/fourth_pass.rst).
-# Returns the number of nets whose wires were destroyed.
-proc eco_destroy_changed_wires {changed} {
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
-    }
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [dict size $nets]
 }
