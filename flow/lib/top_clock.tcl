@@ -137,9 +137,8 @@ proc top_path_point {points distance} {
 
 # Own tree for the tile clock pins. A chain of buffers runs from the root along the spine's
 # centre line to each side, with a stop at every column of tiles, and each stop feeds a tap
-# buffer beside each of its two tile pins. The taps are balanced afterwards by
-# top_pad_pins. Returns the tile pins, and leaves the stops in ::top_clock_stops as their
-# x and net.
+# buffer at each of its two tile pins. The taps are balanced afterwards by top_pad_pins.
+# Returns the tile pins, and leaves the stops in ::top_clock_stops as their x and net.
 proc top_tile_clock_chains {root_net centre_y chain_master tap_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -169,12 +168,13 @@ proc top_tile_clock_chains {root_net centre_y chain_master tap_master} {
       set net [top_insert_driver $net clk_tile_${side}_[llength $iterms]_[expr {$x / $dbu}] $chain_master \
         $x [expr {round($centre_y * $dbu)}]]
       lappend ::top_clock_stops $x $net
-      # The taps stand at the stop, so that the stop drives only their inputs and the next stop
-      set offset [expr {-$dbu}]
+      # The taps stand at their pins, so that the wire from the spine lies on the clock path
+      # that a tile's launch and capture share. With the taps at the stop, the end tiles took
+      # their clock through 47 to 54 um of M3 after that shared path, whose early and late
+      # derates cost 2.8 ps of hold at FF inside them.
       foreach iterm $iterms {
-        set tap [top_insert_driver $net "clk_tap_[[$iterm getInst] getName]" $tap_master [expr {$x + $offset}] \
-          [expr {round($centre_y * $dbu)}]]
-        set offset [expr {-$offset}]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set tap [top_insert_driver $net "clk_tap_[[$iterm getInst] getName]" $tap_master $pin_x $pin_y]
         $iterm disconnect
         $iterm connect $tap
       }
