@@ -1,4 +1,5 @@
-# Hand-off views read back, or the top's stream ports timed flat (run by scripts/handoff_check.py)
+# Hand-off views read back, the top's stream ports timed flat, or port slacks under one SDC
+# (run by scripts/handoff_check.py)
 set part $::env(PART)
 set folder $::env(HANDOFF_DIR)
 source flow/lib/kit.tcl
@@ -58,7 +59,117 @@ if {$part eq "views"} {
   exit 0
 }
 
-# Flat top at SS: top and tile netlists, SPEF per copy, the handed-off func SDC
+# Worst setup and hold slack of every port of one level at one corner, under one SDC, with the
+# tiles of the top as their Liberty views. The flow's SDC is read in OpenROAD with the abstracts,
+# because its mean clock arrival leaves out the macros, and only OpenROAD tells them apart.
+if {$part eq "sdc"} {
+  set level $::env(LEVEL)
+  set corner $::env(CORNER)
+  set sdc $::env(SDC)
+  set tile_folder $::env(TILE_DIR)
+  set tool [expr {[info commands ::ord::get_db] ne "" ? "openroad" : "sta"}]
+
+  # Netlist, Liberty and abstracts
+  if {$tool eq "openroad"} {
+    read_lef $::kit_tech_lef
+    foreach lef $::kit_cell_lefs {
+      read_lef $lef
+    }
+    if {$level eq "leveret_epc"} {
+      read_lef $::kit_dir/lef/fakeram_256x64.lef
+      read_lef $tile_folder/epc_tile.lef
+    }
+  }
+  source scripts/handoff_liberty.tcl
+  set libs [handoff_liberty $::kit_corner($corner)]
+  if {$level eq "leveret_epc"} {
+    lappend libs $::kit_dir/lib/NLDM/fakeram_256x64.lib $tile_folder/epc_tile_$corner.lib
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_verilog $folder/$level.v
+  sta::redirect_string_begin
+  set failed [catch {link_design $level} linked]
+  set output [sta::redirect_string_end]
+  if {$failed || $linked eq "0"} {
+    puts $output
+    puts "sdc: $level does not link"
+    exit 1
+  }
+  foreach {line module} [regexp -all -inline -line {module (\S+) not found} $output] {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $module]} {
+      puts "sdc: no timing model for $module"
+      exit 1
+    }
+  }
+
+  # Parasitics
+  sta::redirect_string_begin
+  set failed [catch {read_spef $folder/${level}_$corner.spef} read]
+  set output [sta::redirect_string_end]
+  if {$failed || !$read || [regexp -line {^\[?(Warning|WARNING).* not found} $output]} {
+    puts $output
+    puts "sdc: $folder/${level}_$corner.spef not read"
+    exit 1
+  }
+
+  # Constraints, with clocks propagated and the checks that sign-off adds. Any warning while the
+  # file is read stops the check, so that a line the reader skips is not taken as read.
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set output [sta::redirect_string_end]
+  if {$failed || [regexp -line {^\[?(Warning|WARNING|Error|ERROR)} $output]} {
+    puts $output
+    puts "sdc: $sdc not read: $message"
+    exit 1
+  }
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  puts "sdc: $tool read $sdc"
+
+  # A port without a figure says whether it is a clock source or held constant by case analysis
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach {check side} {setup max hold min} {
+      set slack none
+      foreach end [find_timing_paths $option $port -path_delay $side] {
+        set value [sta::time_sta_ui [$end slack]]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [format %.4f $slack]
+        set reason timed
+      } elseif {$name in $clock_ports} {
+        set reason clock
+      } elseif {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        set reason constant
+      } else {
+        set reason untimed
+      }
+      puts "slack $name $check $slack $reason"
+    }
+  }
+  puts "sdc: done"
+  exit 0
+}
+
+# Flat top at SS: top and tile netlists, SPEF per copy, the handed-off func SDC of SS
 set tile_folder $::env(TILE_DIR)
 set sram_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 foreach lib [concat [kit_liberty SS] [list $sram_lib]] {
@@ -107,11 +218,11 @@ if {!$read || $lost} {
 set ::views_undriven_clock 1
 set ::clock_tree_built 1
 sta::redirect_string_begin
-set failed [catch {read_sdc $folder/leveret_epc.func.sdc} message]
+set failed [catch {read_sdc $folder/leveret_epc_slow.func.sdc} message]
 set output [sta::redirect_string_end]
 if {$failed || [regexp -line {^\[?(Warning|WARNING)[^\n]*not found} $output]} {
   puts $output
-  puts "flat: $folder/leveret_epc.func.sdc not read: $message"
+  puts "flat: $folder/leveret_epc_slow.func.sdc not read: $message"
   exit 1
 }
 set_propagated_clock [all_clocks]

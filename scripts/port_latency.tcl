@@ -14,10 +14,11 @@ read_verilog $folder/leveret_epc/leveret_epc.v
 link_design leveret_epc
 read_spef $folder/leveret_epc/leveret_epc_$corner.spef
 
-# Latencies count from the edge at the clk pin, which is undriven as in the views
+# Latencies count from the edge at the clk pin, which is undriven as in the views. The flow's own
+# SDC is read, because the register that its budgets count from is asked of it below.
 set ::views_undriven_clock 1
 set ::clock_tree_built 1
-read_sdc $folder/leveret_epc/leveret_epc.func.sdc
+read_sdc constraints/leveret_epc.func.sdc
 set_propagated_clock [all_clocks]
 
 # The register that the port budgets count from
