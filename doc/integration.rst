@@ -51,9 +51,11 @@ it after the builds and the checks, followed by ``make check-handoff``.
      - parasitics (the kit has one set of RC rules, so the three extractions
        are the same)
      - finish
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the level's own constraints in each mode
-     - constraints
+   * - ``LEVEL_slow.func.sdc``, ``LEVEL_slow.shift.sdc``, and the same for
+       ``typical`` and ``fast``
+     - constraints of each mode at one corner, generated from the level's
+       own (see `Constraints`_)
+     - sdc
 
 ``build/handoff/manifest.csv`` lists every file with its source, stage,
 commit and SHA-256. The commit is read from ``build/LEVEL/final.commit``,
@@ -61,10 +63,13 @@ which the finish stage writes. In release 1.1 it reads ``58b173c`` for
 the tile and ``v1.0-dirty`` for the top. The suffix marks uncommitted
 changes in the work tree: the top's finish ran on the files of the hold
 ECO before ``2557d79`` committed them unchanged (``runs/seventh_pass.rst``).
-Before the manifest is written, ``make handoff`` checks that each SDC is the
-one that the finish stage read and that the views were written from the
-present final database, as the stage stamps record them. These checks
-passed for both levels in the seventh pass. The GDS handed over at each
+Before the manifest is written, ``make handoff`` checks that each SDC under
+``constraints/`` is the one that the finish stage read and that the views
+were written from the present final database, as the stage stamps record
+them. It also checks that each hand-off SDC was generated from both of these,
+whose checksums its second line records. The first two checks passed for
+both levels in the seventh pass, and all three on the ninth pass's databases
+(``38b4285``). The GDS handed over at each
 level is the one that its whole sign-off run read.
 
 ``make check-handoff`` reads the handed-off views back and fails on any
@@ -77,15 +82,148 @@ mismatch:
   ports of the level's netlist;
 * at SS, every arc of the top's stream ports (``in_*`` and ``out_*``) lies
   within 5 ps of the flat top's timing at that port, with the twelve tiles
-  as netlists with their own SPEF.
+  as netlists with their own SPEF;
+* in each mode and at each corner, every port of each level has the same
+  worst setup and hold slack, within 1 ps, under its hand-off SDC read in
+  OpenSTA as under the level's own SDC read in OpenROAD, both on the
+  handed-off netlist, SPEF and Liberty, with the top's tiles as their views.
+  A port that has a figure under one SDC only fails the check, and so does
+  one without a figure under either, unless it is a clock pin or held
+  constant by case analysis, or the SDC cuts its hold with a false path from
+  the port (``rst_n`` and ``ring_rst_n``).
 
 In the seventh pass it passed: 396 arcs of 132 ports compared, none more
 than 0.1 ps from the flat figure. The sixth and fifth builds and the build
 of dd70f25 gave the same count and the same worst difference.
 The check compares no arc at TT or FF with flat timing, and it does not read
-the GDS or the SPEF at TT and FF back.
+the GDS back.
+
+On the ninth pass's databases (``38b4285``) the check passed with the same
+arc figures. Under the twelve hand-off SDCs it compared 3,792 port slacks
+(306 in each tile file and 326 in each top file), and none lay more than
+0.001 ps from the figure under the level's own SDC. The comparison takes
+about 20 of the check's 34 minutes. The level's own SDC is read in OpenROAD
+with the abstracts, because the sign-off helper leaves the macros out of the
+mean arrival and can tell them apart only there. In OpenSTA alone it counts
+the clock pins of the tiles and SRAMs too and picks another register, 0.3 ps
+away at SS on the ninth pass's top.
+
 ``make check-handoff-bad`` runs the same check on a copy whose SS Liberty
 lacks ``out_ready`` and must see it fail with a mismatch.
+``make check-handoff-sdc-bad`` runs the SDC comparison on a copy of
+``leveret_epc_slow.func.sdc`` whose stream input budget is 5 ps longer, and
+must see it fail with a mismatch on every ``in_valid`` and ``in_data`` bit.
+
+Constraints
+-----------
+
+The chip times the macro with the hand-off SDCs. Each analysis view reads
+the file of its own mode and corner, for instance
+``leveret_epc_slow.func.sdc`` for setup at SS and
+``leveret_epc_fast.func.sdc`` for hold at FF. The port budgets count from the
+mean clock arrival at the level's registers, which at the top is about
+145 ps shorter at FF than at SS. SDC has no way to tell one corner from
+another, so every corner gets a file of its own, which any timer reads the
+same way.
+
+A hand-off SDC is the level's own SDC of that mode, line for line, except
+where a port budget counts from the mean arrival. The level's own SDC asks
+the sign-off command's helper (``at_mean_arrival``) for the register nearest
+that mean and names it with ``-reference_pin``. The hand-off SDC names the
+clock instead and adds the register's clock arrival to the budget, the late
+arrival to every ``-max`` delay and the early one to every ``-min`` delay,
+as OpenSTA pairs them. At SS, for example, the west input budget reads
+``-max [expr {445 + $clk_arrival_late}]`` with ``clk_arrival_late`` set to
+511.808 ps. The file's first line names its generator
+(``scripts/handoff_sdc.tcl``, ``make handoff-sdc``), the database and the
+commit of its build. The generator times the routed database with its SPEF
+in one OpenROAD session for each corner, as sign-off does, and picks the
+same registers as the sign-off runs of the ninth pass did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - corner
+     - register nearest the mean arrival
+     - early
+     - late
+   * - ``epc_tile``
+     - ``clk``
+     - SS
+     - ``window.aperture[347]``
+     - 135.545 ps
+     - 164.337 ps
+   * - ``epc_tile``
+     - ``clk``
+     - TT
+     - ``lane_slice[1].lane_unit.reference_4[9]``
+     - 107.919 ps
+     - 127.956 ps
+   * - ``epc_tile``
+     - ``clk``
+     - FF
+     - ``lane_slice[0].lane_unit.candidate_intensity_4[2]``
+     - 93.283 ps
+     - 110.165 ps
+   * - ``leveret_epc``
+     - ``clk``
+     - SS
+     - ``u_instream.queue_data[4][13]``
+     - 444.784 ps
+     - 511.808 ps
+   * - ``leveret_epc``
+     - ``clk``
+     - TT
+     - ``u_instream.queue_entry[0][5]``
+     - 356.830 ps
+     - 409.055 ps
+   * - ``leveret_epc``
+     - ``clk``
+     - FF
+     - ``u_sequencer.g_result[6].u_result.queue_band[9]``
+     - 311.479 ps
+     - 356.257 ps
+   * - ``leveret_epc``
+     - ``ring_clk``
+     - SS
+     - ``u_ring.ring_sr[49]``
+     - 141.635 ps
+     - 164.792 ps
+   * - ``leveret_epc``
+     - ``ring_clk``
+     - TT
+     - ``u_ring.ring_sr[49]``
+     - 113.569 ps
+     - 132.010 ps
+   * - ``leveret_epc``
+     - ``ring_clk``
+     - FF
+     - ``u_ring.hold_cfg[56]``
+     - 99.148 ps
+     - 115.352 ps
+
+The figures come from the ninth pass's databases (``38b4285``), with a driver
+on ``clk`` as the constraints set it, and are the same in both modes. They
+move with every rebuild of the clock tree, so the hand-off SDCs are
+generated again with every hand-off.
+
+The level's own SDCs under ``constraints/`` serve the flow and sign-off.
+They take the mean arrival from the timer in each session, so that the
+budgets follow the clock tree as the flow builds and repairs it. They need
+the sign-off command's helper (``/opt/signoff/sdc.tcl``) and a built clock
+tree, and are not handed off.
+
+In the tile's ``shift`` mode, OpenSTA with the kit's own Liberty stops the
+clock at every clock gate (``ICGx5``). It reads the condition of the gate's
+``CLK`` to ``GCLK`` arc as false once ``scan_en`` is held at 1 and then
+disables the arc. The registers behind the gates have no clock, the mean
+arrival counts only the others, and the scan ports of the tile's chains 1 to
+3 are not timed. Sign-off reads the SEQ Liberty without that condition, and
+so do the generator and the check (``scripts/gate_liberty.py``). A chip that
+times the tile alone in ``shift`` must do the same. The top's own logic has
+no clock gate, and its tiles are Liberty views, so the top is not affected.
 
 Pins
 ----

@@ -121,7 +121,7 @@ Test command: `bash scripts/ci.sh`
 | `make tile-route`, `make tile-finish`, `make tile-views`, `make tile-signoff` | the tile's back end and its whole sign-off run |
 | `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-hold`, `top-eco-vt`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks and the hand-off, in phases whose lanes run side by side (`scripts/signoff_steps.sh`); `SIGNOFF_JOBS` sets the sign-off runs' jobs, `SIGNOFF_RECORD=--record` records their figures |
-| `make handoff`, `check-handoff`, `check-handoff-bad`, `handoff-latency`, `pin-table` | hand-off views with a manifest, their read-back check and its bad input, the stream registers' clock latency, the pin table |
+| `make handoff`, `handoff-sdc`, `check-handoff`, `check-handoff-bad`, `check-handoff-sdc-bad`, `handoff-latency`, `pin-table` | hand-off views and per-corner SDCs with a manifest, their read-back check and its two bad inputs, the stream registers' clock latency, the pin table |
 | `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` |
