@@ -271,6 +271,21 @@ gives the top's registers 486.9 to 549.6 ps and the tile clock pins 377.4 to
 the tile's latency from the SS view, so its FF spread (117.6 ps) is
 overstated.
 
+The tile is timed on its own with ``clk`` driven by a ``BUFx4_ASAP7_75t_L``
+from an ideal ramp, which gives an edge of 21 to 22 ps at the pin at FF
+and 39 to 44 ps at SS. The early and late derates of that cell's delay
+stand for 2.4 ps of spread between the launch and capture clocks ahead of
+the tile's two root buffers, and the tile's worst hold at FF is +2.9 ps
+with it. Whatever wire a parent level puts between its last clock buffer
+and the tile pin adds its own spread, since no pessimism removal reaches
+past that buffer, and each picosecond beyond 2.4 ps comes out of the
+tile's hold margin. In the ninth pass the four end tiles took their clock
+through 47 to 54 um of M3 or M5 from a tap on the spine: up to 58 ps of
+edge at the pin and 4.7 ps of spread, and +0.1 ps of flat hold at FF
+inside ``u_tile0`` and ``u_tile6`` (``runs/tenth_pass.rst``). The macro
+now places every tap buffer at its tile pin. A chip that uses the tile on
+its own should drive ``clk`` the same way, from a buffer beside the pin.
+
 The Liberty views give ``clk`` a clock tree path that lies below the
 top's register arrivals: it is the arrival at the tile clock pins (see
 `Timing views`_). The chip should take the latency of the stream registers

@@ -78,5 +78,7 @@ top one ECO, wide margins, trial      bff3c5f final        +7.4   0          +8.
 tile, make signoff from empty folder  38b4285 final        +2.2   0          +2.9   0        0      7,079 ninth_pass
 top, make signoff from empty folder   38b4285 final        +9.2   0          +8.3   0        0      9,226 ninth_pass
 make signoff from empty folder        38b4285 sign-off     +9.2   0          +8.3            0      8,643 ninth_pass
+top clock taps at pins, repeated      ff0ad53 clock tree   +10.4  0          +5.5                   9,124 tenth_pass
+top global route, taps at pins        ff0ad53 global route +10.0  0          +9.6   0               9,204 tenth_pass
+top ECOs net by net, trial chain      b591452 final        +19.7  0          +8.7            0      9,223 tenth_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
-

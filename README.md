@@ -62,20 +62,40 @@ read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
-- The top's clock stage does not repeat from run to run. It numbers the
-  hold buffers ahead of each SRAM's input registers in the order of
-  `lsort -unique` on their database handles (`top_input_registers` in
-  `flow/lib/top_clock.tcl`), and a handle's text is a memory address. The
-  ninth pass's `3_cts.odb` has the same cells on the same places as
-  release 1.1's under other names, and every later stage differs: setup
-  at sign-off +9.2 ps against +29.8 ps. Sorting by instance name would
-  make the stage repeat; it changes every later stage, so it waits for a
-  whole run of its own and is not on main.
-- Thin margins, met: flat hold at FF in `func` is +0.1 ps inside two tiles
-  (`u_tile0`, `u_tile6`; +2.9 ps in the tile alone), the top's hold at
-  FF is +8.3 ps and its setup at SS +9.2 ps. The first and second ECOs each route the whole design
-  again, which has moved hold by up to 25 ps a route; a rebuild can move
-  these figures.
+- Release 1.2 is not cut yet. Its `make signoff` run, on a clean checkout
+  of `74d8e14` with an empty build folder, started at 07:30 UTC on
+  2026-12-25 and had passed the Liberty files, both syntheses, the tile's
+  build, views and sign-off (`SIGNOFF PASS epc_tile`, its `final.def` and
+  `final.v` byte for byte the ninth pass's) when it was stopped with the
+  top's build under way. It resumes from its saved stages on the same
+  commit; the figures above stay the ninth pass's until it ends.
+- The flow at `74d8e14` differs from the ninth pass's in four ways
+  (`runs/tenth_pass.rst`), none yet signed off: the top's clock stage
+  orders the SRAM input registers by name and repeats byte for byte, and
+  its global route gives the same DEF and guides in two runs (the two
+  databases differ in internal object numbering; whether the detailed
+  route repeats is not yet shown); the first and second ECOs route only
+  the nets that they changed (0 markers on the ninth pass's route, setup
+  +19.7 ps and hold +8.7 ps after the swaps); each tile's clock tap
+  stands at its pin; and the hand-off SDCs are generated with the clock
+  arrivals as numbers and compared port by port in `make check-handoff`.
+  A stopped `make signoff` now resumes: every stage output takes its name
+  only once written whole, and the earlier run's summary and logs are kept.
+- Thin margins, met in the ninth pass: flat hold at FF in `func` is
+  +0.1 ps inside `u_tile0` and `u_tile6` (+2.9 ps in the tile alone). The
+  cause is the end tiles' tap wire after the clock path that the tile's
+  launch and capture share (`doc/integration.rst`, Clocks); the taps at
+  the pins address it, and the release run's `make check-flat` will
+  measure it. The top's hold at FF is +8.3 ps and its setup at SS +9.2 ps.
+- With the kit's own sequential Liberty, OpenSTA disables the clock arc of
+  every `ICGx5` gate when `scan_en` is held at 1, so in the tile's shift
+  mode most of its registers are unclocked. The hand-off SDC scripts read
+  a copy with the gates' clock arc made unconditional
+  (`scripts/gate_liberty.py`, written at run time under
+  `build/handoff_work`). The tile's shift-mode hold repair and the shift
+  runs of `make check-flat` still read the kit's own, so their shift
+  figures may leave those registers untimed. This was found while writing
+  the hand-off check and has not been measured on either.
 - The top is 2.9 times its cell estimate and the tile 1.7 times
   (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about
   720 by 337 um instead of the planned 610 by 300, because the tile is
