@@ -71,15 +71,22 @@ export TOP_NETLIST=$top_netlist PART=$part REPORTS=$out
 
 # One session for each mode and corner, FLAT_JOBS of them at a time on three threads in all
 # unless FLAT_THREADS sets each session's.
-# MODES may narrow the timing to one mode, for instance with a trial SDC.
+# MODES may narrow the timing to one mode, for instance with a trial SDC, and CORNERS to one corner.
 modes=${MODES:-func shift}
 [ "$part" = clock ] && modes=func
+corners=${CORNERS:-slow fast}
 sessions=
 for mode in $modes; do
     case "$mode" in
-        func | shift) sessions="$sessions $mode:slow $mode:fast" ;;
+        func | shift) ;;
         *) fail "unknown mode $mode" ;;
     esac
+    for corner in $corners; do
+        case "$corner" in
+            slow | fast) sessions="$sessions $mode:$corner" ;;
+            *) fail "unknown corner $corner" ;;
+        esac
+    done
 done
 jobs=${FLAT_JOBS:-2}
 threads=${FLAT_THREADS:-$((3 / jobs))}

@@ -30,12 +30,16 @@ set problems {}
 
 # Kit cells of this corner and the SRAM's typical view. One corner a session, since
 # OpenSTA mixes the corners' clock latencies when several are loaded.
+# The SEQ libraries are the copies whose clock gates have an unconditional clock arc. With the
+# kit's own, scan_en at 1 in shift disables the gates' rising clock arc, and the registers
+# behind them are left out of the timing.
 source flow/lib/kit.tcl
+source scripts/handoff_liberty.tcl
 suppress_msg 1212
 suppress_msg 1111
-foreach lib [kit_liberty $::kit_corner($corner)] {
+foreach lib [handoff_liberty $::kit_corner($corner)] {
   if {![file exists $lib]} {
-    fail "$lib not found (make liberty)"
+    fail "$lib not found (make check-flat writes it)"
   }
   read_liberty $lib
 }
@@ -161,6 +165,110 @@ proc verdict {summary} {
 if {$check eq "clock_insertion"} {
   source scripts/clock_insertion.tcl
   exit 0
+}
+
+# Clock at every register. A register clock pin counts as clocked only when its active edge
+# arrives. With the kit's own SEQ Liberty in shift a gate still passes the falling edge, so a
+# rising-edge register behind it sees a clock and yet never launches or captures.
+sta::worst_slack -max
+set clocked [dict create clk 0 ring_clk 0]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edges {}
+  set arcs [$vertex out_edge_iterator]
+  while {[$arcs has_next]} {
+    set arc [$arcs next]
+    if {[$arc role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+    foreach timing_arc [$arc timing_arcs] {
+      lappend edges [$timing_arc from_edge_name]
+    }
+  }
+  $arcs finish
+  if {![llength $edges]} {
+    fail "[get_full_name $pin] has no clock to output arc"
+  }
+  set clocks {}
+  foreach edge [lsort -unique $edges] {
+    set clock ""
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next] && $clock eq ""} {
+      regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock (?:prop|ideal)\)} [[$paths next] tag] -> clock
+    }
+    $paths finish
+    lappend clocks $clock
+  }
+  set clock [lindex $clocks 0]
+  if {"" in $clocks || ![dict exists $clocked $clock]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  dict incr clocked $clock
+}
+set report [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}]/unclocked_${mode}_$corner.rpt
+set channel [open $report w]
+puts -nonewline $channel [join [lmap name $unclocked {string cat $name "\n"}] ""]
+close $channel
+puts [format "flat_timing: %s %s register clock pins: clk %d, ring_clk %d, without an active edge of either %d" \
+  $mode $corner [dict get $clocked clk] [dict get $clocked ring_clk] [llength $unclocked]]
+if {[llength $unclocked]} {
+  lappend problems "[llength $unclocked] register clock pins without an active edge of clk or ring_clk,\
+    such as [lindex $unclocked 0] (listed in $report)"
+}
+
+# Unconstrained endpoints, registers apart from ports and other cells. Neither mode's
+# constraints leave an endpoint unconstrained on purpose, so every one is a miss.
+sta::redirect_string_begin
+set clean [check_setup -verbose -unconstrained_endpoints]
+set output [sta::redirect_string_end]
+set lines [split [string trimright $output] "\n"]
+set unconstrained {}
+if {[llength $lines] && [lindex $lines 0] ne ""} {
+  if {![regexp {^Warning: There are (\d+) unconstrained endpoints\.$} [lindex $lines 0] -> count]} {
+    puts $output
+    fail "check_setup output not understood"
+  }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      fail "check_setup line not understood: $line"
+    }
+    lappend unconstrained $name
+  }
+  if {[llength $unconstrained] != $count} {
+    fail "check_setup counts $count unconstrained endpoints and lists [llength $unconstrained]"
+  }
+}
+if {$clean != ![llength $unconstrained]} {
+  fail "check_setup returned $clean with [llength $unconstrained] unconstrained endpoints listed"
+}
+set register_names {}
+foreach cell [all_registers -cells] {
+  dict set register_names [get_full_name $cell] 1
+}
+set kinds [dict create registers {} ports {} others {}]
+foreach name $unconstrained {
+  if {[string first / $name] < 0} {
+    dict lappend kinds ports $name
+  } elseif {[dict exists $register_names [string range $name 0 [string last / $name]-1]]} {
+    dict lappend kinds registers $name
+  } else {
+    dict lappend kinds others $name
+  }
+}
+set report [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "."}]/unconstrained_${mode}_$corner.rpt
+set channel [open $report w]
+dict for {kind names} $kinds {
+  foreach name $names {
+    puts $channel "$kind $name"
+  }
+}
+close $channel
+puts [format "flat_timing: %s %s unconstrained endpoints: %d on registers, %d ports, %d on other cells" \
+  $mode $corner {*}[lmap kind {registers ports others} {llength [dict get $kinds $kind]}]]
+dict for {kind names} $kinds {
+  if {[llength $names]} {
+    lappend problems "[llength $names] unconstrained endpoints on $kind, such as [lindex $names 0] (listed in $report)"
+  }
 }
 
 # Whole design, setup and hold
