@@ -221,7 +221,8 @@ clock at every clock gate (``ICGx5``). It reads the condition of the gate's
 disables the arc. The registers behind the gates have no clock, the mean
 arrival counts only the others, and the scan ports of the tile's chains 1 to
 3 are not timed. Sign-off reads the SEQ Liberty without that condition, and
-so do the generator and the check (``scripts/gate_liberty.py``). A chip that
+so do the generator, its check and the flat timing check
+(``scripts/gate_liberty.py``). A chip that
 times the tile alone in ``shift`` must do the same. The top's own logic has
 no clock gate, and its tiles are Liberty views, so the top is not affected.
 

@@ -81,4 +81,5 @@ make signoff from empty folder        38b4285 sign-off     +9.2   0          +8.
 top clock taps at pins, repeated      ff0ad53 clock tree   +10.4  0          +5.5                   9,124 tenth_pass
 top global route, taps at pins        ff0ad53 global route +10.0  0          +9.6   0               9,204 tenth_pass
 top ECOs net by net, trial chain      b591452 final        +19.7  0          +8.7            0      9,223 tenth_pass
+flat check, clock gate Liberty copy   9bf3fba flat check   +8.2   0          +0.1                         flat_clock_gates
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================

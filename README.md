@@ -44,7 +44,7 @@ after it are listed in `doc/specification.rst` (RTL freeze).
 | SLVT share per level | at most 35% | tile 1.80%, top 3.37%, routed (`make check-slvt`) | `seventh_pass`, `ninth_pass` |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `ninth_pass` |
 | DRC and LVS | clean | both pass at both levels, sign-off | `ninth_pass` |
-| setup and hold, every mode, flat | met | func SS setup +8.2 ps (bank-to-tile crossing +26.5 ps); hold +0.1 ps at FF in func (inside the tiles), +7.6 ps in shift at FF, +15.1 ps at SS | `ninth_pass` |
+| setup and hold, every mode, flat | met | func SS setup +8.2 ps (bank-to-tile crossing +26.5 ps); hold +0.1 ps at FF in func and in shift (inside the tiles), +15.1 ps at SS in both | `ninth_pass`, `flat_clock_gates` |
 
 ## What is closed and what is open
 
@@ -81,21 +81,24 @@ Open:
   arrivals as numbers and compared port by port in `make check-handoff`.
   A stopped `make signoff` now resumes: every stage output takes its name
   only once written whole, and the earlier run's summary and logs are kept.
-- Thin margins, met in the ninth pass: flat hold at FF in `func` is
-  +0.1 ps inside `u_tile0` and `u_tile6` (+2.9 ps in the tile alone). The
-  cause is the end tiles' tap wire after the clock path that the tile's
-  launch and capture share (`doc/integration.rst`, Clocks); the taps at
-  the pins address it, and the release run's `make check-flat` will
-  measure it. The top's hold at FF is +8.3 ps and its setup at SS +9.2 ps.
-- With the kit's own sequential Liberty, OpenSTA disables the clock arc of
-  every `ICGx5` gate when `scan_en` is held at 1, so in the tile's shift
-  mode most of its registers are unclocked. The hand-off SDC scripts read
-  a copy with the gates' clock arc made unconditional
-  (`scripts/gate_liberty.py`, written at run time under
-  `build/handoff_work`). The tile's shift-mode hold repair and the shift
-  runs of `make check-flat` still read the kit's own, so their shift
-  figures may leave those registers untimed. This was found while writing
-  the hand-off check and has not been measured on either.
+- Thin margins, met in the ninth pass: flat hold at FF is +0.1 ps inside
+  `u_tile0` and `u_tile6` in both modes, on the same scan input path
+  (+2.9 ps in the tile alone). The cause is the end tiles' tap wire after
+  the clock path that the tile's launch and capture share
+  (`doc/integration.rst`, Clocks); the taps at the pins address it, and
+  the release run's `make check-flat` will measure it. The top's hold at FF is +8.3 ps and its setup at SS +9.2 ps.
+- With the kit's own sequential Liberty, OpenSTA disables the rising clock
+  arc of every `ICGx5` gate when `scan_en` is held at 1, so in the tile's
+  shift mode 5,063 of its 7,902 registers are unclocked
+  (`runs/flat_clock_gates.rst`). `make check-flat` now reads the copy with
+  the gates' clock arc made unconditional (`scripts/gate_liberty.py`),
+  as sign-off and the hand-off SDC scripts do, and fails on any register
+  without its clock edge and on any unconstrained endpoint. On the ninth
+  pass's databases its shift hold at FF went from +7.6 to +0.1 ps. The
+  tile's shift-mode hold repair still reads the kit's own and does not see
+  those registers. Sign-off times them (shift hold +2.9 ps at FF), and
+  their scan input paths are repaired in the functional mode, where the
+  gates pass the clock.
 - The top is 2.9 times its cell estimate and the tile 1.7 times
   (`runs/top_synthesis.rst`, `runs/tile_synthesis.rst`). The die is about
   720 by 337 um instead of the planned 610 by 300, because the tile is
@@ -142,7 +145,7 @@ Test command: `bash scripts/ci.sh`
 | `make top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-hold`, `top-eco-vt`, `top-finish`, `top-views`, `top-signoff` | the top's back end and its whole sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks and the hand-off, in phases whose lanes run side by side (`scripts/signoff_steps.sh`); `SIGNOFF_JOBS` sets the sign-off runs' jobs, `SIGNOFF_RECORD=--record` records their figures |
 | `make handoff`, `handoff-sdc`, `check-handoff`, `check-handoff-bad`, `check-handoff-sdc-bad`, `handoff-latency`, `pin-table` | hand-off views and per-corner SDCs with a manifest, their read-back check and its two bad inputs, the stream registers' clock latency, the pin table |
-| `make check-scan`, `check-slvt`, `check-clock`, `check-flat` | the project's own checks beside sign-off |
+| `make check-scan`, `check-slvt`, `check-clock`, `check-flat`, `check-flat-bad` | the project's own checks beside sign-off, and the flat check on its bad input |
 | `bash scripts/fourstate.sh` | four-state reset simulation of the top in Icarus |
 | `python3 model/make_cases.py` | regenerates the test vectors in `tests/cases/` |
 
