@@ -164,3 +164,44 @@ Not run here
 - Detailed routes of the two repeat runs.
 - Flat timing of the tap change, which needs its route.
 - The finish stage and sign-off on the trial's ECO chain.
+
+The release run, first part
+---------------------------
+
+The run for release 1.2 is ``make signoff SIGNOFF_JOBS=14
+SIGNOFF_RECORD=--record`` on a clean clone of ``74d8e14`` (the flow
+changes above and the stand-alone hand-off SDCs), with ``build`` a link to
+a new, empty folder and the specification's lock in reach. It started at
+07:30:31 UTC and was stopped at the end of the working session, at the
+stage named below; it resumes on the same commit with its build folder
+untouched (``make signoff`` again in the same clone). Its summary so far::
+
+    liberty       PASS      1 s
+    top-synth     PASS     71 s
+    tile-finish   PASS   2240 s
+    tile-views    PASS    213 s
+    tile-signoff  PASS    280 s  SIGNOFF PASS epc_tile: 27 passed
+
+The tile's ``final.def`` and ``final.v`` are byte for byte the ninth
+pass's, and so is the top's ``2_place.odb``. The top's ``3_cts.odb``
+(``cb2797810010090975717f3d5d45b575``) is byte for byte that of the two
+repeat runs of ``ff0ad53`` above, and its global route gives their DEF and
+guides (``fbb3809c...`` and ``65e55f63...``): a third run of the stage,
+with the tile's build and another top beside it, gave the same result.
+
+============================== ============== ============== ==================
+stage, release run             setup SS, ps   hold FF, ps    ends, minutes
+============================== ============== ============== ==================
+floorplan                                                    08:14, 3.7
+placement                                                    08:32, 17.8
+clock tree and repair          +10.4          +5.5           08:44, 11.7
+global route, repaired         +10.0          +9.6           09:04, 20.0
+detailed route, extracted      -15.6          -1.0           09:33, 28.7
+first ECO's route, extracted   -6.4           +6.1           09:58, 25.6
+============================== ============== ============== ==================
+
+The detailed route ended with 0 markers and left 56 pins over the slew
+limit (worst 399.0 ps); the first ECO changed 270 cells, routed 552 nets
+to 0 markers, and left one setup path at -6.4 ps and 2 pins over the slew
+limit. The second ECO (150 scan hold buffers, 267 cells changed, 539 nets)
+was routing when the run was stopped.
