@@ -172,9 +172,10 @@ The run for release 1.2 is ``make signoff SIGNOFF_JOBS=14
 SIGNOFF_RECORD=--record`` on a clean clone of ``74d8e14`` (the flow
 changes above and the stand-alone hand-off SDCs), with ``build`` a link to
 a new, empty folder and the specification's lock in reach. It started at
-07:30:31 UTC and was stopped at the end of the working session, at the
-stage named below; it resumes on the same commit with its build folder
-untouched (``make signoff`` again in the same clone). Its summary so far::
+07:30:31 UTC and failed in the top's second ECO at 10:26 UTC; its later
+build and sign-off steps did not run, and its checks ran on the databases
+that were there and failed where the top was not routed. Its summary,
+first lines::
 
     liberty       PASS      1 s
     top-synth     PASS     71 s
@@ -203,5 +204,20 @@ first ECO's route, extracted   -6.4           +6.1           09:58, 25.6
 The detailed route ended with 0 markers and left 56 pins over the slew
 limit (worst 399.0 ps); the first ECO changed 270 cells, routed 552 nets
 to 0 markers, and left one setup path at -6.4 ps and 2 pins over the slew
-limit. The second ECO (150 scan hold buffers, 267 cells changed, 539 nets)
-was routing when the run was stopped.
+limit.
+
+The second ECO (150 scan hold buffers, 267 cells changed, 539 nets) left
+2,971 markers after its router's first pass and 107 after the second, and
+its third pass stopped at once::
+
+    [ERROR DRT-1231] Pin u_sequencer.g_window\[5\].u_window.pending\[11\]$_SDFF_PN0_.register/SE does not have access point
+
+This is the error that stopped the eighth pass's trial of a first ECO
+routed net by net, on another register's SE pin. The trial chain above,
+the same flow on the ninth pass's route, did not meet it. The router stops
+on the first pin that it must reach again and cannot, here in a search and
+repair pass that ripped up a net whose wires the ECO had kept; why that
+pin has no access point was not found in this session. Its cause must be
+found and mended, or the second ECO must route the whole design again with
+a record of why, before the release run is made again. The run cannot be
+resumed on the same commit, since the fix changes a stage input.

@@ -63,16 +63,16 @@ read-back (`make handoff`, `make check-handoff`).
 Open:
 
 - Release 1.2 is not cut yet. Its `make signoff` run, on a clean checkout
-  of `74d8e14` with an empty build folder, started at 07:30 UTC on
-  2026-12-25 and had passed the Liberty files, both syntheses, the tile's
-  build, views and sign-off (`SIGNOFF PASS epc_tile`, its `final.def` and
-  `final.v` byte for byte the ninth pass's) and the top's build through
-  its first ECO (setup -6.4 ps at SS, hold +6.1 ps at FF on that route's
-  parasitics) when it was stopped (`runs/tenth_pass.rst`). It resumes
-  from its saved stages on the same commit; the figures above stay the
-  ninth pass's until it ends. Its commit predates the flat check's
-  clock-gate fix (`runs/flat_clock_gates.rst`), so the fixed
-  `make check-flat` must also run on its databases.
+  of `74d8e14` with an empty build folder, signed off the tile
+  (`SIGNOFF PASS epc_tile`, its `final.def` and `final.v` byte for byte
+  the ninth pass's) and built the top through its first ECO (setup
+  -6.4 ps at SS, hold +6.1 ps at FF on that route's parasitics), then
+  failed in the second ECO: its route of the changed nets stopped on
+  `DRT-1231`, a register SE pin without an access point, in its third
+  pass (`runs/tenth_pass.rst`). The figures above stay the ninth pass's.
+  The cause must be mended, or the second ECO must route the whole design
+  again with a record of why, and the run made again. Its commit also
+  predates the flat check's clock-gate fix (`runs/flat_clock_gates.rst`).
 - The flow at `74d8e14` differs from the ninth pass's in four ways
   (`runs/tenth_pass.rst`), none yet signed off: the top's clock stage
   orders the SRAM input registers by name and repeats byte for byte, and
