@@ -82,4 +82,7 @@ top clock taps at pins, repeated      ff0ad53 clock tree   +10.4  0          +5.
 top global route, taps at pins        ff0ad53 global route +10.0  0          +9.6   0               9,204 tenth_pass
 top ECOs net by net, trial chain      b591452 final        +19.7  0          +8.7            0      9,223 tenth_pass
 flat check, clock gate Liberty copy   9bf3fba flat check   +8.2   0          +0.1                         flat_clock_gates
+tile, release 1.2 run                 74d8e14 sign-off     +5.8   0          +2.9            0      7,032 tenth_pass
+top release 1.2 run, first ECO        74d8e14 route        -6.4   -6.4       +6.1            0            tenth_pass
+top second ECO net by net, DRT-1231   74d8e14 route                                                       tenth_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
