@@ -4,6 +4,13 @@
 // update, or a fetch from the clk side after its own reset, raises a
 // four-phase request that stays up until the clk side acknowledges, and the
 // ring shows busy until that acknowledge has fallen again.
+//
+// A ring reset cancels a request that is up, but it clears the hold register
+// only once the clk side is seen to have taken the reset (live_sync low).
+// From that point the clk side copies nothing, so no copy ever sees the hold
+// register change. A request made before the clk side is seen out of the
+// reset again waits (request_due), so it never meets a clk side that still
+// cancels.
 module epc_ring (
   input  logic         ring_clk,
   input  logic         rst_n,
@@ -14,6 +21,7 @@ module epc_ring (
   output logic         hold_request,
   input  logic         hold_ack,
   input  logic         hold_fetch,
+  input  logic         clk_ring_live,
   output logic [105:0] hold_cfg,
   output logic         hold_loaded
 );
@@ -23,6 +31,9 @@ module epc_ring (
   logic         ignored;
   logic         ack_sync;
   logic         fetch_sync;
+  logic         live_sync;
+  logic         clear_due;
+  logic         request_due;
   logic         busy;
   logic         update;
   logic         in_range;
@@ -42,8 +53,16 @@ module epc_ring (
     .data_out (fetch_sync)
   );
 
+  // The clk side's view of this ring's reset, echoed back: low once the clk
+  // side has seen the ring in reset, high once it has seen it out again
+  epc_sync u_live_sync (
+    .clk      (ring_clk),
+    .data_in  (clk_ring_live),
+    .data_out (live_sync)
+  );
+
   // Update checks
-  assign busy     = hold_request | ack_sync;
+  assign busy     = hold_request | ack_sync | clear_due | request_due;
   assign update   = ring_update & ~ring_shift;
   assign width    = ring_sr[93:88];
   assign height   = ring_sr[109:94];
@@ -52,37 +71,51 @@ module epc_ring (
   // Shift register and status capture. The reset synchronizer holds rst_n
   // low for the first two ring_clk edges after ring_rst_n rises, and those
   // are the two cycles in which ring_shift and ring_update are ignored.
+  // loaded reads 0 from the reset on, also while the clear waits.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       ring_sr <= '0;
     end else if (ring_shift) begin
       ring_sr <= {ring_in, ring_sr[109:1]};
     end else begin
-      ring_sr[3:0] <= {hold_loaded, ignored, refused, busy};
+      ring_sr[3:0] <= {hold_loaded & ~clear_due, ignored, refused, busy};
     end
   end
 
   assign ring_out = ring_sr[0];
 
-  // Hold register and sticky status. A busy ring drops the update before
-  // looking at W and H, so an update can be ignored or refused but not both.
+  // Sticky status. A busy ring drops the update before looking at W and H,
+  // so an update can be ignored or refused but not both.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      hold_cfg    <= '0;
-      hold_loaded <= 1'b0;
-      refused     <= 1'b0;
-      ignored     <= 1'b0;
+      refused <= 1'b0;
+      ignored <= 1'b0;
     end else if (update) begin
       if (busy) begin
         ignored <= 1'b1;
       end else if (!in_range) begin
         refused <= 1'b1;
       end else begin
-        hold_cfg    <= ring_sr[109:4];
-        hold_loaded <= 1'b1;
-        refused     <= 1'b0;
-        ignored     <= 1'b0;
+        refused <= 1'b0;
+        ignored <= 1'b0;
       end
+    end
+  end
+
+  // A reset makes the clear due, and the clear waits for the echo
+  always_ff @(posedge ring_clk) begin
+    clear_due <= ~rst_n | (clear_due & live_sync);
+  end
+
+  // Hold register. It changes only while the ring is not busy, so never
+  // while the clk side may copy it.
+  always_ff @(posedge ring_clk) begin
+    if (clear_due && !live_sync) begin
+      hold_cfg    <= '0;
+      hold_loaded <= 1'b0;
+    end else if (rst_n && update && !busy && in_range) begin
+      hold_cfg    <= ring_sr[109:4];
+      hold_loaded <= 1'b1;
     end
   end
 
@@ -90,8 +123,13 @@ module epc_ring (
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       hold_request <= 1'b0;
+      request_due  <= 1'b0;
     end else if (!busy && ((update && in_range) || fetch_sync)) begin
+      hold_request <= live_sync;
+      request_due  <= ~live_sync;
+    end else if (request_due && live_sync) begin
       hold_request <= 1'b1;
+      request_due  <= 1'b0;
     end else if (ack_sync) begin
       hold_request <= 1'b0;
     end

@@ -118,13 +118,13 @@ module leveret_epc (
     .rst_sync_n  (ring_rst_sync_n)
   );
 
-  // The clk side sees a ring reset through its own synchronizer, so it stops
-  // copying the hold register at once and leaves the reset on a clk edge,
-  // two edges after the ring itself has left it.
-  epc_reset_sync u_ring_reset_clk_sync (
-    .clk         (clk),
-    .rst_async_n (ring_rst_sync_n),
-    .rst_sync_n  (ring_live_n)
+  // The clk side sees the ring's reset through a two-flop synchronizer, as
+  // data: it enters and leaves the reset on clk edges, two or three edges
+  // after the ring, and the ring takes this view back as its echo.
+  epc_sync u_ring_reset_clk_sync (
+    .clk      (clk),
+    .data_in  (ring_rst_sync_n),
+    .data_out (ring_live_n)
   );
 
   // The tiles take their reset through one plain register each, placed near
@@ -149,6 +149,7 @@ module leveret_epc (
     .hold_request (hold_request),
     .hold_ack     (hold_ack),
     .hold_fetch   (hold_fetch),
+    .clk_ring_live (ring_live_n),
     .hold_cfg     (hold_cfg),
     .hold_loaded  (hold_loaded)
   );
