@@ -93,28 +93,34 @@ $(TOP)/4_route.inputs.md5: $(TOP)/4_groute.odb $(TOP_SETUP) flow/leveret_epc/rou
 $(TOP)/4_route.odb: $(TOP)/4_route.inputs.md5
 	$(call TOP_RUN,route,$(TOP_ROUTE_THREADS))
 
+# An ECO session whose route stops on DRT-1231 leaves status 3, and the pin's net is routed
+# too in a new session from the database ahead of the route (flow/lib/top_eco.tcl)
+TOP_ECO_ROUTE_SCRIPTS := flow/leveret_epc/eco_route.sh flow/leveret_epc/eco_route.tcl
+TOP_ECO_ROUTE = TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_LATENCY_PS=$(TOP_TILE_LATENCY_PS) \
+  bash flow/leveret_epc/eco_route.sh $(1) $(2) $(TOP_ROUTE_THREADS)
+
 # ECO: the route's parasitics extracted in one session, then repair and a route of the changed
 # nets alone in another, which never extracts, since extraction drops the router's patches
 .PHONY: top-eco
 top-eco: $(TOP)/5_eco.odb
 $(TOP)/5_eco.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_HASH)
 $(TOP)/5_eco.inputs.md5: $(TOP)/4_route.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/leveret_epc/eco_extract.tcl \
-  flow/leveret_epc/eco.tcl
+  flow/leveret_epc/eco.tcl $(TOP_ECO_ROUTE_SCRIPTS)
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.inputs.md5
 	ECO_INPUT=4_route ECO_STAGE=5_eco $(call TOP_RUN,eco_extract,,eco_extract_5)
-	$(call TOP_RUN,eco,$(TOP_ROUTE_THREADS))
+	$(call TOP_ECO_ROUTE,5_eco,eco)
 
 # Second ECO: what the first ECO's route left, repaired on that route's own parasitics
 .PHONY: top-eco-final
 top-eco-final: $(TOP)/6_eco.odb
 $(TOP)/6_eco.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_HASH)
 $(TOP)/6_eco.inputs.md5: $(TOP)/5_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/leveret_epc/eco_extract.tcl \
-  flow/leveret_epc/eco_final.tcl
+  flow/leveret_epc/eco_final.tcl $(TOP_ECO_ROUTE_SCRIPTS)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs.md5
 	ECO_INPUT=5_eco ECO_STAGE=6_eco $(call TOP_RUN,eco_extract,,eco_extract_6)
-	$(call TOP_RUN,eco_final,$(TOP_ROUTE_THREADS))
+	$(call TOP_ECO_ROUTE,6_eco,eco_final)
 
 TOP_VIEWS_TYPICAL_HASH = $(shell cat $(TOP_VIEWS) $(TOP_TILE_VIEWS)/epc_tile_typical.lib | md5sum)
 # Hold ECO: buffers ahead of the hold endpoints that the second ECO's route left under target,
@@ -124,11 +130,11 @@ TOP_VIEWS_TYPICAL_HASH = $(shell cat $(TOP_VIEWS) $(TOP_TILE_VIEWS)/epc_tile_typ
 top-eco-hold: $(TOP)/6_hold.odb
 $(TOP)/6_hold.inputs.md5: private STAMP_SETTINGS = $(TOP_VIEWS_TYPICAL_HASH)
 $(TOP)/6_hold.inputs.md5: $(TOP)/6_eco.odb $(TOP_SETUP) flow/lib/top_eco.tcl flow/lib/top_eco_hold.tcl flow/leveret_epc/eco_hold.tcl \
-  flow/leveret_epc/eco_hold_apply.tcl
+  flow/leveret_epc/eco_hold_apply.tcl $(TOP_ECO_ROUTE_SCRIPTS)
 
 $(TOP)/6_hold.odb: $(TOP)/6_hold.inputs.md5
 	$(call TOP_RUN,eco_hold)
-	$(call TOP_RUN,eco_hold_apply,$(TOP_ROUTE_THREADS))
+	$(call TOP_ECO_ROUTE,6_hold,eco_hold_apply)
 
 # Last ECO: threshold-voltage swaps on the hold ECO's route, which change no wire. The stage
 # reads the tile's views at SS, TT and FF, as sign-off does.

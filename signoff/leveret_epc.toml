@@ -55,12 +55,12 @@ to = ["u_reset_sync.u_stage0", "u_reset_sync.u_stage1"]
 reason = "clk domain reset pin, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ring_reset_sync.u_stage1"]
-reason = "the synchronized ring reset, which the clk side takes through its own synchronizer (u_ring_reset_clk_sync) before it stops copying the hold register"
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.u_stage1", "u_ring_reset_clk_sync.u_stage1"]
+reason = "the synchronized ring reset, which the clk side takes as data through u_ring_reset_clk_sync and decides its copies on, and that view echoed back into ring_clk through u_ring.u_live_sync, which the ring waits for before it clears its hold register"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.hold_cfg*", "u_ring.hold_loaded*"]
 to = ["u_config.pend_cfg*"]
-reason = "held configuration words, stable while hold_request is high; u_config loads them only after the synchronized request"
+reason = "held configuration words. The ring changes them only while it is not busy, which covers every edge on which u_config can copy them, and its reset clears them only once the echo shows that the clk side has seen that reset. u_config copies them on the synchronized request and the synchronized ring reset alone."

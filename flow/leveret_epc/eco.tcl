@@ -43,6 +43,6 @@ puts "eco: [llength [eco_changed $before]] new or resized cells"
 
 set nets [eco_changed_nets $connections]
 if {[llength $nets]} {
-  puts "eco route: [eco_route_nets $nets $reports/5_eco_drc.rpt] markers"
+  puts "eco route: [eco_route_nets $nets $reports/5_eco_drc.rpt 5_eco] markers"
 }
 flow_save $level 5_eco

@@ -32,6 +32,6 @@ puts "eco final: [llength [eco_changed $before]] new or resized cells"
 
 set nets [eco_changed_nets $connections]
 if {[llength $nets]} {
-  puts "eco final route: [eco_route_nets $nets $reports/6_eco_drc.rpt] markers"
+  puts "eco final route: [eco_route_nets $nets $reports/6_eco_drc.rpt 6_eco] markers"
 }
 flow_save $level 6_eco

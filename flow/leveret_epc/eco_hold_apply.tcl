@@ -34,7 +34,7 @@ if {$index} {
   global_connect
   global_route -end_incremental -allow_congestion
   puts "eco hold: [llength [eco_changed $before]] new cells"
-  puts "eco hold route: [eco_route_nets [eco_changed_nets $connections] $reports/6_hold_drc.rpt] markers"
+  puts "eco hold route: [eco_route_nets [eco_changed_nets $connections] $reports/6_hold_drc.rpt 6_hold] markers"
 } else {
   global_route -end_incremental -allow_congestion
 }

@@ -149,14 +149,35 @@ proc eco_changed_nets {before} {
 # touched in this session. Their wires are destroyed and the router takes their guides from the
 # incremental global route; every other wire stays as it was, with the router's patches.
 # Returns the number of markers left.
-proc eco_route_nets {nets report} {
+#
+# Such a route can stop with DRT-1231 (a pin without access point) on a net that the repair
+# did not touch. The release 1.2 run's second ECO stopped so, on a register's SE pin in its
+# third pass (runs/tenth_pass.rst). The database ahead of the route is therefore written as
+# STAGE.preroute.odb, and on DRT-1231 the session leaves with status 3. The stage's recipe
+# (flow/leveret_epc/eco_route.sh) then destroys the wires of that pin's net too and routes
+# again in a new session (flow/leveret_epc/eco_route.tcl), since the router's state after
+# the error is not known.
+proc eco_route_nets {nets report stage} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   puts "eco route: [llength $nets] nets to route"
-  detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+  write_db build/$::level/$stage.preroute.odb.part
+  file rename -force build/$::level/$stage.preroute.odb.part build/$::level/$stage.preroute.odb
+  return [eco_detailed_route $report $stage]
+}
+
+proc eco_detailed_route {report stage} {
+  if {[catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1} message]} {
+    if {$message eq "DRT-1231"} {
+      puts "eco route: stopped on DRT-1231, to be routed again from $stage.preroute.odb"
+      exit 3
+    }
+    error $message
+  }
+  file delete -force build/$::level/$stage.preroute.odb
   return [detailed_route_num_drvs]
 }
 
