@@ -274,15 +274,18 @@ are word ``m`` = 1, and columns 10 and 11 are pixels 0 and 1 of word
 ``m`` = 2. Words outside the frame are sent as zeros. ``win_apply`` is the
 same on every word of a window.
 
-``win_free`` comes from a register. It is high after reset, falls in the
-cycle after the one in which a window's first word is at the port, and rises
-in the cycle after the window's block starts. A block starts when its 36
-words are in (at the earliest in the second cycle after the last word) and
-the tile has finished the block before. The sender may start a window only
-while ``win_free`` is high. Note that ``win_free`` is still high in the cycle of a
-window's first word, so it must not be read as free there. Because a block
-starts only on a complete window and the next window waits for ``win_free``,
-no window word arrives on the edge where a block starts.
+``win_free`` comes from a register. It is high after reset and falls in the
+cycle after the one in which a window's first word is at the port. A block
+starts on the edge that copies its window into the compute buffer, and
+``win_free`` is high from the cycle after that edge. That edge ends the later
+of two cycles: the second cycle after the window's last word, and the last
+group of the block before (specification, Tile, Cycles per block), or for a
+block sent with ``win_apply`` the 13th cycle after that group. The sender may
+start a window only while ``win_free`` is high. Note that ``win_free`` is
+still high in the cycle of a window's first word, so it must not be read as
+free there. Because a block starts only on a complete window and the next
+window waits for ``win_free``, no window word arrives on the edge where a
+block starts.
 
 Results
 ~~~~~~~
@@ -291,11 +294,11 @@ A tile returns a block as eight words, ``wb_row`` 0 to 7 in order, each row's
 lowest column in bits 7:0, on a valid/ready handshake. A word moves on a
 cycle with ``wb_valid`` and ``wb_ready`` both high. ``wb_valid`` never falls
 before its word has moved, and the word does not change while it waits.
-Blocks come back in the order in which their windows were sent. The tile
-starts the third iteration of a block only when its output buffer is empty,
-that is when the previous block's last word is on ``wb_*`` or has moved, so
-``wb_ready`` held low stops the tile after at most two iterations of the
-next block.
+Blocks come back in the order in which their windows were sent. The third
+iteration of a block starts on the edge at the end of the second iteration's
+last group, or at the end of the first cycle in which the previous block's
+last word is on ``wb_*`` if that cycle is later. So ``wb_ready`` held low
+stops the tile after at most two iterations of the next block.
 
 Configuration load
 ~~~~~~~~~~~~~~~~~~
@@ -323,9 +326,9 @@ that window take longer than the tile needs to derive its kernel sum and
 dose threshold from the new shadow.
 
 A window sent with ``win_apply`` high copies the shadow into the working
-configuration when its block starts. Such a block waits until the previous
-block has left the lanes, as given in the specification (Tile, Cycles per
-block), so the previous block finishes with the old configuration.
+configuration on the edge where its block starts. Such a block starts only
+once the previous block has left the lanes (see Windows), so the previous
+block finishes with the old configuration.
 
 Reset
 ~~~~~
@@ -336,6 +339,9 @@ loaded, the block being computed and the words in its output buffer.
 reset edge. The shadow and working configurations have no reset and keep
 their contents through ``rst_n``, and the kernel sum and dose threshold are
 derived again from the shadow. After power-up both registers are unknown, so
-the first block after a reset is sent with ``win_apply`` after a full shadow
-load. The top does this for every tile, and its tiles enter and leave reset
-one cycle after the top's own logic.
+the first block after power-up is sent with ``win_apply`` after a full shadow
+load. After a later reset a block sent without ``win_apply`` uses the kept
+working configuration, and one sent with ``win_apply`` the kept shadow. The
+top loads every tile's shadow after every reset and sends the tile's first
+block with ``win_apply``. Its tiles enter and leave reset one cycle after the
+top's own logic.

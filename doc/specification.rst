@@ -400,15 +400,17 @@ The configuration has a shadow register, loaded serially by the top, and a
 working register that the lanes read. From the shadow the tile derives the
 kernel sum and the dose threshold within 12 cycles of the last loaded bit. A
 block whose window was sent with ``win_apply`` copies the shadow and the
-derived values into the working register when it starts.
+derived values into the working register on the edge where it starts.
 
 Cycles per block
 ~~~~~~~~~~~~~~~~
 
 An iteration steps the centre row from 0 to 7 and, within a row, the
-``8 / LANES`` pixel groups (rounded up), one group a cycle. The next
-iteration, or the next block, starts on the cycle after the last group
-when its window is loaded.
+``8 / LANES`` pixel groups (rounded up), one group a cycle. The second
+iteration starts on the edge at the end of the first iteration's last group.
+The third iteration and the next block start on the same edge of the
+iteration before, unless they wait for the output buffer or for the window,
+as given in the interface (Tile, Results and Windows).
 
 ======================================== ============= ======================
 case                                     ``LANES`` = 2 any ``LANES``
@@ -417,11 +419,11 @@ block after block, one configuration     96            ``24 * ceil(8/LANES)``
 block sent with ``win_apply``            109           13 more
 ======================================== ============= ======================
 
-A block sent with ``win_apply`` waits until 13 cycles after the last group of
-the previous block, so that every pixel of that block has left the 12 lane
-stages before the working configuration changes. With one lane a block
-takes 192 cycles, which misses the target of 120, so only two and three
-lanes meet the throughput.
+A block sent with ``win_apply`` starts 13 cycles later than it otherwise
+could, so that every pixel of the previous block has left the 12 lane stages
+before the working configuration changes. With one lane a block takes 192
+cycles, which misses the target of 120, so only two and three lanes meet the
+throughput.
 
 Crossings and latency
 ---------------------
@@ -633,6 +635,12 @@ A tile must take a block at least every 120 cycles. Twelve tiles then give
 ``12 * 64 / 120`` = 6.4 pixels per cycle, which is the design's throughput
 target at every width. At 96 cycles per block the tiles could give 8.0, the
 same as the input stream at one word per cycle.
+
+Throughput is measured at the output with ``in_valid`` high for every word
+and ``out_ready`` held high, over back-to-back frames of one configuration.
+It is the pixels of every band but the last, divided by the cycles from the
+first output word of the first band to the first output word of the last
+band. Every throughput run of the top testbench measures it this way.
 
 At 6.4 pixels per cycle the banks see 0.8 input writes, 3.6 window reads (36
 words for every 64 pixels), 0.8 write-backs and 0.8 output reads per cycle,
