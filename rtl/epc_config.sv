@@ -37,6 +37,7 @@ module epc_config (
 
   logic request_sync;
   logic cancelled;
+  logic ring_reset_seen;
   logic fetch_due;
   logic copy_hold;
   logic refetch;
@@ -56,11 +57,19 @@ module epc_config (
     cancelled <= ~ring_live_n | (cancelled & request_sync);
   end
 
+  // A ring reset since the last copy means the ring clears its hold register,
+  // perhaps only after this side has seen the ring live again. An
+  // acknowledged update is then fetched through a new request, which the
+  // ring raises only after that clear, and never copied again directly.
+  always_ff @(posedge clk) begin
+    ring_reset_seen <= ~ring_live_n | (ring_reset_seen & ~copy_hold);
+  end
+
   // Copy decisions. fetch_due is high on the first edge after a clk reset.
   // A fetch while the ring is in reset takes the defaults at once, since the
   // ring clears its hold register.
   assign copy_hold    = request_sync & ring_live_n & ~cancelled & ~hold_ack & ~pend_valid;
-  assign refetch      = fetch_due & hold_ack & ring_live_n;
+  assign refetch      = fetch_due & hold_ack & ring_live_n & ~ring_reset_seen;
   assign copy_default = (hold_fetch | fetch_due) & ~ring_live_n & ~hold_ack & ~pend_valid;
 
   // Handshake. In reset hold_ack keeps its value unless the ring is in reset

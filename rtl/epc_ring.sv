@@ -7,8 +7,8 @@
 //
 // A ring reset cancels a request that is up, but it clears the hold register
 // only once the clk side is seen to have taken the reset (live_sync low).
-// From that point the clk side copies nothing, so no copy ever sees the hold
-// register change. A request made before the clk side is seen out of the
+// From that point the clk side copies the hold register only on a new
+// request, which comes after the clear, so no copy ever sees it change. A request made before the clk side is seen out of the
 // reset again waits (request_due), so it never meets a clk side that still
 // cancels.
 module epc_ring (
@@ -102,15 +102,16 @@ module epc_ring (
     end
   end
 
-  // A reset makes the clear due, and the clear waits for the echo
+  // A reset makes the clear due, and the clear waits for the echo. A reset
+  // long enough for the echo clears within the reset and leaves nothing due.
   always_ff @(posedge ring_clk) begin
-    clear_due <= ~rst_n | (clear_due & live_sync);
+    clear_due <= (~rst_n | clear_due) & live_sync;
   end
 
   // Hold register. It changes only while the ring is not busy, so never
   // while the clk side may copy it.
   always_ff @(posedge ring_clk) begin
-    if (clear_due && !live_sync) begin
+    if ((!rst_n || clear_due) && !live_sync) begin
       hold_cfg    <= '0;
       hold_loaded <= 1'b0;
     end else if (rst_n && update && !busy && in_range) begin
