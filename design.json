@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=cfgmix+s2",
       "+test=ring+s3",
-      "+test=clkreset",
+      "+test=clkreset+resetbusy+resetack",
       "+test=ringreset",
       "+test=edges"
     ]

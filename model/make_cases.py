@@ -88,6 +88,20 @@ TOP_CASES = [
         ("random", {"W": 8, "H": 2}),
         ("edges", {"W": 48, "H": 1}),
     ]),
+    # A, then B sent while rst_n is low
+    ("resetbusy", 37, [
+        ("random", dict(KERNEL_LARGE, W=8, H=1)),
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
+    ]),
+    # A, cut by a clk reset that finds C acknowledged, then C
+    ("resetack", 39, [
+        ("random", dict(KERNEL_SMALL, W=16, H=1)),
+        ("random", dict(KERNEL_WIDE, W=8, H=1)),
+    ]),
+    # One configuration far from the defaults, for the ring reset sweeps
+    ("spread", 43, [
+        ("random", dict(KERNEL_NARROW, W=9, H=1)),
+    ]),
     # Four updates, each landing while the input stream stands at a set
     # word near the start of a frame. Every update changes W, H, the kernel,
     # T and G.

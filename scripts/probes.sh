@@ -16,11 +16,11 @@ while [ $# -gt 0 ]; do
     case $1 in
         --rtl) rtl_dir=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
-        leveret_epc|epc_tile) levels+=("$1"); shift ;;
-        *) fail "unknown argument $1 (use --rtl DIR, --out DIR, leveret_epc, epc_tile)" ;;
+        leveret_epc|leveret_epc_spread|epc_tile) levels+=("$1"); shift ;;
+        *) fail "unknown argument $1 (use --rtl DIR, --out DIR, leveret_epc, leveret_epc_spread, epc_tile)" ;;
     esac
 done
-[ ${#levels[@]} -gt 0 ] || levels=(epc_tile leveret_epc)
+[ ${#levels[@]} -gt 0 ] || levels=(epc_tile leveret_epc leveret_epc_spread)
 start=$SECONDS
 
 command -v verilator >/dev/null || fail "verilator not found"
@@ -29,9 +29,16 @@ mkdir -p "$out"
 
 # Summary lines and their bounds. The latency bound is the specification's five cycles from bank
 # address to tile window. An ordering margin of 0 would mean a plane read on the edge of its write.
+# Each ring reset sweep must see both outcomes and no mixed entry.
 check_summary() {
     local level=$1 log=$2 line
-    if [ "$level" = leveret_epc ]; then
+    if [ "$level" = leveret_epc_spread ]; then
+        line=$(grep -E '^ring reset spread: update sweep [0-9]+ points \([0-9]+ kept the old entry, [0-9]+ took the update, [0-9]+ neither\), fetch sweep [0-9]+ points \([0-9]+ took the hold register, [0-9]+ the defaults, [0-9]+ neither\), [0-9]+ points with a mixed entry' "$log" | tail -n 1)
+        [ -n "$line" ] || { echo "no ring reset spread line"; return 1; }
+        echo "$line"
+        awk '{ gsub(/[(),]/, " "); if ($8 == 0 || $13 == 0 || $17 != 0 || $23 == 0 || $28 == 0 || $31 != 0 || $33 != 0) exit 1 }' <<<"$line" ||
+            { echo "a sweep without both outcomes, or a mixed entry"; return 1; }
+    elif [ "$level" = leveret_epc ]; then
         line=$(grep -E '^bank-to-window latency: max [0-9]+ cycles, typical [0-9]+, over [0-9]+ words' "$log" | tail -n 1)
         [ -n "$line" ] || { echo "no bank-to-window latency line"; return 1; }
         echo "$line"
@@ -54,6 +61,11 @@ for level in "${levels[@]}"; do
         probe=tb/leveret_epc_probes.sv
         # The workload run, and the W = 8 run, which loses the most reads to bank conflicts
         tests=(workload w8)
+    elif [ "$level" = leveret_epc_spread ]; then
+        config=design.json
+        models=(tb/kit_cell_models.sv tb/fakeram_256x64.sv)
+        probe=tb/leveret_epc_spread_probes.sv
+        tests=(spread)
     else
         config=designs/epc_tile.json
         models=(tb/kit_cell_models.sv)

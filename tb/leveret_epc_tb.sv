@@ -142,6 +142,13 @@ module leveret_epc_tb;
     $finish;
   endtask
 
+  // A miss that leaves the test running, so that the later checks of the
+  // same test still report
+  task automatic flag(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, in %0d, out %0d)", test, message, cycle, in_index, out_index);
+    failed = 1'b1;
+  endtask
+
   function automatic logic [111:0] default_image();
     logic [111:0] image;
     image = '0;
@@ -917,6 +924,344 @@ module leveret_epc_tb;
     if (taken == 0 || other == 0) fail("the ring reset sweep did not cross the moment the clk side takes the request");
   endtask
 
+  // busy as ring_out shows it, one character per ring_clk edge. The task
+  // starts and ends just after a falling edge with ring_shift low.
+  task automatic watch_busy(input int count, inout string trace);
+    repeat (count) begin
+      @(negedge ring_clk);
+      trace = {trace, ring_out === 1'b1 ? "1" : ring_out === 1'b0 ? "0" : "x"};
+    end
+  endtask
+
+  function automatic int first_of(input string trace, input byte value, input int from);
+    for (int i = from; i < trace.len(); i++)
+      if (trace[i] == value) return i;
+    return -1;
+  endfunction
+
+  // Watches until busy reads 0, at most limit edges, and returns the count
+  task automatic watch_until_idle(input int limit, inout string trace, output int edges);
+    edges = 0;
+    do begin
+      watch_busy(1, trace);
+      edges++;
+    end while (trace[trace.len() - 1] != "0" && edges < limit);
+  endtask
+
+  // Ring resets with nothing in progress, each falling at a set phase after
+  // a ring_clk edge and held over a number of rising edges (0 is a 3 ns
+  // pulse between two edges). ring_out must read 0 on the first two edges
+  // after ring_rst_n rises, and busy must clear within twelve.
+  task automatic ring_reset_busy();
+    int lengths [7] = '{0, 1, 2, 3, 4, 6, 10};
+    real phases [2] = '{1.7, 9.0};
+    string trace;
+    int ones;
+    logic [3:0] status;
+
+    foreach (phases[p]) begin
+      foreach (lengths[l]) begin
+        @(posedge ring_clk);
+        #(phases[p]) ring_rst_n = 1'b0;
+        if (lengths[l] == 0) #3.0 ring_rst_n = 1'b1;
+        else begin
+          repeat (lengths[l]) @(posedge ring_clk);
+          #2.0 ring_rst_n = 1'b1;
+        end
+        trace = "";
+        @(negedge ring_clk);
+        if (lengths[l] == 0 && phases[p] > RING_PERIOD_NS / 2.0) @(negedge ring_clk);
+        watch_busy(12, trace);
+        ones = 0;
+        foreach (trace[i]) if (trace[i] == "1") ones++;
+        $display("ring reset over %0d ring_clk edges, falling %0.1f ns after an edge: busy on the 12 edges after ring_rst_n rose %s, %0d at 1",
+                 lengths[l], phases[p], trace, ones);
+        if (trace.substr(0, 1) != "00")
+          flag($sformatf("ring_out read %s on the first two edges after a ring reset over %0d edges", trace.substr(0, 1), lengths[l]));
+        if (trace.substr(9, 11) != "000")
+          flag($sformatf("busy still read %s 10 to 12 edges after a ring reset over %0d edges", trace.substr(9, 11), lengths[l]));
+        ring_read_status(status);
+        if (status !== 4'b0000)
+          flag($sformatf("ring status after a ring reset over %0d edges is %04b, expected 0000", lengths[l], status));
+      end
+    end
+  endtask
+
+  // rst_n falls or rises at a set phase of clk, between two ring_clk edges
+  task automatic clk_reset_edge(input logic level, input real phase);
+    @(posedge clk);
+    #(phase * period_ns) rst_n = level;
+    #0.001;
+    if (!level && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("in_ready %b and out_valid %b just after rst_n fell", in_ready, out_valid));
+  endtask
+
+  // Ring resets with nothing in progress, then a clk reset with nothing
+  // open. Frames: A, then B, sent while rst_n is low.
+  task automatic run_resetbusy();
+    logic [3:0] status;
+    string trace;
+    int edges;
+    int edge_index;
+
+    expect_status(4'b0000, "reset");
+    ring_reset_busy();
+
+    ring_write(cfg_images[0], "the update of frame 0");
+    in_limit = frame_start[1];
+    wait_output_done(0);
+    ring_wait(4);
+    expect_status(4'b1000, "frame 0");
+
+    // A clk reset with nothing open keeps busy low, and an update sent in
+    // it is accepted and goes to the first frame after the release. Sample
+    // k of a trace is the k-th ring_clk edge after rst_n changed.
+    ring_send(cfg_images[1], RING_BITS, 1'b0);
+    @(posedge ring_clk);
+    #3.0;
+    clk_reset_edge(1'b0, 0.45);
+    restart_at(1);
+    trace = "";
+    watch_busy(17, trace);
+    $display("clk reset with nothing open: busy from the edge before rst_n fell %s", trace);
+    edge_index = first_of(trace, "1", 0);
+    if (edge_index >= 0) flag($sformatf("busy read 1 on ring_clk edge %0d after rst_n fell, with nothing open", edge_index));
+    ring_update = 1'b1;
+    trace = "";
+    watch_busy(1, trace);
+    ring_update = 1'b0;
+    watch_busy(3, trace);
+    ring_read_status(status);
+    $display("clk reset with nothing open: busy from the edge of the update %s, then status %04b", trace, status);
+    if (status !== STATUS_ACCEPTED)
+      flag($sformatf("ring status after an update while rst_n is low is %04b, expected %04b", status, STATUS_ACCEPTED));
+    trace = "";
+    watch_busy(6, trace);
+    if (trace != "111111") flag($sformatf("busy read %s in the clk reset after the update was accepted", trace));
+    @(posedge ring_clk);
+    #3.0;
+    clk_reset_edge(1'b1, 0.6);
+    in_limit = frame_start[2];
+    trace = "";
+    watch_until_idle(200, trace, edges);
+    $display("clk reset with nothing open: busy from the edge before rst_n rose %s, 0 from edge %0d after it", trace, edges - 1);
+    if (trace[trace.len() - 1] != "0") flag("busy stayed high for 200 ring_clk edges after the clk reset with an update sent in it");
+    wait_output_done(1);
+    ring_wait(4);
+    expect_status(4'b1000, "frame 1");
+  endtask
+
+  // A clk reset that finds an update acknowledged but not yet active keeps
+  // busy high until the fetch after it has made that update active. Frames:
+  // A, cut by the reset while its input stands at row 4, then C.
+  task automatic run_resetack();
+    logic [3:0] status;
+    string trace;
+    int edges;
+    int edge_index;
+    int fall_index;
+    int rise_index;
+
+    ring_write(cfg_images[0], "the update of frame 0");
+    in_limit = frame_start[0] + frame_width[0] * 4;
+    wait (in_index == in_limit);
+    ring_wait(4);
+    expect_status(4'b1000, "frame 0 started");
+    ring_send(cfg_images[1], RING_BITS, 1'b0);
+    ring_update = 1'b1;
+    trace = "";
+    watch_busy(1, trace);
+    ring_update = 1'b0;
+    ring_read_status(status);
+    if (status !== STATUS_ACCEPTED)
+      fail($sformatf("ring status after the update of frame 1 is %04b, expected %04b", status, STATUS_ACCEPTED));
+    watch_busy(4, trace);
+    @(posedge ring_clk);
+    #3.0;
+    clk_reset_edge(1'b0, 0.45);
+    restart_at(1);
+    fall_index = trace.len();
+    watch_busy(21, trace);
+    @(posedge ring_clk);
+    #3.0;
+    clk_reset_edge(1'b1, 0.6);
+    in_limit = frame_start[2];
+    rise_index = trace.len();
+    watch_until_idle(200, trace, edges);
+    $display("clk reset with an update acknowledged: busy from the update edge %s (rst_n fell after sample %0d and rose after sample %0d), 0 from edge %0d after rst_n rose",
+             trace, fall_index, rise_index, edges - 1);
+    edge_index = first_of(trace, "0", 1);
+    if (edge_index >= 0 && edge_index <= rise_index + 1) begin
+      if (edge_index > fall_index)
+        flag($sformatf("busy read 0 on ring_clk edge %0d after rst_n fell, with an update acknowledged", edge_index - fall_index));
+      else
+        flag($sformatf("busy read 0 on ring_clk edge %0d after the update, before rst_n fell", edge_index));
+    end
+    if (trace[trace.len() - 1] != "0") flag("busy stayed high for 200 ring_clk edges after the clk reset with an update acknowledged");
+    wait_output_done(1);
+    ring_wait(4);
+    expect_status(4'b1000, "frame 1");
+  endtask
+
+  // Ring reset sweeps for the spread probe (tb/leveret_epc_spread_probes.sv),
+  // which checks the clk side's entry while a point is open. Sweep 0 falls
+  // around the copy of an update, sweep 1 around the fetch after a clk reset.
+  localparam int SPREAD_CYCLES = 5;
+  localparam int SPREAD_PHASES = 9;
+  int spread_sweep = -1;
+  int spread_point = -1;
+  real spread_offset = 0.0;
+  logic [105:0] spread_old = '0;
+  logic [105:0] spread_new = '0;
+  logic spread_done = 1'b0;
+
+  // Rising clk edge at or before a time, from the last one seen
+  function automatic realtime clk_edge_before(input realtime at);
+    return clk_rise + period_ns * $floor((at - clk_rise) / period_ns + 1.0e-6);
+  endfunction
+
+  task automatic spread_restart();
+    @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b0;
+    @(posedge ring_clk);
+    #1.7 ring_rst_n = 1'b0;
+    restart_at(0);
+    release_resets();
+    wait (in_ready);
+    ring_wait(2);
+  endtask
+
+  task automatic spread_ring_reset(input realtime fall_at);
+    #(fall_at - $realtime) ring_rst_n = 1'b0;
+  endtask
+
+  // After a point the ring reports an update cancelled or still in progress
+  task automatic spread_close(input string what);
+    logic [3:0] status;
+    repeat (3) @(posedge ring_clk);
+    #2.0 ring_rst_n = 1'b1;
+    ring_wait(12);
+    ring_read_status(status);
+    if (status !== 4'b0000 && status !== 4'b0001)
+      fail($sformatf("ring status after %s point %0d is %04b, expected 0000 or 0001", what, spread_point, status));
+    spread_point = -1;
+  endtask
+
+  // A ring reset falls 0.05 to 0.85 ns after each of five clk edges, from
+  // the edge before the ring_clk edge that samples the update. Points that
+  // would fall before that edge are left out.
+  task automatic spread_update_sweep(input logic [111:0] image, output int count);
+    realtime landing;
+    realtime fall_at;
+    count = 0;
+    for (int i = 0; i < SPREAD_CYCLES * SPREAD_PHASES; i++) begin
+      spread_restart();
+      ring_send(image, RING_BITS, 1'b0);
+      ring_update = 1'b1;
+      @(posedge ring_clk);
+      landing = $realtime;
+      spread_offset = (i / SPREAD_PHASES) * period_ns + 0.05 + 0.1 * (i % SPREAD_PHASES);
+      fall_at = clk_edge_before(landing) + spread_offset;
+      if (fall_at < landing + 0.02) begin
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+        continue;
+      end
+      spread_old = default_image()[109:4];
+      spread_new = image[109:4];
+      spread_sweep = 0;
+      spread_point = i;
+      fork
+        spread_ring_reset(fall_at);
+        begin
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+        end
+      join
+      spread_close("the update sweep");
+      count++;
+    end
+  endtask
+
+  // The ring_clk edge on which the fetch after a clk reset raises its
+  // request, counted from the edge before rst_n rises (0 when busy is
+  // already high there)
+  task automatic spread_fetch_edge(input logic [111:0] image, output int edges);
+    string trace;
+    int rise;
+    spread_restart();
+    ring_write(image, "the update before the fetch");
+    ring_wait(8);
+    @(posedge clk);
+    #(0.3 * period_ns) rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #2.0 rst_n = 1'b1;
+    trace = "";
+    watch_busy(12, trace);
+    rise = first_of(trace, "1", 0);
+    if (rise < 0) fail($sformatf("busy read %s after the clk reset, with no fetch seen", trace));
+    edges = rise == 0 ? 0 : rise - 1;
+    $display("fetch after a clk reset: busy from the edge before rst_n rose %s, request on edge %0d", trace, edges);
+    ring_wait(12);
+  endtask
+
+  // A ring reset falls 0.05 to 0.85 ns after each of five clk edges, from
+  // the edge one period before the later of the clk release and the edge
+  // that raises the fetch's request
+  task automatic spread_fetch_sweep(input logic [111:0] image, input int edges, output int count);
+    realtime edge_time;
+    realtime release_at;
+    realtime reference;
+    realtime fall_at;
+    count = 0;
+    for (int i = 0; i < SPREAD_CYCLES * SPREAD_PHASES; i++) begin
+      spread_restart();
+      ring_write(image, "the update before the fetch");
+      ring_wait(8);
+      spread_old = image[109:4];
+      spread_new = default_image()[109:4];
+      spread_sweep = 1;
+      spread_point = i;
+      @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      edge_time = $realtime;
+      release_at = clear_of_clk(edge_time + 2.0);
+      reference = edges == 0 ? release_at : edge_time + edges * RING_PERIOD_NS;
+      spread_offset = (i / SPREAD_PHASES - 1) * period_ns + 0.05 + 0.1 * (i % SPREAD_PHASES);
+      fall_at = clk_edge_before(reference) + spread_offset;
+      fork
+        spread_ring_reset(fall_at);
+        begin
+          #(release_at - edge_time) rst_n = 1'b1;
+        end
+      join
+      spread_close("the fetch sweep");
+      count++;
+    end
+  endtask
+
+  // Design review of the ring reset crossing. The sweeps give the spread
+  // probe its points, and the bench itself checks the ring status after
+  // each. Frame 0 then runs with the configuration of the sweeps.
+  task automatic run_spread();
+    int update_points;
+    int fetch_points;
+    int edges;
+
+    spread_update_sweep(cfg_images[0], update_points);
+    spread_fetch_edge(cfg_images[0], edges);
+    spread_fetch_sweep(cfg_images[0], edges, fetch_points);
+    $display("ring reset sweeps: %0d points around the copy of an update, %0d around the fetch after a clk reset",
+             update_points, fetch_points);
+    spread_done = 1'b1;
+
+    spread_restart();
+    ring_write(cfg_images[0], "the update of frame 0");
+    in_limit = frame_start[1];
+    wait_output_done(0);
+  endtask
+
   task automatic select_test(input string name);
     test = name;
     case (test)
@@ -934,6 +1279,9 @@ module leveret_epc_tb;
       "edges": begin case_name = "edges"; cycle_limit = 8000; in_gaps = 1'b1; end
       "s2": begin case_name = "s2"; cycle_limit = 20000; end
       "s3": begin case_name = "s3"; cycle_limit = 80000; end
+      "resetbusy": begin case_name = "resetbusy"; cycle_limit = 12000; end
+      "resetack": begin case_name = "resetack"; cycle_limit = 6000; end
+      "spread": begin case_name = "spread"; cycle_limit = 400000; end
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1013,6 +1361,9 @@ module leveret_epc_tb;
       "ringreset": run_ringreset();
       "s2": run_s2();
       "s3": run_s3();
+      "resetbusy": run_resetbusy();
+      "resetack": run_resetack();
+      "spread": run_spread();
       default: run_frames();
     endcase
 
