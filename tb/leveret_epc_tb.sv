@@ -737,14 +737,16 @@ module leveret_epc_tb;
   endtask
 
   // Design review S3 (a): a clk reset ends while the ring is idle, and an
-  // update lands on a ring_clk edge 0.2 to 9.4 ns after the release. With a
-  // reset of 15 ns the fetch reaches the ring after the release, on the
-  // update's edge or later, and with 25 ns it reaches the ring on the
-  // update's edge or one edge before it. An update that finds busy low is
-  // taken and serves the fetch, a later one is ignored. The frame after the
-  // reset must run with the configuration of the hold register that the
-  // ring status implies. Frame f is the frame after the first point.
-  task automatic fetch_sweep(input int f, input real reset_ns, input string what, inout int hold,
+  // update lands on a ring_clk edge a set number of periods plus 0.2 to
+  // 9.4 ns after the release. The fetch is asked for only once the reset
+  // has ended and crosses a two-flop synchronizer on ring_clk, so it cannot
+  // reach the ring within one ring_clk period of the release. Three periods
+  // later it reaches the ring on the update's edge or one edge before it. An
+  // update that finds busy low is taken and serves the fetch, a later one
+  // is ignored. The frame after the reset must run with the configuration
+  // of the hold register that the ring status implies. Frame f is the frame
+  // after the first point.
+  task automatic fetch_sweep(input int f, input real reset_ns, input int periods, input string what, inout int hold,
                              inout logic [3:0] status, output int taken, output int ignored);
     real offsets [SWEEP_POINTS];
     realtime start;
@@ -779,7 +781,8 @@ module leveret_epc_tb;
         expect_frame(f + i - 1, hold, $sformatf("%s point %0d", what, i - 1));
       end
 
-      // The update lands on the fourth ring_clk edge after start
+      // The update lands on the fourth ring_clk edge after start, or that
+      // many periods later
       @(posedge ring_clk);
       start = $realtime;
       rise_at = clear_of_clk(start + 4 * RING_PERIOD_NS - 0.2 - i * RING_PERIOD_NS / SWEEP_POINTS);
@@ -794,7 +797,7 @@ module leveret_epc_tb;
           #(rise_at - fall_at - 0.001) rst_n = 1'b1;
         end
         begin
-          #(3.5 * RING_PERIOD_NS) ring_update = 1'b1;
+          #((3.5 + periods) * RING_PERIOD_NS) ring_update = 1'b1;
           #(RING_PERIOD_NS) ring_update = 1'b0;
         end
       join
@@ -912,9 +915,10 @@ module leveret_epc_tb;
     ring_read_status(status);
     if (status != 4'b1000) fail($sformatf("ring status before the fetch sweeps is %04b, expected 1000", status));
 
-    fetch_sweep(1, 15.0, "fetch sweep with a 15 ns reset", hold, status, taken, other);
-    fetch_sweep(1 + SWEEP_POINTS, 25.0, "fetch sweep with a 25 ns reset", hold, status, taken, other);
-    if (taken == 0 || other == 0) fail("the 25 ns fetch sweep did not cross the edge on which the fetch reaches the ring");
+    fetch_sweep(1, 15.0, 0, "fetch sweep with a 15 ns reset, update in the first period", hold, status, taken, other);
+    if (other != 0) fail("an update in the first ring_clk period after a clk reset was ignored");
+    fetch_sweep(1 + SWEEP_POINTS, 25.0, 3, "fetch sweep with a 25 ns reset, update in the fourth period", hold, status, taken, other);
+    if (taken == 0 || other == 0) fail("the later fetch sweep did not cross the edge on which the fetch reaches the ring");
 
     // The ring reset sweep has frames of its own geometry
     f = 1 + 2 * SWEEP_POINTS;
@@ -949,7 +953,7 @@ module leveret_epc_tb;
   endtask
 
   // Ring resets with nothing in progress, each falling at a set phase after
-  // a ring_clk edge and held over a number of rising edges (0 is a 3 ns
+  // a ring_clk edge and held over a number of rising edges (0 is a 0.6 ns
   // pulse between two edges). ring_out must read 0 on the first two edges
   // after ring_rst_n rises, and busy must clear within twelve.
   task automatic ring_reset_busy();
@@ -963,14 +967,13 @@ module leveret_epc_tb;
       foreach (lengths[l]) begin
         @(posedge ring_clk);
         #(phases[p]) ring_rst_n = 1'b0;
-        if (lengths[l] == 0) #3.0 ring_rst_n = 1'b1;
+        if (lengths[l] == 0) #0.6 ring_rst_n = 1'b1;
         else begin
           repeat (lengths[l]) @(posedge ring_clk);
           #2.0 ring_rst_n = 1'b1;
         end
         trace = "";
-        @(negedge ring_clk);
-        if (lengths[l] == 0 && phases[p] > RING_PERIOD_NS / 2.0) @(negedge ring_clk);
+        @(posedge ring_clk);
         watch_busy(12, trace);
         ones = 0;
         foreach (trace[i]) if (trace[i] == "1") ones++;
