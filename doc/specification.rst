@@ -911,7 +911,24 @@ stages deeper without a pause between iterations. That agrees with
 ``epc_tile_control``, which adds a pause (``JACOBI_GAP``) only for lanes of
 20 stages or more.
 
-Both probes look inside the design, at registers named by their
+The spread probe checks the configuration entry that a ring reset can leave
+on the ``clk`` side, which a zero-delay simulation cannot show. In silicon an
+input of ``u_config`` that changes between two ``clk`` edges reaches the D
+pins of its 109 entry and handshake flops at different times, so near an
+edge some flops take the new value and the rest the old one. The probe binds
+a second ``epc_config`` that is fed from ``u_config``'s own input nets but
+sees every such change one edge later. An input that changes on a ``clk``
+edge comes from a flop and reaches it at once, and so does ``hold_request``,
+which a single synchronizer flop takes. Whenever either copy's
+``pend_valid`` is high, both copies must hold the same entry, and it must be
+one of the two whole configurations that the point allows. The ``spread``
+test of the top testbench gives it three sweeps, in 0.1 ns steps over five
+``clk`` periods: the fall of ``ring_rst_n`` around the copy of an update, the
+fall of ``ring_rst_n`` around the fetch after a ``clk`` reset, and the end of
+a ``clk`` reset that follows a short ring reset with an acknowledged update
+waiting. Each sweep must see both outcomes.
+
+The probes look inside the design, at registers named by their
 hierarchical paths. The sign-off testbenches must see the design only at its
 ports, and sign-off also runs them on netlists that have none of these
 names. The probes therefore run beside the sign-off testbenches rather than
@@ -930,4 +947,7 @@ each one stops at its own assertion. With two more register stages behind
 the read selects (``tests/cases/probe_readnet_delay.patch``) a word takes 6
 cycles. With the dose plane's writes 8 cycles late
 (``tests/cases/probe_plane_write_delay.patch``) iteration 2 reads dose row 2
-before the write of iteration 1 has landed.
+before the write of iteration 1 has landed. With ``ring_live_n`` taken
+through a reset synchronizer again (``tests/cases/probe_ring_live_async.patch``)
+it falls between ``clk`` edges into the copy decisions, and the spread probe
+finds mixed entries.

@@ -60,11 +60,11 @@ module leveret_epc_spread_probes (
   assign early_pend_valid = leveret_epc_tb.dut.u_config.pend_valid;
 
   // Counts by sweep: points that kept the old entry, took the new one, or ended with another
-  int outcome [2][3];
+  int outcome [3][3];
   int mixed_points = 0;
   int mixed_point = -1;
   int mixed_sweep = -1;
-  string sweep_names [2] = '{"update", "fetch"};
+  string sweep_names [3] = '{"update", "fetch", "refetch"};
 
   initial foreach (outcome[s, o]) outcome[s][o] = 0;
 
@@ -93,7 +93,7 @@ module leveret_epc_spread_probes (
         mixed_points++;
         mixed_point = point;
         mixed_sweep = sweep;
-        $display("spread: %s point %0d, ring_rst_n fell %0.2f ns after the first clk edge of the sweep: pend_valid %b, pend_cfg %s on u_config, pend_valid %b, pend_cfg %s on the late copy",
+        $display("spread: %s point %0d at %0.2f ns: pend_valid %b, pend_cfg %s on u_config, pend_valid %b, pend_cfg %s on the late copy",
                  sweep_names[sweep], point, leveret_epc_tb.spread_offset, early_pend_valid, fields(early_pend_cfg),
                  late_pend_valid, fields(late_pend_cfg));
       end
@@ -118,12 +118,13 @@ module leveret_epc_spread_probes (
   always @(posedge leveret_epc_tb.spread_done) begin
     // The last point closes in the same step
     #0.001;
-    $display("ring reset spread: update sweep %0d points (%0d kept the old entry, %0d took the update, %0d neither), fetch sweep %0d points (%0d took the hold register, %0d the defaults, %0d neither), %0d points with a mixed entry",
+    $display("ring reset spread: update sweep %0d points (%0d kept the old entry, %0d took the update, %0d neither), fetch sweep %0d points (%0d took the hold register, %0d the defaults, %0d neither), refetch sweep %0d points (%0d took the acknowledged update, %0d the defaults, %0d neither), %0d points with a mixed entry",
              outcome[0][0] + outcome[0][1] + outcome[0][2], outcome[0][0], outcome[0][1], outcome[0][2],
-             outcome[1][0] + outcome[1][1] + outcome[1][2], outcome[1][0], outcome[1][1], outcome[1][2], mixed_points);
+             outcome[1][0] + outcome[1][1] + outcome[1][2], outcome[1][0], outcome[1][1], outcome[1][2],
+             outcome[2][0] + outcome[2][1] + outcome[2][2], outcome[2][0], outcome[2][1], outcome[2][2], mixed_points);
     if (mixed_points != 0)
       spread_fail($sformatf("%0d ring reset points gave the clk side an entry mixed from two configurations", mixed_points));
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 3; s++)
       if (outcome[s][0] == 0 || outcome[s][1] == 0 || outcome[s][2] != 0)
         spread_fail($sformatf("the %s sweep did not cross the edge on which the clk side copies", sweep_names[s]));
   end

@@ -1107,7 +1107,8 @@ module leveret_epc_tb;
   endtask
 
   // Ring reset sweeps for the spread probe (tb/leveret_epc_spread_probes.sv),
-  // which checks the clk side's entry while a point is open. Sweep 0 falls
+  // which checks the clk side's entry while a point is open. The offset of
+  // a point is the time of its swept edge from the sweep's reference. Sweep 0 falls
   // around the copy of an update, sweep 1 around the fetch after a clk reset.
   localparam int SPREAD_CYCLES = 5;
   localparam int SPREAD_PHASES = 9;
@@ -1244,19 +1245,52 @@ module leveret_epc_tb;
     end
   endtask
 
+  // A ring reset pulse 0.4 ns before a ring_clk edge (P + 9.0 ns) while an
+  // acknowledged update waits for frame 1, and a clk reset from P + 33.5 ns
+  // released 35.0 to 39.4 ns after P, once the clk side has seen the ring
+  // out of its reset again. The fetch after the clk reset copies the hold
+  // register while the ring may clear it.
+  task automatic spread_refetch_sweep(input logic [111:0] image, output int count);
+    realtime edge_time;
+    count = 0;
+    for (int i = 0; i < SPREAD_CYCLES * SPREAD_PHASES; i++) begin
+      spread_restart();
+      in_limit = frame_start[0] + frame_width[0] * 4;
+      wait (in_index == in_limit);
+      ring_write(image, "the update before the refetch");
+      spread_old = image[109:4];
+      spread_new = default_image()[109:4];
+      spread_sweep = 2;
+      spread_point = i;
+      spread_offset = 35.0 + 0.1 * i;
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      #9.0 ring_rst_n = 1'b0;
+      #0.6 ring_rst_n = 1'b1;
+      #(clear_of_clk(edge_time + 33.5) - $realtime) rst_n = 1'b0;
+      restart_at(0);
+      #(clear_of_clk(edge_time + spread_offset) - $realtime) rst_n = 1'b1;
+      ring_wait(16);
+      spread_point = -1;
+      count++;
+    end
+  endtask
+
   // Design review of the ring reset crossing. The sweeps give the spread
   // probe its points, and the bench itself checks the ring status after
   // each. Frame 0 then runs with the configuration of the sweeps.
   task automatic run_spread();
     int update_points;
     int fetch_points;
+    int refetch_points;
     int edges;
 
     spread_update_sweep(cfg_images[0], update_points);
     spread_fetch_edge(cfg_images[0], edges);
     spread_fetch_sweep(cfg_images[0], edges, fetch_points);
-    $display("ring reset sweeps: %0d points around the copy of an update, %0d around the fetch after a clk reset",
-             update_points, fetch_points);
+    spread_refetch_sweep(cfg_images[0], refetch_points);
+    $display("ring reset sweeps: %0d points around the copy of an update, %0d around the fetch after a clk reset, %0d around the fetch of an acknowledged update",
+             update_points, fetch_points, refetch_points);
     spread_done = 1'b1;
 
     spread_restart();
@@ -1284,7 +1318,7 @@ module leveret_epc_tb;
       "s3": begin case_name = "s3"; cycle_limit = 80000; end
       "resetbusy": begin case_name = "resetbusy"; cycle_limit = 12000; end
       "resetack": begin case_name = "resetack"; cycle_limit = 6000; end
-      "spread": begin case_name = "spread"; cycle_limit = 400000; end
+      "spread": begin case_name = "spread"; cycle_limit = 600000; end
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
