@@ -293,7 +293,8 @@ top's register arrivals: it is the arrival at the tile clock pins (see
 from the table below.
 
 ``ring_clk`` serves only the ring. It may stop once the ring's ``busy`` bit
-reads 0, with one exception: after a ``clk`` reset the macro fetches its
+reads 0, and ``clk`` must run whenever ``ring_clk`` does, since the ring
+waits for the ``clk`` side after its own reset. There is one exception: after a ``clk`` reset the macro fetches its
 configuration from the ring through the ring's request and acknowledge, so
 ``ring_clk`` must run when ``rst_n`` is released, unless ``ring_rst_n`` is
 held low, in which case the defaults are taken at once (specification,
@@ -366,7 +367,9 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 asserted at once and released through a reset synchronizer inside the macro,
 so the chip may assert and release them at any time and needs no
-synchronizer of its own. Each may be used alone.
+synchronizer of its own. Each may be used alone. At power-up both are
+asserted together for at least four ``ring_clk`` cycles, with both clocks
+running.
 
 .. list-table::
    :header-rows: 1
@@ -377,16 +380,19 @@ synchronizer of its own. Each may be used alone.
    * - ``rst_n`` alone
      - ``in_ready`` and ``out_valid`` fall with it. Every frame in flight is
        dropped and the banks' input ring and output area are emptied. The
-       ring, its hold register and its status are kept.
+       ring, its hold register and its status are kept, and ``busy`` reads
+       0 unless an update is open, so the ring takes an update during the
+       reset.
      - The macro fetches the configuration from the ring (or the defaults
        when the ring holds none), loads every tile and then raises
        ``in_ready``: 92 ``clk`` cycles with the ring in reset, about 120 with
        the ring running at 100 MHz (interface, Latency). Frames are counted
        from 0 again.
    * - ``ring_rst_n`` alone
-     - ``ring_out`` reads 0. The ring's shift register, hold register and
-       status are cleared, and an update that the ``clk`` side has not yet
-       acknowledged is cancelled.
+     - ``ring_out`` reads 0. The ring's shift register and status are
+       cleared, and an update that the ``clk`` side has not yet copied is
+       cancelled. The hold register is cleared once the ``clk`` side is
+       seen to have taken the reset, which needs ``clk`` running.
      - The streams, the frames in flight and the active configuration are
        untouched. ``ring_shift`` and ``ring_update`` are ignored on the first
        two ``ring_clk`` edges.

@@ -124,7 +124,11 @@ next edge.
    * - ``ring_rst_n`` low
      - 0000
    * - after a ring reset, with nothing in progress
-     - 0000
+     - 0000. After a reset over fewer than two ``ring_clk`` edges, 0001 on
+       the third edge after ``ring_rst_n`` rises, and on the fourth too for a
+       pulse that spans no edge (specification, Resets).
+   * - update accepted while only ``rst_n`` is low
+     - 1001, then 1000 once the fetch after the reset has made it active
    * - after a ring reset, with an acknowledged update still in progress
      - 0001 until the update is active, then 0000
    * - fetch after a ``clk`` reset
@@ -177,7 +181,9 @@ third.
      - not affected
 
 A ``clk`` reset leaves the ring ports alone except for ``busy`` during the
-fetch. A ring reset leaves the stream ports alone.
+fetch, which is asked for once the reset has ended. ``busy`` reads 0 through
+the reset unless an update is open. A ring reset leaves the stream ports
+alone.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -216,14 +222,24 @@ Requests that meet
    * - an update while ``busy``
      - Ignored, also when ``W`` or ``H`` is out of range (specification,
        Configuration ring).
-   * - a ring reset with a request not yet acknowledged
+   * - a ring reset with a request not yet copied
      - The request is cancelled, and the hold register and ``loaded`` are
-       cleared. The ``clk`` side keeps its configuration.
+       cleared. The ``clk`` side keeps its configuration. If the ``clk``
+       side copies the request before it sees the reset (two or three
+       ``clk`` edges), the update completes. The entry is never a mixture
+       of the two.
    * - a ring reset after the ``clk`` side has acknowledged
      - The update completes, and ``busy`` stays high until it is active.
    * - a ``clk`` reset with an update pending
      - The fetch after the reset copies the hold register, which holds that
        update.
+   * - a ``clk`` reset with an update acknowledged but not yet active
+     - The acknowledge stays high through the reset, the first edge after
+       it copies the hold register again, and ``busy`` stays high until the
+       update is active.
+   * - an update while only ``rst_n`` is low
+     - Accepted when the ring is not busy. The fetch after the reset copies
+       it, and the first frame runs with it.
    * - a stream transfer and ``rst_n`` falling
      - No word moves on an edge after ``rst_n`` has fallen, since
        ``in_ready`` and ``out_valid`` fall with it. An input word that moved

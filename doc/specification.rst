@@ -192,11 +192,18 @@ sequencer loads each tile's shadow configuration before it gives that tile
 its first block of the new configuration.
 
 After a ``clk`` reset the ``clk`` side fetches the hold register through the
-same request and acknowledge. The fetch copies the hold register when
-``loaded`` is high and the defaults otherwise. ``busy`` is high for the fetch
-as for an update, so an update that arrives during the fetch is ignored. A
-fetch made while the ring is itself in reset takes the defaults at once,
-without a request, since the ring's reset clears the hold register anyway.
+same request and acknowledge. It asks for the fetch on the first edge after
+the reset has ended, so ``busy`` stays 0 through a ``clk`` reset in which no
+update is open, and an update sent during the reset is accepted and is what
+the fetch copies. The fetch copies the hold register when ``loaded`` is high
+and the defaults otherwise. ``busy`` is high for the fetch as for an update,
+so an update that arrives during the fetch is ignored. An update that the
+``clk`` side has acknowledged but that is not yet active when the reset
+begins keeps the acknowledge high through the reset, and the first edge
+after the reset copies the hold register again, so ``busy`` stays 1 until
+that update is active. A fetch made while the ring is itself in reset takes
+the defaults at once, without a request, since the ring's reset clears the
+hold register.
 
 Defaults
 ~~~~~~~~
@@ -473,13 +480,18 @@ has only a typical Liberty view, so its delays carry a 10% derate and every
 figure that rests on it is an estimate.
 
 The request, the acknowledge and the fetch cross between ``clk`` and
-``ring_clk`` through two-flop synchronizers (``epc_sync``), and the hold
-register is stable while the request is up. The ring's synchronized reset
-also reaches the ``clk`` side, to cancel a request and to let a fetch take
-the defaults. It passes a reset synchronizer of its own there, so the
-``clk`` side sees a ring reset at once and leaves it two ``clk`` edges after
-the ring has left it. Paths between the two clocks are bounded to one
-``clk`` period with clock latency ignored and have no hold check.
+``ring_clk`` through two-flop synchronizers (``epc_sync``). The ring's
+synchronized reset reaches the ``clk`` side as data through one more
+(``u_ring_reset_clk_sync``), so the ``clk`` side enters and leaves a ring
+reset on its own edges, two or three edges after the ring, and every copy
+decision rests on registers. That view goes back into ``ring_clk`` through
+a third (``u_ring.u_live_sync``). The hold register is stable on every edge
+on which the ``clk`` side can copy it: the ring writes it only while
+``busy`` is low, and its reset clears it only once the echo shows that the
+``clk`` side has seen that reset, after which the ``clk`` side copies
+nothing until it has seen the ring leave the reset and a new request come.
+Paths between the two clocks are bounded to one ``clk`` period with clock
+latency ignored and have no hold check.
 
 Resets
 ~~~~~~
@@ -506,16 +518,24 @@ it ends, the ``clk`` side fetches the hold register (or the defaults, see
 then raises ``in_ready``. The next word is the first word of a frame, and
 frames are counted from 0 again.
 
-A ``ring_clk`` reset alone clears ``ring_sr``, the hold register and the
-status, and cancels a request that the ``clk`` side has not acknowledged.
-The status reads 0000 during the reset. Afterwards ``refused``, ``ignored``
-and ``loaded`` are 0, and ``busy`` is 0 as well unless the ``clk`` side had
-already acknowledged an update that is not yet active everywhere. In that
-case ``busy`` stays 1 until that update is active, and the update completes.
-The pending and active configurations and every frame in flight are kept.
-The ring ignores ``ring_shift`` and ``ring_update`` on the first two
-``ring_clk`` edges after ``ring_rst_n`` rises, because the synchronizer
-still holds its reset there.
+A ``ring_clk`` reset alone clears ``ring_sr`` and the status, and cancels a
+request that the ``clk`` side has not copied by the time it sees the reset.
+A request that it copied before then completes, so the ``clk`` side ends with
+one whole configuration, the old or the new. The hold register and
+``loaded`` are cleared once the ``clk`` side is seen to have taken the
+reset, and ``busy`` is 1 until then. ``clk`` must run for it. A reset with
+``ring_rst_n`` low over two ``ring_clk`` edges or more clears within the
+reset. After a shorter one ``busy`` reads 1 on the third edge after
+``ring_rst_n`` rises, and on the fourth too when the pulse spans no edge. The status reads
+0000 during the reset. Afterwards ``refused``, ``ignored`` and ``loaded`` are
+0, and ``busy`` is 0 as well unless the clear is still due or the ``clk``
+side had already acknowledged an update that is not yet active everywhere.
+In that case ``busy`` stays 1 until that update is active, and the update
+completes. An update accepted before the ``clk`` side is seen out of the
+reset raises its request once it is. The pending and active configurations
+and every frame in flight are kept. The ring ignores ``ring_shift`` and
+``ring_update`` on the first two ``ring_clk`` edges after ``ring_rst_n``
+rises, because the synchronizer still holds its reset there.
 
 Scan
 ~~~~
@@ -624,6 +644,21 @@ Changes after the freeze, all from the first whole sign-off run of the top
   (``flight_bank[0][8:0]``) with no partner for ``flight_bank[1]`` and
   ``flight_bank[2]``, and every register of the output queue, which they
   select, differed. Function and timing are unchanged.
+
+Changes after release 1.1:
+
+- The configuration handshake around resets (``epc_ring``, ``epc_config``,
+  ``u_ring_reset_clk_sync``, ``63fdefe``). Reason: new tests of the top
+  testbench failed. Through a ``clk`` reset alone ``busy`` read 1, so an
+  update sent then was ignored and the first frame ran with the old
+  configuration. A model of a ring reset that reaches part of the 109 copy
+  flops one ``clk`` edge later than the rest loaded an entry that mixed two
+  configurations, because the ring reset entered the copy logic through an
+  asynchronous set and the ring cleared the hold register while the ``clk``
+  side could still copy it. The ``clk`` side now takes the ring reset through
+  a two-flop synchronizer, the ring clears the hold register only after the
+  ``clk`` side is seen to have taken the reset, and a ``clk`` reset asks for
+  its fetch only once it has ended.
 
 Main sizes and margins
 ----------------------
@@ -926,7 +961,10 @@ test of the top testbench gives it three sweeps, in 0.1 ns steps over five
 ``clk`` periods: the fall of ``ring_rst_n`` around the copy of an update, the
 fall of ``ring_rst_n`` around the fetch after a ``clk`` reset, and the end of
 a ``clk`` reset that follows a short ring reset with an acknowledged update
-waiting. Each sweep must see both outcomes.
+waiting. The first two sweeps must each see both outcomes. The third must
+end the ``clk`` reset both before and after the ring clears its hold
+register, and every point of it takes the defaults, since after a ring reset
+the ``clk`` side fetches an acknowledged update through a new request.
 
 The probes look inside the design, at registers named by their
 hierarchical paths. The sign-off testbenches must see the design only at its

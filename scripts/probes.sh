@@ -29,15 +29,21 @@ mkdir -p "$out"
 
 # Summary lines and their bounds. The latency bound is the specification's five cycles from bank
 # address to tile window. An ordering margin of 0 would mean a plane read on the edge of its write.
-# Each ring reset sweep must see both outcomes and no mixed entry.
+# The update and fetch sweeps must each see both outcomes, the refetch sweep must release the clk
+# side on both sides of the ring's clear, and no point may give a mixed entry.
 check_summary() {
     local level=$1 log=$2 line
     if [ "$level" = leveret_epc_spread ]; then
         line=$(grep -E '^ring reset spread: update sweep [0-9]+ points \([0-9]+ kept the old entry, [0-9]+ took the update, [0-9]+ neither\), fetch sweep [0-9]+ points \([0-9]+ took the hold register, [0-9]+ the defaults, [0-9]+ neither\), refetch sweep [0-9]+ points \([0-9]+ took the acknowledged update, [0-9]+ the defaults, [0-9]+ neither\), [0-9]+ points with a mixed entry' "$log" | tail -n 1)
         [ -n "$line" ] || { echo "no ring reset spread line"; return 1; }
         echo "$line"
-        awk '{ gsub(/[(),]/, " "); if ($8 == 0 || $13 == 0 || $17 != 0 || $23 == 0 || $28 == 0 || $31 != 0 || $37 == 0 || $42 == 0 || $45 != 0 || $47 != 0) exit 1 }' <<<"$line" ||
-            { echo "a sweep without both outcomes, or a mixed entry"; return 1; }
+        awk '{ gsub(/[(),]/, " "); if ($8 == 0 || $13 == 0 || $17 != 0 || $23 == 0 || $28 == 0 || $31 != 0 || $45 != 0 || $47 != 0) exit 1 }' <<<"$line" ||
+            { echo "an update or fetch sweep without both outcomes, or a mixed entry"; return 1; }
+        line=$(grep -E '^ring reset spread: refetch sweep released the clk side [0-9]+ times before the ring cleared its hold register and [0-9]+ times after' "$log" | tail -n 1)
+        [ -n "$line" ] || { echo "no refetch release line"; return 1; }
+        echo "$line"
+        awk '{ if ($10 == 0 || $20 == 0) exit 1 }' <<<"$line" ||
+            { echo "the refetch sweep did not release the clk side on both sides of the clear"; return 1; }
     elif [ "$level" = leveret_epc ]; then
         line=$(grep -E '^bank-to-window latency: max [0-9]+ cycles, typical [0-9]+, over [0-9]+ words' "$log" | tail -n 1)
         [ -n "$line" ] || { echo "no bank-to-window latency line"; return 1; }

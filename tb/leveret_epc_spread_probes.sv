@@ -113,8 +113,26 @@ module leveret_epc_spread_probes (
     open_sweep = leveret_epc_tb.spread_sweep;
   end
 
-  // Summary once the sweeps are done. Each sweep must have seen both outcomes, or it did not
-  // cross the edge on which the clk side copies.
+  // Refetch sweep: the clk side leaves its reset before or after the ring clears its hold
+  // register. That clear is the edge that the fetch after the reset could race, so the sweep
+  // must release on both sides of it, whatever the outcome.
+  int release_before_clear = 0;
+  int release_after_clear = 0;
+  logic point_cleared = 1'b0;
+
+  always @(leveret_epc_tb.spread_point) point_cleared = 1'b0;
+
+  always @(negedge leveret_epc_tb.dut.u_config.hold_loaded)
+    if (leveret_epc_tb.spread_sweep == 2 && leveret_epc_tb.spread_point >= 0) point_cleared = 1'b1;
+
+  always @(posedge leveret_epc_tb.dut.u_config.rst_n)
+    if (leveret_epc_tb.spread_sweep == 2 && leveret_epc_tb.spread_point >= 0) begin
+      if (point_cleared) release_after_clear++;
+      else release_before_clear++;
+    end
+
+  // Summary once the sweeps are done. The update and fetch sweeps must each have seen both
+  // outcomes, or they did not cross the edge on which the clk side copies.
   always @(posedge leveret_epc_tb.spread_done) begin
     // The last point closes in the same step
     #0.001;
@@ -124,9 +142,13 @@ module leveret_epc_spread_probes (
              outcome[2][0] + outcome[2][1] + outcome[2][2], outcome[2][0], outcome[2][1], outcome[2][2], mixed_points);
     if (mixed_points != 0)
       spread_fail($sformatf("%0d ring reset points gave the clk side an entry mixed from two configurations", mixed_points));
-    for (int s = 0; s < 3; s++)
+    for (int s = 0; s < 2; s++)
       if (outcome[s][0] == 0 || outcome[s][1] == 0 || outcome[s][2] != 0)
         spread_fail($sformatf("the %s sweep did not cross the edge on which the clk side copies", sweep_names[s]));
+    $display("ring reset spread: refetch sweep released the clk side %0d times before the ring cleared its hold register and %0d times after",
+             release_before_clear, release_after_clear);
+    if (outcome[2][2] != 0 || release_before_clear == 0 || release_after_clear == 0)
+      spread_fail("the refetch sweep did not release the clk side on both sides of the ring's clear");
   end
 
 endmodule

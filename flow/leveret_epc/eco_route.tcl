@@ -7,20 +7,19 @@ set stage $::env(ECO_STAGE)
 read_db build/$level/$stage.preroute.odb
 set block [ord::get_db_block]
 
-# Pins as the router prints them, with escaped brackets
+# Pins as the router prints them, which is the database's own name, brackets escaped
 set channel [open build/$level/$stage.route_pins r]
 foreach pin [split [string trim [read $channel]] "\n"] {
-  set name [string map {"\\" ""} $pin]
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} {
     error "eco route: no instance for $pin"
   }
-  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco route: [$net getName] routed again, for $name"
+  puts "eco route: [$net getName] routed again, for $pin"
 }
 close $channel
 
