@@ -151,10 +151,19 @@ Findings of the second review
        changes, when an update lands during the fetch after a ``clk``
        reset, or when ``ring_rst_n`` falls just before a ``ring_clk`` edge
        while a request is open.
-     - None needed. ``busy`` covers the fetch as it covers an update, and
-       the ring reset reaches the ``clk`` side through its own
-       synchronizer and stops the copy at once.
-     - ``top/ring+s3`` passes. It runs ``top/s3`` after ``top/ring`` in
+     - ``busy`` covers the fetch as it covers an update. The ``clk`` side
+       takes the ring reset through a two-flop synchronizer and decides
+       every copy on registers, and the ring clears its hold register only
+       once the ``clk`` side is seen to have taken the reset (``63fdefe``,
+       ``936b153``). Before, the ring reset entered the copy logic through
+       an asynchronous set, and the ring cleared the register on its first
+       edge.
+     - The spread probe (``scripts/probes.sh leveret_epc_spread``, see the
+       specification, Known risks) passes: no mixed entry in 130 points of
+       three sweeps. On the RTL before ``63fdefe`` it found 18 mixed
+       entries, and on ``63fdefe`` 8. ``top/clkreset+resetbusy+resetack``
+       checks ``busy`` on every ``ring_clk`` edge through a ``clk`` reset.
+       ``top/ring+s3`` passes. It runs ``top/s3`` after ``top/ring`` in
        the same way. In ``top/s3`` updates land 0.2 to 9.3 ns after the end
        of a 15 ns ``clk`` reset and 0.2 to 9.4 ns after a 25 ns one, and
        ring resets fall 0.6 to 9.8 ns after the request's edge with a frame

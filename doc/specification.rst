@@ -648,8 +648,8 @@ Changes after the freeze, all from the first whole sign-off run of the top
 Changes after release 1.1:
 
 - The configuration handshake around resets (``epc_ring``, ``epc_config``,
-  ``u_ring_reset_clk_sync``, ``63fdefe``). Reason: new tests of the top
-  testbench failed. Through a ``clk`` reset alone ``busy`` read 1, so an
+  ``u_ring_reset_clk_sync``, ``63fdefe`` and ``936b153``). Reason: new
+  tests of the top testbench and its spread probe failed. Through a ``clk`` reset alone ``busy`` read 1, so an
   update sent then was ignored and the first frame ran with the old
   configuration. A model of a ring reset that reaches part of the 109 copy
   flops one ``clk`` edge later than the rest loaded an entry that mixed two
@@ -658,7 +658,11 @@ Changes after release 1.1:
   side could still copy it. The ``clk`` side now takes the ring reset through
   a two-flop synchronizer, the ring clears the hold register only after the
   ``clk`` side is seen to have taken the reset, and a ``clk`` reset asks for
-  its fetch only once it has ended.
+  its fetch only once it has ended. The spread probe then found one more
+  mixed entry on ``63fdefe``: after a ring reset shorter than a ``ring_clk``
+  cycle, a ``clk`` reset could end and copy an acknowledged update's hold
+  register again as the ring cleared it. Since ``936b153`` such an update is
+  fetched through a new request after any ring reset.
 
 Main sizes and margins
 ----------------------
