@@ -62,7 +62,9 @@ module leveret_epc_tb;
   real period_ns = 0.889;
   longint cycle_limit = 100000;
 
-  // Clocks
+  // Clocks. clk_held keeps clk low from its next rising edge on.
+  logic clk_held = 1'b0;
+
   initial begin
     real high_ns;
     real low_ns;
@@ -70,7 +72,7 @@ module leveret_epc_tb;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
-      #(low_ns) clk = 1'b1;
+      #(low_ns) clk = !clk_held;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -990,6 +992,65 @@ module leveret_epc_tb;
     end
   endtask
 
+  // An update accepted while the echo of the ring's reset still reads low
+  // waits and raises its request once the echo reads high. At the specified
+  // clocks the echo is back on the fourth ring_clk edge after ring_rst_n
+  // rises, and no update can be in range that early because the reset has
+  // cleared ring_sr. So we hold clk low once the clk side has taken a 0.6 ns
+  // ring reset, against the integration rule that clk runs with ring_clk,
+  // shift an update in, and release clk a set number of ring_clk edges from
+  // the edge that samples the update (before it, or after the status has
+  // been read). The last point sends the image given, the others the
+  // defaults.
+  task automatic ring_update_before_echo(input logic [111:0] image);
+    int release_edges [5] = '{-3, -2, -1, 0, 8};
+    logic [111:0] sent;
+    real release_after;
+    string trace;
+    int edges;
+    logic [3:0] status;
+
+    foreach (release_edges[p]) begin
+      sent = p == 4 ? image : default_image();
+      @(posedge ring_clk);
+      #1.7 ring_rst_n = 1'b0;
+      #0.6 ring_rst_n = 1'b1;
+      #6.0 clk_held = 1'b1;
+
+      // First shift on the third edge after ring_rst_n rose
+      ring_wait(1);
+      ring_send(sent, RING_BITS, 1'b0);
+      release_after = 4.5 * RING_PERIOD_NS + release_edges[p] * RING_PERIOD_NS + 2.0;
+      if (release_edges[p] <= 0) begin
+        fork
+          #(release_after) clk_held = 1'b0;
+        join_none
+      end
+      ring_wait(4);
+      ring_pulse_update();
+      ring_read_status(status);
+      if (status !== STATUS_ACCEPTED)
+        flag($sformatf("ring status after an update with clk released %0d ring_clk edges from it is %04b, expected %04b",
+                       release_edges[p], status, STATUS_ACCEPTED));
+
+      // No request while the clk side still sees the ring in reset
+      trace = "";
+      if (release_edges[p] > 0) begin
+        watch_busy(release_edges[p] - 6, trace);
+        if (first_of(trace, "0", 0) >= 0)
+          flag($sformatf("busy read %s with clk held after an update taken before the echo", trace));
+        clk_held = 1'b0;
+      end
+      watch_until_idle(40, trace, edges);
+      $display("update after a 0.6 ns ring reset, clk released %0d ring_clk edges from it: busy after the status read %s",
+               release_edges[p], trace);
+      if (trace[trace.len() - 1] != "0")
+        flag($sformatf("busy stayed high for 40 ring_clk edges after an update with clk released %0d edges from it",
+                       release_edges[p]));
+      expect_status(4'b1000, $sformatf("an update with clk released %0d ring_clk edges from it", release_edges[p]));
+    end
+  endtask
+
   // rst_n falls or rises at a set phase of clk, between two ring_clk edges
   task automatic clk_reset_edge(input logic level, input real phase);
     @(posedge clk);
@@ -999,8 +1060,9 @@ module leveret_epc_tb;
       fail($sformatf("in_ready %b and out_valid %b just after rst_n fell", in_ready, out_valid));
   endtask
 
-  // Ring resets with nothing in progress, then a clk reset with nothing
-  // open. Frames: A, then B, sent while rst_n is low.
+  // Ring resets with nothing in progress, then updates sent before the clk
+  // side is seen out of a ring reset, and a clk reset with nothing open.
+  // Frames: A, sent last before the echo, then B, sent while rst_n is low.
   task automatic run_resetbusy();
     logic [3:0] status;
     string trace;
@@ -1010,7 +1072,8 @@ module leveret_epc_tb;
     expect_status(4'b0000, "reset");
     ring_reset_busy();
 
-    ring_write(cfg_images[0], "the update of frame 0");
+    if (same_configuration(cfg_images[0], default_image())) fail("frame 0 of this case must not use the defaults");
+    ring_update_before_echo(cfg_images[0]);
     in_limit = frame_start[1];
     wait_output_done(0);
     ring_wait(4);
