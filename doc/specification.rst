@@ -532,7 +532,10 @@ reset. After a shorter one ``busy`` reads 1 on the third edge after
 side had already acknowledged an update that is not yet active everywhere.
 In that case ``busy`` stays 1 until that update is active, and the update
 completes. An update accepted before the ``clk`` side is seen out of the
-reset raises its request once it is. The pending and active configurations
+reset raises its request once it is. With both clocks running, as the
+integration notes require, that view returns within five ``ring_clk`` edges,
+long before a host can shift a new image in, so only a held ``clk`` shows
+this (the top testbench holds it so, in ``resetbusy``). The pending and active configurations
 and every frame in flight are kept. The ring ignores ``ring_shift`` and
 ``ring_update`` on the first two ``ring_clk`` edges after ``ring_rst_n``
 rises, because the synchronizer still holds its reset there.
