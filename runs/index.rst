@@ -85,4 +85,8 @@ flat check, clock gate Liberty copy   9bf3fba flat check   +8.2   0          +0.
 tile, release 1.2 run                 74d8e14 sign-off     +5.8   0          +2.9            0      7,032 tenth_pass
 top release 1.2 run, first ECO        74d8e14 route        -6.4   -6.4       +6.1            0            tenth_pass
 top second ECO net by net, DRT-1231   74d8e14 route                                                       tenth_pass
+tile, mended reset handshake          950a198 sign-off     +5.8   0          +2.9            0      7,032 eleventh_pass
+top clock tree, mended handshake      950a198 clock tree   +10.2  0          +6.2                   9,097 eleventh_pass
+top global route, M6 overflow         950a198 global route +0.2   0          +10.0  454             9,123 eleventh_pass
+top detailed route, extracted         950a198 route        -7.3   -7.3       -4.9            0      9,123 eleventh_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================

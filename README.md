@@ -20,6 +20,15 @@ below come from that run unless a row names another record;
 are its own. Its tile is byte for byte the tile of release 1.1; its top
 differs from release 1.1's from the clock stage on (see Open).
 
+The RTL has changed since that run: the configuration handshake around
+resets was mended in `63fdefe` and `936b153` (specification, RTL freeze;
+`runs/eleventh_pass.rst`). On the mended RTL the tile is signed off again
+(`SIGNOFF PASS epc_tile`, the same figures), and the top's new run reached
+its first ECO's route (detailed route, extracted: setup -7.3 ps at SS, hold
+-4.9 ps at FF, 0 markers) when this session ended. The top is
+therefore not yet signed off on the RTL of this commit, and every top figure
+below is of the RTL before the mend.
+
 Release 1.1 (`runs/seventh_pass.rst`, `runs/release_1.1.rst`) is signed off
 on its own databases, built stage by stage: `SIGNOFF PASS` for both levels
 in a `signoff run --release`. The RTL was frozen at `f765fb8`; the changes
@@ -50,8 +59,8 @@ after it are listed in `doc/specification.rst` (RTL freeze).
 
 Closed: the specification and reference model, the RTL of every unit, the
 self-checking testbenches of both levels (12 top runs, two of which run a
-second test for review cases S2 and S3, and 5 tile runs, every output word
-checked against the model), coverage (100%) and mutants at both levels (the
+second test for review cases S2 and S3 and one two more for the reset
+handshake, and 5 tile runs, every output word checked against the model), coverage (100%) and mutants at both levels (the
 two top survivors argued in `doc/design_review.rst`), the four-state reset
 simulation, the scan shift simulation of both levels' chains on the routed
 netlists, the SLVT share, the crossings list, the review cases S1 to S4,
@@ -62,6 +71,22 @@ read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
+- The top on the mended reset handshake (`936b153`) has no sign-off yet.
+  Its `make signoff` run (`runs/eleventh_pass.rst`) on `950a198` was
+  stopped in the first ECO's route, with the second ECO, the hold ECO,
+  the swaps, sign-off and the own checks still to run. The same
+  `make signoff` in the same build folder resumes it from the saved
+  stages. Until then the
+  top's figures above are of `38b4285`, whose RTL has the two handshake
+  defects, and no release of the mended RTL exists.
+- An ECO route that stops on `DRT-1231` is now made again in a new session
+  with the named pin's net destroyed too (`flow/leveret_epc/eco_route.sh`).
+  A test with a forced error on the tile's routed database reached the
+  new route, but no retry has yet routed to the end.
+- The spread probe's refetch sweep releases the `clk` side only once
+  before the ring's clear of its hold register and 44 times after it
+  (`runs/eleventh_pass.rst`); the sweep passes, but that side of the edge
+  has a single point.
 - Release 1.2 is not cut yet. Its `make signoff` run, on a clean checkout
   of `74d8e14` with an empty build folder, signed off the tile
   (`SIGNOFF PASS epc_tile`, its `final.def` and `final.v` byte for byte
@@ -69,10 +94,8 @@ Open:
   -6.4 ps at SS, hold +6.1 ps at FF on that route's parasitics), then
   failed in the second ECO: its route of the changed nets stopped on
   `DRT-1231`, a register SE pin without an access point, in its third
-  pass (`runs/tenth_pass.rst`). The figures above stay the ninth pass's.
-  The cause must be mended, or the second ECO must route the whole design
-  again with a record of why, and the run made again. Its commit also
-  predates the flat check's clock-gate fix (`runs/flat_clock_gates.rst`).
+  pass (`runs/tenth_pass.rst`). The retry above answers that error; the
+  release waits for a whole clean run on the mended RTL.
 - The flow at `74d8e14` differs from the ninth pass's in four ways
   (`runs/tenth_pass.rst`), none yet signed off: the top's clock stage
   orders the SRAM input registers by name and repeats byte for byte, and
@@ -115,7 +138,8 @@ database; the top's own registers arrive later, so the chip takes the
 stream registers' latency from the table in `doc/integration.rst`. Probe
 runs beside the sign-off benches (`scripts/probes.sh`) measure the
 bank-address-to-window latency (4 cycles) and the iteration order for the
-specification's known risks.
+specification's known risks, and the spread probe checks that no ring reset
+gives the `clk` side a mixed configuration entry.
 
 ## Releases
 
