@@ -115,19 +115,21 @@ module leveret_epc_spread_probes (
 
   // Refetch sweep: the clk side leaves its reset before or after the ring clears its hold
   // register. That clear is the edge that the fetch after the reset could race, so the sweep
-  // must release on both sides of it, whatever the outcome.
+  // must release at least REFETCH_SIDE_POINTS times on each side of it, whatever the outcome.
+  localparam int REFETCH_SIDE_POINTS = 5;
   int release_before_clear = 0;
   int release_after_clear = 0;
-  logic point_cleared = 1'b0;
+  int cleared_point = -1;
 
-  always @(leveret_epc_tb.spread_point) point_cleared = 1'b0;
-
+  // We note the point of the clear rather than reset a flag on each new point. Verilator
+  // treats an always @(spread_point) block that reads nothing as combinational and runs it
+  // once, so such a flag stayed set from the first point on.
   always @(negedge leveret_epc_tb.dut.u_config.hold_loaded)
-    if (leveret_epc_tb.spread_sweep == 2 && leveret_epc_tb.spread_point >= 0) point_cleared = 1'b1;
+    if (leveret_epc_tb.spread_sweep == 2 && leveret_epc_tb.spread_point >= 0) cleared_point = leveret_epc_tb.spread_point;
 
   always @(posedge leveret_epc_tb.dut.u_config.rst_n)
     if (leveret_epc_tb.spread_sweep == 2 && leveret_epc_tb.spread_point >= 0) begin
-      if (point_cleared) release_after_clear++;
+      if (cleared_point == leveret_epc_tb.spread_point) release_after_clear++;
       else release_before_clear++;
     end
 
@@ -147,8 +149,11 @@ module leveret_epc_spread_probes (
         spread_fail($sformatf("the %s sweep did not cross the edge on which the clk side copies", sweep_names[s]));
     $display("ring reset spread: refetch sweep released the clk side %0d times before the ring cleared its hold register and %0d times after",
              release_before_clear, release_after_clear);
-    if (outcome[2][2] != 0 || release_before_clear == 0 || release_after_clear == 0)
-      spread_fail("the refetch sweep did not release the clk side on both sides of the ring's clear");
+    if (outcome[2][2] != 0)
+      spread_fail("the refetch sweep ended a point with neither configuration");
+    if (release_before_clear < REFETCH_SIDE_POINTS || release_after_clear < REFETCH_SIDE_POINTS)
+      spread_fail($sformatf("the refetch sweep released the clk side fewer than %0d times on a side of the ring's clear",
+                            REFETCH_SIDE_POINTS));
   end
 
 endmodule

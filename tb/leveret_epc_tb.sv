@@ -1309,10 +1309,18 @@ module leveret_epc_tb;
   endtask
 
   // A ring reset pulse 0.4 ns before a ring_clk edge (P + 9.0 ns) while an
-  // acknowledged update waits for frame 1, and a clk reset from P + 33.5 ns
-  // released 35.0 to 39.4 ns after P, once the clk side has seen the ring
-  // out of its reset again. The fetch after the clk reset copies the hold
-  // register while the ring may clear it.
+  // acknowledged update waits for frame 1, then a clk reset from P + 33.5 ns
+  // released 36.2 to 40.6 ns after P. The fetch after the clk reset could
+  // copy the hold register as the ring clears it.
+  //
+  // The clk side sees the ring in reset from about P + 10 ns and out of it
+  // from P + 20.9 to 21.8 ns. The whole clk reset must come after that, or
+  // hold_ack falls in the reset and the first edge after it has no
+  // acknowledged update to fetch. The echo then reads low until P + 40 ns,
+  // and the ring clears on that edge, or on P + 30 ns where ring_live_n fell
+  // before the edge at P + 10 ns (5 of the 45 points). u_config leaves its
+  // reset 0.9 to 1.8 ns after rst_n rises, from P + 37.6 to 42.0 ns, so about
+  // half the points fall on each side of the clear on P + 40 ns.
   task automatic spread_refetch_sweep(input logic [111:0] image, output int count);
     realtime edge_time;
     count = 0;
@@ -1325,7 +1333,7 @@ module leveret_epc_tb;
       spread_new = default_image()[109:4];
       spread_sweep = 2;
       spread_point = i;
-      spread_offset = 35.0 + 0.1 * i;
+      spread_offset = 36.2 + 0.1 * i;
       @(posedge ring_clk);
       edge_time = $realtime;
       #9.0 ring_rst_n = 1'b0;
