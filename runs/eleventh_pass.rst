@@ -75,9 +75,17 @@ On ``936b153`` and the benches of ``4a78b9d``:
 - the spread probe passes: update sweep 40 points (4 kept the old entry,
   36 took the update), fetch sweep 45 points (27 took the hold register,
   18 the defaults), refetch sweep 45 points (all took the defaults), no
-  mixed entry. The refetch sweep released the ``clk`` side once before the
-  ring's clear and 44 times after it, so only one point lies on the near
-  side of that edge;
+  mixed entry. The probe then reported that the refetch sweep released
+  the ``clk`` side once before the ring's clear and 44 times after it.
+  That count was wrong: the flag that marked a point's clear was reset by
+  an ``always @(spread_point)`` block that reads nothing, which Verilator
+  runs once at time 0, so every release after the first clear counted as
+  after it. ``0ffde13`` notes the point of the clear instead; counted so,
+  the same grid gave 33 releases before the clear and 12 after. The same
+  commit moves the releases to 36.2 to 40.6 ns after the sweep's reference
+  edge, which gives 22 before and 23 after with the same outcomes and no
+  mixed entry, and the probe now fails with fewer than 5 on either side
+  (seen on grids starting at 38.4 ns, 3 before, and at 39.0 ns, 0 before);
 - ``scripts/probe_bad.sh`` runs the spread probe on the RTL with
   ``ring_live_n`` taken through a reset synchronizer again
   (``tests/cases/probe_ring_live_async.patch``), and it stops on mixed

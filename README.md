@@ -83,10 +83,6 @@ Open:
   with the named pin's net destroyed too (`flow/leveret_epc/eco_route.sh`).
   A test with a forced error on the tile's routed database reached the
   new route, but no retry has yet routed to the end.
-- The spread probe's refetch sweep releases the `clk` side only once
-  before the ring's clear of its hold register and 44 times after it
-  (`runs/eleventh_pass.rst`); the sweep passes, but that side of the edge
-  has a single point.
 - Release 1.2 is not cut yet. Its `make signoff` run, on a clean checkout
   of `74d8e14` with an empty build folder, signed off the tile
   (`SIGNOFF PASS epc_tile`, its `final.def` and `final.v` byte for byte
