@@ -167,14 +167,107 @@ then 1,872, 46, 2, 2 and 0 after the seventh. Its route left 55 pins over
 the 320 ps slew limit at SS (worst 378.6 ps), against 56 in the release
 run, for the first ECO to repair.
 
-The first ECO repaired 304 cells (setup +13.3 ps, hold -6.3 ps at FF on
-estimated parasitics) and routed 612 nets, with 1,617 markers after its
-router's first pass and 158 at 90% of the second, 38 minutes into the
-route, when the session's time ran out at 23:00 UTC and the run was
-stopped there. The second ECO, the hold ECO, the swaps, the top's views and
-sign-off, and the own checks did not run. The same ``make signoff`` in the
-same build folder resumes from ``5_eco.inputs.md5`` and the saved
-``4_route.odb``.
+The first ECO's route was under way when the session's time ran out at
+23:00 UTC, and the stop ended the run. The same ``make signoff
+SIGNOFF_RECORD=--record`` was started again in the same build folder at
+23:19 UTC on ``3e8b635`` (the same RTL, constraints and flow as
+``950a198``; later commits in the run's time changed only the spread probe
+and documents). Every stage up to ``4_route.odb`` kept its input checksums
+and was not run again; the tile's sign-off ran again beside the top's ECOs.
+The rest of the top, with the same columns:
+
+============================== =============== =============== ========== ===============
+stage                          this run        release run     minutes    release run,
+                               setup, hold     setup, hold                minutes
+============================== =============== =============== ========== ===============
+first ECO, repaired (estimate) +13.3, -6.3
+first ECO's route, extracted   +6.7, +9.9      -6.4, +6.1      56
+second ECO, repaired           +20.5, +10.0
+second ECO's route, extracted  +1.9, -2.6      stopped         50
+hold ECO's route, extracted    +1.9, +10.0                     47
+flavour swaps, finish, GDS     +3.1, +10.0                     9
+top views                                                      2
+============================== =============== =============== ========== ===============
+
+The first ECO changed 304 cells and routed 612 nets, with 1,617 markers
+after its router's first pass, as in the stopped session, and 0 at the
+end. The second ECO put 150 buffers on scan inputs under their
+hold target and changed 247 cells in all, and routed 481 nets (2,221
+markers after the first pass, 0 at the end). The hold ECO put 2 buffers on
+the 2 endpoints under 8 ps at FF and routed 4 nets to 0 markers. The swaps
+made 3 cells faster (``OA21x2`` from RVT to LVT) and took setup at SS from
++1.9 to +3.1 ps. No ECO route stopped on ``DRT-1231``, so the retry of
+``flow/leveret_epc/eco_route.sh`` was not exercised in this run. The first
+pass of the functional swaps printed a worst setup slack of -1,299.9 ps
+after its three swaps, and the second pass, with the same database, read
++3.1 ps, as did the finish stage; the cause of that one reading was not
+looked into.
+
+The routed top has 62,585 cells (2,217 SLVT, 3.54%) and 9,164.7 um2 of
+cell area. Its picture is ``runs/leveret_epc_route.png`` and the excerpt of
+its reports ``runs/leveret_epc_route.txt``, both written by
+``make top-records`` from this run's ``final.gds`` and reports.
+
+Sign-off and the own checks
+---------------------------
+
+The resumed run ended at 04:07 UTC. Its summary
+(``build/signoff_summary.txt``; the times of the first four steps are
+those of the resumed run, whose stages were already built)::
+
+    tile-signoff  PASS   2127 s  SIGNOFF PASS epc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    top-finish    PASS   9763 s  exit status 0, see build/signoff_logs/top-finish.log
+    top-views     PASS    103 s  exit status 0, see build/signoff_logs/top-views.log
+    check-scan    PASS    507 s  scan_shift: PASS leveret_epc 13 chains of 8627,8628,...,222 flops, 4160 bits checked, 0 mismatches
+    check-slvt    PASS     33 s  slvt_share: PASS leveret_epc 2217 of 62585 standard cells SLVT (3.54%, limit 35%)
+    check-clock   PASS    627 s  clock_insertion: PASS func slow met, func fast met, 624 s
+    check-flat    PASS   2107 s  flat_timing: PASS func slow met, func fast met, shift slow met, shift fast met, 2107 s
+    fourstate     PASS     33 s  fourstate: PASS in 32 s
+    handoff       PASS    856 s  exit status 0, see build/signoff_logs/handoff.log
+    top-signoff   PASS   7241 s  SIGNOFF PASS leveret_epc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-handoff PASS   3269 s  handoff_check: PASS 0 mismatches, 0 errors
+
+Both runs found the specification's lock in reach and passed their
+``lock`` item. The top's run wrote its figures to ``runs/signoff.csv``:
+
+=========================== ============== ==============
+figure                      ninth pass     this run
+=========================== ============== ==============
+setup slack at SS           +9.2 ps        +3.1 ps
+hold slack at FF            +8.3 ps        +10.0 ps
+cell area                   8,643.2 um2    8,582.0 um2
+power                       326.1 mW       325.7 mW
+wire length                 934,851 um     928,108 um
+cells at synthesis          49,812         50,254
+timed endpoints             39,020         39,038
+=========================== ============== ==============
+
+The tile's figures did not change. The own checks, on routed parasitics of
+both levels:
+
+- clock insertion and skew (``make check-clock``): at SS with the 5%
+  derate, insertion 552.8 ps (limit 595) and skew 76.1 ps (limit 100); at
+  FF, 337.1 ps and 48.8 ps.
+- flat timing (``make check-flat``): func at SS setup +3.1 ps (bank-to-tile
+  crossing +60.4 ps, inside every tile +35.0 ps), func at FF hold +2.6 ps
+  (inside ``u_tile9``; 2.6 to 3.7 ps over the twelve tiles, ``u_tile0``
+  +3.6 ps and ``u_tile6`` +3.7 ps, against +0.1 ps in the ninth pass),
+  shift at SS hold +22.7 ps, shift at FF hold +2.6 ps; no violating
+  endpoint and no unconstrained endpoint in either mode.
+- hand-off views and their read-back: 3,792 port slacks under 12 SDCs,
+  worst difference 0.0009 ps, 0 mismatches.
+- static IR drop of the top, sign-off's ``ir`` item: 1.62% on VDD and
+  1.58% on VSS, fed over the 67 M9 pin shapes of each (no bump map).
+
+The top's Liberty views give ``clk`` a ``min_clock_tree_path`` above its
+``max_clock_tree_path`` at every corner (rising edge: 432.1 against
+361.9 ps at SS, 345.0 against 288.7 ps at TT, 300.1 against 251.1 ps at
+FF). The cause was not looked into; the hand-off SDCs give the clock
+arrivals as numbers and ``make check-handoff`` compares them.
+
+The tile's ``final.commit`` reads ``f102c83-dirty``: its finish stage ran
+in the earlier session with documents being edited in the same checkout.
+Its inputs' checksums are those of the landed files.
 
 The top's placement (``runs/leveret_epc_place.png``, written by
 ``make top-picture`` from this run's ``2_place.odb``) keeps the network

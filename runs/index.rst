@@ -89,4 +89,5 @@ tile, mended reset handshake          950a198 sign-off     +5.8   0          +2.
 top clock tree, mended handshake      950a198 clock tree   +10.2  0          +6.2                   9,097 eleventh_pass
 top global route, M6 overflow         950a198 global route +0.2   0          +10.0  454             9,123 eleventh_pass
 top detailed route, extracted         950a198 route        -7.3   -7.3       -4.9            0      9,123 eleventh_pass
+top ECOs, swaps and finish, resumed   3e8b635 final        +3.1   0          +10.0  0        0      9,165 eleventh_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================

@@ -19,16 +19,16 @@ leveret_epc,bench_out80_stall_cycles,0
 leveret_epc,bench_pixels_per_cycle,7.783
 leveret_epc,bench_steady_from_ns,1056.1
 leveret_epc,bench_steady_to_ns,3512.4
-leveret_epc,cell_area_um2,8643.2
+leveret_epc,cell_area_um2,8582.01
 leveret_epc,core_area_um2,241664
 leveret_epc,die_area_um2,242805
 leveret_epc,excepted_endpoints,460
 leveret_epc,exceptions,18
-leveret_epc,hold_slack_ns,0.008301
+leveret_epc,hold_slack_ns,0.010002
 leveret_epc,max_delays_ns,15.889
 leveret_epc,period_ns,0.889
-leveret_epc,power_mw,326.075
-leveret_epc,setup_slack_ns,0.009194
-leveret_epc,synth_cells,49812
-leveret_epc,timed_endpoints,39020
-leveret_epc,wire_length_um,934851
+leveret_epc,power_mw,325.735
+leveret_epc,setup_slack_ns,0.003083
+leveret_epc,synth_cells,50254
+leveret_epc,timed_endpoints,39038
+leveret_epc,wire_length_um,928108

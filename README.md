@@ -8,31 +8,29 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-Both levels are signed off from one `make signoff` run, as one command, on
-a clean checkout of `38b4285` with an empty build folder
-(`runs/ninth_pass.rst`): `SIGNOFF PASS epc_tile`, `SIGNOFF PASS
+Both levels are signed off on the RTL of this commit, with the
+configuration handshake around resets mended (`63fdefe`, `936b153`), by a
+`make signoff SIGNOFF_RECORD=--record` run in a build folder that was empty
+before `make tile-finish` and `make top-synth` of the same files
+(`runs/eleventh_pass.rst`): `SIGNOFF PASS epc_tile`, `SIGNOFF PASS
 leveret_epc`, and every own check passes (scan shift, SLVT share, clock
 insertion and skew, flat timing in both modes at SS and FF, the four-state
 simulation, the hand-off views and their read-back), with
-`signoff/pending` empty. The run took 5 hours 32 minutes. The figures
-below come from that run unless a row names another record;
-`runs/signoff.csv`, the routed picture and `runs/leveret_epc_route.txt`
-are its own. Its tile is byte for byte the tile of release 1.1; its top
-differs from release 1.1's from the clock stage on (see Open).
-
-The RTL has changed since that run: the configuration handshake around
-resets was mended in `63fdefe` and `936b153` (specification, RTL freeze;
-`runs/eleventh_pass.rst`). On the mended RTL the tile is signed off again
-(`SIGNOFF PASS epc_tile`, the same figures), and the top's new run reached
-its first ECO's route (detailed route, extracted: setup -7.3 ps at SS, hold
--4.9 ps at FF, 0 markers) when this session ended. The top is
-therefore not yet signed off on the RTL of this commit, and every top figure
-below is of the RTL before the mend.
+`signoff/pending` empty. The run was stopped once, in the first ECO's
+route, when a session ended, and the same command resumed it from the
+saved stages; its top databases were written by the flow of `950a198` and
+the files of `3e8b635`, which differ only in documents and the testbench.
+The figures below come from that run unless a row names another record;
+`runs/signoff.csv`, the routed picture and `runs/leveret_epc_route.txt` are
+its own. Its tile's sign-off figures are those of release 1.1. The last run of
+both levels from a clean checkout as one uninterrupted command is the ninth
+pass's (`38b4285`, `runs/ninth_pass.rst`), on the RTL before the mend.
 
 Release 1.1 (`runs/seventh_pass.rst`, `runs/release_1.1.rst`) is signed off
 on its own databases, built stage by stage: `SIGNOFF PASS` for both levels
 in a `signoff run --release`. The RTL was frozen at `f765fb8`; the changes
-after it are listed in `doc/specification.rst` (RTL freeze).
+after it are listed in `doc/specification.rst` (RTL freeze); its RTL has
+the two handshake defects that `63fdefe` and `936b153` mend.
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
@@ -43,17 +41,17 @@ after it are listed in `doc/specification.rst` (RTL freeze).
 | throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
 | cycles per block, every tile run | at most 120 | 96 | `second_pass` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
-| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 49,832 (estimate 17,000) | `third_pass` |
+| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 50,274 (estimate 17,000) | `eleventh_pass` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `sixth_pass`, `seventh_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | setup +9.2 ps at SS, hold +8.3 ps at FF, sign-off's slack item (release 1.1: +29.8, +9.1) | `ninth_pass` |
+| top routed setup and hold, sign-off | met | setup +3.1 ps at SS, hold +10.0 ps at FF, sign-off's slack item (ninth pass +9.2, +8.3; release 1.1 +29.8, +9.1) | `eleventh_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 563.0 ps at SS with 5% derate, 353.5 ps at FF, routed (`make check-clock`) | `ninth_pass` |
-| clock skew, flat | at most 100 ps | 73.0 ps at SS, 57.8 ps at FF, routed | `ninth_pass` |
-| SLVT share per level | at most 35% | tile 1.80%, top 3.37%, routed (`make check-slvt`) | `seventh_pass`, `ninth_pass` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `ninth_pass` |
-| DRC and LVS | clean | both pass at both levels, sign-off | `ninth_pass` |
-| setup and hold, every mode, flat | met | func SS setup +8.2 ps (bank-to-tile crossing +26.5 ps); hold +0.1 ps at FF in func and in shift (inside the tiles), +15.1 ps at SS in both | `ninth_pass`, `flat_clock_gates` |
+| clock insertion, flat | at most 595 ps | 552.8 ps at SS with 5% derate, 337.1 ps at FF, routed (`make check-clock`) | `eleventh_pass` |
+| clock skew, flat | at most 100 ps | 76.1 ps at SS, 48.8 ps at FF, routed | `eleventh_pass` |
+| SLVT share per level | at most 35% | tile 1.80%, top 3.54%, routed (`make check-slvt`) | `seventh_pass`, `eleventh_pass` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `eleventh_pass` |
+| DRC and LVS | clean | both pass at both levels, sign-off | `eleventh_pass` |
+| setup and hold, every mode, flat | met | func SS setup +3.1 ps (bank-to-tile crossing +60.4 ps); hold +2.6 ps at FF in func and in shift (inside `u_tile9`), +22.7 ps at SS in both (`make check-flat`) | `eleventh_pass` |
 
 ## What is closed and what is open
 
@@ -71,30 +69,20 @@ read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
-- The top on the mended reset handshake (`936b153`) has no sign-off yet.
-  Its `make signoff` run (`runs/eleventh_pass.rst`) on `950a198` was
-  stopped in the first ECO's route, with the second ECO, the hold ECO,
-  the swaps, sign-off and the own checks still to run. The same
-  `make signoff` in the same build folder resumes it from the saved
-  stages. Until then the
-  top's figures above are of `38b4285`, whose RTL has the two handshake
-  defects, and no release of the mended RTL exists.
 - An ECO route that stops on `DRT-1231` is now made again in a new session
   with the named pin's net destroyed too (`flow/leveret_epc/eco_route.sh`).
   A test with a forced error on the tile's routed database reached the
-  new route, but no retry has yet routed to the end.
-- Release 1.2 is not cut yet. Its `make signoff` run, on a clean checkout
-  of `74d8e14` with an empty build folder, signed off the tile
-  (`SIGNOFF PASS epc_tile`, its `final.def` and `final.v` byte for byte
-  the ninth pass's) and built the top through its first ECO (setup
-  -6.4 ps at SS, hold +6.1 ps at FF on that route's parasitics), then
-  failed in the second ECO: its route of the changed nets stopped on
-  `DRT-1231`, a register SE pin without an access point, in its third
-  pass (`runs/tenth_pass.rst`). The retry above answers that error; the
-  release waits for a whole clean run on the mended RTL.
+  new route, but no retry has yet routed to the end. No ECO route of the
+  eleventh pass met the error, so that run did not exercise the retry.
+- Release 1.2 is not cut yet. The tenth pass's release run, on a clean
+  checkout of `74d8e14`, failed in the second ECO on `DRT-1231`
+  (`runs/tenth_pass.rst`), and the eleventh pass, which signs off the
+  mended RTL, was stopped once and resumed, so no clean checkout of the
+  mended RTL has yet run `make signoff` as one command, and no
+  `signoff run --release` has been made on it.
 - The flow at `74d8e14` differs from the ninth pass's in four ways
-  (`runs/tenth_pass.rst`), none yet signed off: the top's clock stage
-  orders the SRAM input registers by name and repeats byte for byte, and
+  (`runs/tenth_pass.rst`), signed off in the eleventh pass: the top's
+  clock stage orders the SRAM input registers by name and repeats byte for byte, and
   its global route gives the same DEF and guides in two runs (the two
   databases differ in internal object numbering; whether the detailed
   route repeats is not yet shown); the first and second ECOs route only
@@ -104,12 +92,22 @@ Open:
   arrivals as numbers and compared port by port in `make check-handoff`.
   A stopped `make signoff` now resumes: every stage output takes its name
   only once written whole, and the earlier run's summary and logs are kept.
-- Thin margins, met in the ninth pass: flat hold at FF is +0.1 ps inside
-  `u_tile0` and `u_tile6` in both modes, on the same scan input path
-  (+2.9 ps in the tile alone). The cause is the end tiles' tap wire after
-  the clock path that the tile's launch and capture share
-  (`doc/integration.rst`, Clocks); the taps at the pins address it, and
-  the release run's `make check-flat` will measure it. The top's hold at FF is +8.3 ps and its setup at SS +9.2 ps.
+- Thin margins, met in the eleventh pass: the top's setup at SS is
+  +3.1 ps in sign-off, in the flow's final report and in flat timing, and
+  flat hold at FF is +2.6 ps inside `u_tile9` in both modes (+2.9 ps in the tile
+  alone; 2.6 to 3.7 ps over the twelve tiles). With each tile's clock tap
+  at its pin, `u_tile0` and `u_tile6` read +3.6 and +3.7 ps, where the
+  ninth pass gave them +0.1 ps.
+- The `request_due` branch of `epc_ring` (a request made before the
+  ring's echo of the `clk` side reads high again) is reached by the bench
+  only with `clk` held low, which the integration notes do not allow: with
+  both clocks running the echo returns before a host can shift an image in
+  (`runs/eleventh_pass.rst`). The test `resetbusy` holds `clk` to cover it.
+- The top's Liberty views of the eleventh pass give `clk` a
+  `min_clock_tree_path` above its `max_clock_tree_path` at every corner
+  (at SS, rising: 432.1 against 361.9 ps). The cause was not looked into.
+  The hand-off SDCs give the clock arrivals as numbers, and the chip takes
+  the stream registers' latency from the table in `doc/integration.rst`.
 - With the kit's own sequential Liberty, OpenSTA disables the rising clock
   arc of every `ICGx5` gate when `scan_en` is held at 1, so in the tile's
   shift mode 5,063 of its 7,902 registers are unclocked
@@ -127,8 +125,8 @@ Open:
   720 by 337 um instead of the planned 610 by 300, because the tile is
   110.16 um square.
 
-The top's own Liberty view gives `clk` a clock tree path of 342.2 to
-368.6 ps at SS. Its largest value equals the latest arrival at the twelve
+On the sixth build the top's own Liberty view gave `clk` a clock tree path
+of 342.2 to 368.6 ps at SS. Its largest value equals the latest arrival at the twelve
 tile clock pins without the 5% derate (387.0 ps / 1.05), read on the same
 database; the top's own registers arrive later, so the chip takes the
 stream registers' latency from the table in `doc/integration.rst`. Probe
