@@ -389,13 +389,14 @@ running.
        the ring running at 100 MHz (interface, Latency). Frames are counted
        from 0 again.
    * - ``ring_rst_n`` alone
-     - ``ring_out`` reads 0. The ring's shift register and status are
-       cleared, and an update that the ``clk`` side has not yet copied is
-       cancelled. The hold register is cleared once the ``clk`` side is
-       seen to have taken the reset, which needs ``clk`` running.
+     - The ring enters reset on the second ``ring_clk`` edge after the fall,
+       and ``ring_out`` reads 0 from then on. The ring's shift register and
+       status are cleared, and an update that the ``clk`` side has not yet
+       copied is cancelled. The hold register is cleared once the ``clk``
+       side is seen to have taken the reset, which needs ``clk`` running.
      - The streams, the frames in flight and the active configuration are
        untouched. ``ring_shift`` and ``ring_update`` are ignored on the first
-       two ``ring_clk`` edges.
+       three ``ring_clk`` edges.
 
 The macro's constraints bound each reset to one period of its clock from the
 pin, with clock latency ignored and no removal check.

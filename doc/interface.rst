@@ -124,9 +124,8 @@ next edge.
    * - ``ring_rst_n`` low
      - 0000
    * - after a ring reset, with nothing in progress
-     - 0000. After a reset over fewer than two ``ring_clk`` edges, 0001 on
-       the third edge after ``ring_rst_n`` rises, and on the fourth too for a
-       pulse that spans no edge (specification, Resets).
+     - 0000. After a pulse that spans no ``ring_clk`` edge, 0001 can read on
+       the fourth edge after ``ring_rst_n`` rises (specification, Resets).
    * - update accepted while only ``rst_n`` is low
      - 1001, then 1000 once the fetch after the reset has made it active
    * - after a ring reset, with an acknowledged update still in progress
@@ -144,9 +143,11 @@ configuration. The host may then release the input.
 Reset entry and exit
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets are asynchronous. A domain's logic is held in reset through the
-second rising edge of its clock after the reset input rises and runs from the
-third.
+Both resets are asynchronous. The ``clk`` domain's logic is held in reset
+through the second rising edge of ``clk`` after ``rst_n`` rises and runs from
+the third. The ring is held in reset from the second ``ring_clk`` edge after
+``ring_rst_n`` falls through the third edge after it rises, and runs from the
+fourth (specification, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +170,16 @@ third.
      - ignored
      - no constraint
    * - ``ring_out``
-     - 0 from the first ``ring_clk`` edge in reset
-     - 0 through the first two edges after ``ring_rst_n`` rises, then the
-       status after every edge with ``ring_shift`` low
+     - 0 from the second ``ring_clk`` edge after ``ring_rst_n`` falls
+     - 0 through the first three edges after ``ring_rst_n`` rises, then the
+       status after every edge with ``ring_shift`` low. After a pulse that
+       spans no edge, the first of them runs as usual.
    * - ``ring_shift``, ``ring_update``, ``ring_in``
-     - ignored
-     - ignored on the first two ``ring_clk`` edges after ``ring_rst_n``
-       rises, sampled from the third
+     - sampled on the first ``ring_clk`` edge after ``ring_rst_n`` falls,
+       ignored from the second
+     - ignored on the first three ``ring_clk`` edges after ``ring_rst_n``
+       rises, sampled from the fourth. After a pulse that spans no edge,
+       sampled on the first too, which is the first edge after the fall.
    * - ``scan_*``
      - not affected
      - not affected
@@ -226,8 +230,10 @@ Requests that meet
      - The request is cancelled, and the hold register and ``loaded`` are
        cleared. The ``clk`` side keeps its configuration. If the ``clk``
        side copies the request before it sees the reset (two or three
-       ``clk`` edges), the update completes. The entry is never a mixture
-       of the two.
+       ``clk`` edges after ``ring_rst_n`` falls), the update completes. The
+       entry is never a mixture of the two. An update sampled on the first
+       ``ring_clk`` edge after ``ring_rst_n`` falls is accepted and then
+       meets the reset in the same way.
    * - a ring reset after the ``clk`` side has acknowledged
      - The update completes, and ``busy`` stays high until it is active.
    * - a ``clk`` reset with an update pending

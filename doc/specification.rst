@@ -518,16 +518,27 @@ it ends, the ``clk`` side fetches the hold register (or the defaults, see
 then raises ``in_ready``. The next word is the first word of a frame, and
 frames are counted from 0 again.
 
+The ring's flops take the output of the ``ring_clk`` synchronizer through
+one more register (``reset_q``), so all of them see the reset begin on the
+same edge and every decision of the ring rests on registers. The ring is in
+reset from the second ``ring_clk`` edge after ``ring_rst_n`` falls to the
+third edge after it rises, and on the second and third edges after a pulse
+that spans no edge. A fall too close to an edge for ``reset_q`` is taken one
+edge later. The first edge after the fall runs as usual, so an update
+sampled there is accepted and then meets the reset as any request does. The
+``clk`` side sees the reset two or three ``clk`` edges after ``ring_rst_n``
+falls, through ``u_ring_reset_clk_sync``.
+
 A ``ring_clk`` reset alone clears ``ring_sr`` and the status, and cancels a
 request that the ``clk`` side has not copied by the time it sees the reset.
 A request that it copied before then completes, so the ``clk`` side ends with
 one whole configuration, the old or the new. The hold register and
 ``loaded`` are cleared once the ``clk`` side is seen to have taken the
 reset, and ``busy`` is 1 until then. ``clk`` must run for it. A reset with
-``ring_rst_n`` low over two ``ring_clk`` edges or more clears within the
-reset. After a shorter one ``busy`` reads 1 on the third edge after
-``ring_rst_n`` rises, and on the fourth too when the pulse spans no edge. The status reads
-0000 during the reset. Afterwards ``refused``, ``ignored`` and ``loaded`` are
+``ring_rst_n`` low over one ``ring_clk`` edge or more clears while the ring
+is still in reset. After a pulse that spans no edge ``busy`` can read 1 on
+the fourth edge after ``ring_rst_n`` rises, and reads 0 on the others. The
+status reads 0000 during the reset. Afterwards ``refused``, ``ignored`` and ``loaded`` are
 0, and ``busy`` is 0 as well unless the clear is still due or the ``clk``
 side had already acknowledged an update that is not yet active everywhere.
 In that case ``busy`` stays 1 until that update is active, and the update
@@ -537,8 +548,10 @@ integration notes require, that view returns within five ``ring_clk`` edges,
 long before a host can shift a new image in, so only a held ``clk`` shows
 this (the top testbench holds it so, in ``resetbusy``). The pending and active configurations
 and every frame in flight are kept. The ring ignores ``ring_shift`` and
-``ring_update`` on the first two ``ring_clk`` edges after ``ring_rst_n``
-rises, because the synchronizer still holds its reset there.
+``ring_update`` on the first three ``ring_clk`` edges after ``ring_rst_n``
+rises, because the synchronizer and ``reset_q`` still hold its reset there.
+After a pulse that spans no edge it ignores them on the second and third,
+and the first is the first edge after the fall, which runs as usual.
 
 Scan
 ~~~~
@@ -666,6 +679,18 @@ Changes after release 1.1:
   cycle, a ``clk`` reset could end and copy an acknowledged update's hold
   register again as the ring cleared it. Since ``936b153`` such an update is
   fetched through a new request after any ring reset.
+- The ring's reset (``epc_ring``, ``df815f1``). Reason: a model of the
+  ring reset's fall reaching the ring's flops at different times, of the
+  kind the spread probe uses, gave the ``clk`` side an entry that mixed two
+  configurations. When ``ring_rst_n`` fell just before the ``ring_clk``
+  edge that samples an accepted update, part of the hold register took the
+  update while the rest kept the old configuration, and the request could
+  still rise, because every ring flop read the synchronizer's output, which
+  falls at once, as data. Every ring flop now reads the reset through one
+  register (``reset_q``). The ring enters and leaves reset one ``ring_clk``
+  edge later than before, so it ignores ``ring_shift`` and ``ring_update``
+  on three edges after ``ring_rst_n`` rises instead of two, and the status
+  after a ring reset moves by an edge (`Resets`_).
 
 Main sizes and margins
 ----------------------

@@ -63,4 +63,4 @@ reason = "the synchronized ring reset, which the clk side takes as data through 
 scheme = "qualified"
 from = ["u_ring.hold_cfg*", "u_ring.hold_loaded*"]
 to = ["u_config.pend_cfg*"]
-reason = "held configuration words. The ring changes them only while it is not busy, which covers every edge on which u_config can copy them, and its reset clears them only once the echo shows that the clk side has seen that reset. u_config copies them on the synchronized request and the synchronized ring reset alone."
+reason = "held configuration words. The ring changes them only while it is not busy, which covers every edge on which u_config can copy them, and its reset clears them only once the echo shows that the clk side has seen that reset. Every ring flop takes the ring reset through one register (u_ring.reset_q), so all of them load or clear on the same decision. u_config copies them on the synchronized request and the synchronized ring reset alone."
