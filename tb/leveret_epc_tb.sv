@@ -569,10 +569,10 @@ module leveret_epc_tb;
   endtask
 
   // Design review R6 on ring_clk: ring resets in mid-traffic. An update held
-  // through the reset and its first two cycles must be ignored. After the
-  // second reset a short shift starts in the first cycle, and the two
-  // ignored shifts would otherwise land in w00[7:6]. Frames: A, C with
-  // w00[7:0] zero.
+  // through the reset and the first three edges after ring_rst_n rises must
+  // be ignored. After the second reset a short shift starts on the fourth
+  // edge, the first out of reset, and the three ignored shifts before it
+  // would otherwise land in w00[7:5]. Frames: A, C with w00[7:0] zero.
   task automatic run_ringreset();
     logic [111:0] image;
 
@@ -582,7 +582,7 @@ module leveret_epc_tb;
     ring_wait(4);
 
     ring_reset(2, 1'b1);
-    ring_wait(3);
+    ring_wait(4);
     ring_update = 1'b0;
     expect_status(4'b0000, "an update held through a ring reset");
 
@@ -591,9 +591,9 @@ module leveret_epc_tb;
     ring_reset(3, 1'b0);
     @(negedge ring_clk);
     bench_busy = 1'b1;
-    for (int i = 0; i < RING_BITS - 10; i++) begin
+    for (int i = 0; i < RING_BITS - 9; i++) begin
       ring_shift = 1'b1;
-      ring_in = i < 2 ? 1'b1 : image[i + 10];
+      ring_in = i < 3 ? 1'b1 : image[i + 9];
       @(negedge ring_clk);
     end
     ring_shift = 1'b0;
@@ -956,7 +956,7 @@ module leveret_epc_tb;
 
   // Ring resets with nothing in progress, each falling at a set phase after
   // a ring_clk edge and held over a number of rising edges (0 is a 0.6 ns
-  // pulse between two edges). ring_out must read 0 on the first two edges
+  // pulse between two edges). ring_out must read 0 on the first three edges
   // after ring_rst_n rises, and busy must clear within twelve.
   task automatic ring_reset_busy();
     int lengths [7] = '{0, 1, 2, 3, 4, 6, 10};
@@ -981,8 +981,8 @@ module leveret_epc_tb;
         foreach (trace[i]) if (trace[i] == "1") ones++;
         $display("ring reset over %0d ring_clk edges, falling %0.1f ns after an edge: busy on the 12 edges after ring_rst_n rose %s, %0d at 1",
                  lengths[l], phases[p], trace, ones);
-        if (trace.substr(0, 1) != "00")
-          flag($sformatf("ring_out read %s on the first two edges after a ring reset over %0d edges", trace.substr(0, 1), lengths[l]));
+        if (trace.substr(0, 2) != "000")
+          flag($sformatf("ring_out read %s on the first three edges after a ring reset over %0d edges", trace.substr(0, 2), lengths[l]));
         if (trace.substr(9, 11) != "000")
           flag($sformatf("busy still read %s 10 to 12 edges after a ring reset over %0d edges", trace.substr(9, 11), lengths[l]));
         ring_read_status(status);
@@ -990,6 +990,102 @@ module leveret_epc_tb;
           flag($sformatf("ring status after a ring reset over %0d edges is %04b, expected 0000", lengths[l], status));
       end
     end
+  endtask
+
+  // Busy after short ring resets with nothing in progress, at the rated
+  // clocks. ring_rst_n falls at 48 phases across a ring_clk period, once as
+  // a pulse between two edges and once as a 10 ns pulse over one edge, and
+  // busy is read on the eight edges after it rises. A pulse between two
+  // edges keeps the ring in reset on the second and third edges after the
+  // rise only. When the clk side takes the fall after the first edge, the
+  // echo reads low from the third edge, so the clear waits for the fourth
+  // and busy reads 1 there. No other edge may read 1.
+  localparam int PHASE_POINTS = 48;
+  localparam int PHASE_EDGES = 8;
+
+  task automatic ring_reset_phases();
+    logic [PHASE_EDGES:1] allowed [2] = '{8'b0000_1000, 8'b0000_0000};
+    int ones [2][PHASE_EDGES + 1];
+    string phase_list [2][PHASE_EDGES + 1];
+    string kind_name;
+    string pulse_names [2];
+    string trace;
+    string row;
+    realtime start;
+    realtime fall_at;
+    realtime rise_at;
+    real clk_phase;
+    logic [3:0] status;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) kind_name = "a pulse over no edge";
+      else kind_name = "a pulse over one edge";
+      for (int k = 1; k <= PHASE_EDGES; k++) begin
+        ones[kind][k] = 0;
+        phase_list[kind][k] = "";
+      end
+
+      for (int p = 0; p < PHASE_POINTS; p++) begin
+        @(posedge ring_clk);
+        start = $realtime;
+        fall_at = clear_of_clk(start + (p + 0.5) * RING_PERIOD_NS / PHASE_POINTS);
+
+        // A 0.6 ns pulse that would reach the next edge ends 50 ps before it
+        // instead, so that it still spans no edge
+        if (kind == 1) rise_at = fall_at + RING_PERIOD_NS;
+        else if (fall_at + 0.6 < start + RING_PERIOD_NS - 0.05) rise_at = fall_at + 0.6;
+        else rise_at = start + RING_PERIOD_NS - 0.05;
+        rise_at = clear_of_clk(rise_at);
+
+        #(fall_at - start) ring_rst_n = 1'b0;
+        clk_phase = $realtime - clk_rise;
+        #(rise_at - fall_at) ring_rst_n = 1'b1;
+        trace = "";
+        @(posedge ring_clk);
+        watch_busy(PHASE_EDGES, trace);
+        $display("ring reset phase %0d, %s falling %0.3f ns after a ring_clk edge and %0.3f ns after a clk edge, %0.3f ns long: busy on edges 1 to %0d after ring_rst_n rose %s",
+                 p, kind_name, fall_at - start, clk_phase, rise_at - fall_at, PHASE_EDGES, trace);
+
+        for (int k = 1; k <= PHASE_EDGES; k++) begin
+          if (trace[k - 1] == "1") begin
+            ones[kind][k]++;
+            phase_list[kind][k] = $sformatf("%s %0d", phase_list[kind][k], p);
+          end
+          if (trace[k - 1] == "x" || (trace[k - 1] == "1" && !allowed[kind][k]))
+            flag($sformatf("busy read %s on edge %0d after %s falling %0.3f ns after a ring_clk edge",
+                           trace.substr(k - 1, k - 1), k, kind_name, fall_at - start));
+        end
+
+        ring_read_status(status);
+        if (status !== 4'b0000)
+          flag($sformatf("ring status after %s falling %0.3f ns after a ring_clk edge is %04b, expected 0000",
+                         kind_name, fall_at - start, status));
+      end
+    end
+
+    // Table
+    pulse_names[0] = "pulse over no edge";
+    pulse_names[1] = "pulse over one edge";
+    $display("busy after a short ring reset: phases of %0d that read 1 on edges 1 to %0d after ring_rst_n rose", PHASE_POINTS, PHASE_EDGES);
+    for (int kind = 0; kind < 2; kind++) begin
+      row = "";
+      if (kind == 0) row = " ";
+      for (int k = 1; k <= PHASE_EDGES; k++) begin
+        if (ones[kind][k] < 10) row = {row, " "};
+        row = $sformatf("%s %0d", row, ones[kind][k]);
+      end
+      $display("  %s%s", pulse_names[kind], row);
+    end
+    for (int kind = 0; kind < 2; kind++)
+      for (int k = 1; k <= PHASE_EDGES; k++)
+        if (ones[kind][k] != 0)
+          $display("  %s, edge %0d: phases%s", pulse_names[kind], k, phase_list[kind][k]);
+
+    // The sweep must cross the phase at which the clk side takes the fall
+    // after the first edge, or the fourth edge goes untested
+    if (ones[0][4] == 0 || ones[0][4] == PHASE_POINTS)
+      flag($sformatf("busy read 1 on the fourth edge after a pulse over no edge in %0d of %0d phases, expected some but not all",
+                     ones[0][4], PHASE_POINTS));
   endtask
 
   // An update accepted while the echo of the ring's reset still reads low
@@ -1017,8 +1113,8 @@ module leveret_epc_tb;
       #0.6 ring_rst_n = 1'b1;
       #6.0 clk_held = 1'b1;
 
-      // First shift on the third edge after ring_rst_n rose
-      ring_wait(1);
+      // First shift on the fourth edge after ring_rst_n rose
+      ring_wait(2);
       ring_send(sent, RING_BITS, 1'b0);
       release_after = 4.5 * RING_PERIOD_NS + release_edges[p] * RING_PERIOD_NS + 2.0;
       if (release_edges[p] <= 0) begin
@@ -1071,6 +1167,7 @@ module leveret_epc_tb;
 
     expect_status(4'b0000, "reset");
     ring_reset_busy();
+    ring_reset_phases();
 
     if (same_configuration(cfg_images[0], default_image())) fail("frame 0 of this case must not use the defaults");
     ring_update_before_echo(cfg_images[0]);
@@ -1387,7 +1484,7 @@ module leveret_epc_tb;
       "edges": begin case_name = "edges"; cycle_limit = 8000; in_gaps = 1'b1; end
       "s2": begin case_name = "s2"; cycle_limit = 20000; end
       "s3": begin case_name = "s3"; cycle_limit = 80000; end
-      "resetbusy": begin case_name = "resetbusy"; cycle_limit = 12000; end
+      "resetbusy": begin case_name = "resetbusy"; cycle_limit = 34000; end
       "resetack": begin case_name = "resetack"; cycle_limit = 6000; end
       "spread": begin case_name = "spread"; cycle_limit = 600000; end
       default: fail($sformatf("unknown test %s", test));
