@@ -13,6 +13,7 @@ cases=(
     "probe_readnet_delay leveret_epc leveret_epc_tb.probes.* took [0-9]+ cycles from bank address to window input register, at most 5"
     "probe_plane_write_delay epc_tile epc_tile_tb.probes.* before the write of iteration [0-9]+ has landed"
     "probe_ring_live_async leveret_epc_spread leveret_epc_tb.spread.* ring reset points gave the clk side an entry mixed from two configurations"
+    "probe_ring_reset_data leveret_epc_spread leveret_epc_tb.spread.* sweep points gave the mixed view of a spread in the ring an entry mixed from two configurations"
 )
 
 status=0

@@ -30,7 +30,9 @@ mkdir -p "$out"
 # Summary lines and their bounds. The latency bound is the specification's five cycles from bank
 # address to tile window. An ordering margin of 0 would mean a plane read on the edge of its write.
 # The update and fetch sweeps must each see both outcomes, the refetch sweep must release the clk
-# side on both sides of the ring's clear, and no point may give a mixed entry.
+# side on both sides of the ring's clear, and no point may give a mixed entry. The ring sweep must
+# cross the update edge in steps of at most 0.1 ns and see both outcomes on u_config and in the
+# mixed view.
 check_summary() {
     local level=$1 log=$2 line
     if [ "$level" = leveret_epc_spread ]; then
@@ -44,6 +46,11 @@ check_summary() {
         echo "$line"
         awk '{ if ($10 == 0 || $20 == 0) exit 1 }' <<<"$line" ||
             { echo "the refetch sweep did not release the clk side on both sides of the clear"; return 1; }
+        line=$(grep -E '^ring reset spread: ring sweep [0-9]+ points from -?[0-9.]+ to -?[0-9.]+ ns of the update edge, largest step [0-9.]+ ns \(u_config: [0-9]+ kept the old entry, [0-9]+ took the update, [0-9]+ neither; mixed view: [0-9]+ kept the old entry, [0-9]+ took the update, [0-9]+ neither\), [0-9]+ points of all sweeps with a mixed entry in the mixed view' "$log" | tail -n 1)
+        [ -n "$line" ] || { echo "no ring sweep line"; return 1; }
+        echo "$line"
+        awk '{ gsub(/[(),;:]/, " "); if ($6 < 2 || $9 >= 0 || $11 <= 0 || $19 > 0.1001 || $22 == 0 || $27 == 0 || $31 != 0 || $35 == 0 || $40 == 0 || $44 != 0 || $46 != 0) exit 1 }' <<<"$line" ||
+            { echo "the ring sweep did not cross the update edge in steps of at most 0.1 ns with both outcomes, or gave a mixed entry"; return 1; }
     elif [ "$level" = leveret_epc ]; then
         line=$(grep -E '^bank-to-window latency: max [0-9]+ cycles, typical [0-9]+, over [0-9]+ words' "$log" | tail -n 1)
         [ -n "$line" ] || { echo "no bank-to-window latency line"; return 1; }

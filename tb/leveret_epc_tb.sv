@@ -1172,7 +1172,9 @@ module leveret_epc_tb;
   // Ring reset sweeps for the spread probe (tb/leveret_epc_spread_probes.sv),
   // which checks the clk side's entry while a point is open. The offset of
   // a point is the time of its swept edge from the sweep's reference. Sweep 0 falls
-  // around the copy of an update, sweep 1 around the fetch after a clk reset.
+  // around the copy of an update, sweep 1 around the fetch after a clk reset,
+  // sweep 2 around the fetch of an acknowledged update and sweep 3 across the
+  // ring_clk edge that takes an update into the hold register.
   localparam int SPREAD_CYCLES = 5;
   localparam int SPREAD_PHASES = 9;
   int spread_sweep = -1;
@@ -1203,9 +1205,8 @@ module leveret_epc_tb;
   endtask
 
   // After a point the ring reports an update cancelled or still in progress
-  task automatic spread_close(input string what);
-    logic [3:0] status;
-    repeat (3) @(posedge ring_clk);
+  task automatic spread_close(input string what, input int edges, output logic [3:0] status);
+    repeat (edges) @(posedge ring_clk);
     #2.0 ring_rst_n = 1'b1;
     ring_wait(12);
     ring_read_status(status);
@@ -1220,6 +1221,7 @@ module leveret_epc_tb;
   task automatic spread_update_sweep(input logic [111:0] image, output int count);
     realtime landing;
     realtime fall_at;
+    logic [3:0] status;
     count = 0;
     for (int i = 0; i < SPREAD_CYCLES * SPREAD_PHASES; i++) begin
       spread_restart();
@@ -1245,7 +1247,7 @@ module leveret_epc_tb;
           ring_update = 1'b0;
         end
       join
-      spread_close("the update sweep");
+      spread_close("the update sweep", 3, status);
       count++;
     end
   endtask
@@ -1280,6 +1282,7 @@ module leveret_epc_tb;
     realtime release_at;
     realtime reference;
     realtime fall_at;
+    logic [3:0] status;
     count = 0;
     for (int i = 0; i < SPREAD_CYCLES * SPREAD_PHASES; i++) begin
       spread_restart();
@@ -1303,7 +1306,7 @@ module leveret_epc_tb;
           #(release_at - edge_time) rst_n = 1'b1;
         end
       join
-      spread_close("the fetch sweep");
+      spread_close("the fetch sweep", 3, status);
       count++;
     end
   endtask
@@ -1347,6 +1350,81 @@ module leveret_epc_tb;
     end
   endtask
 
+  // A ring reset falls from 1.45 ns before to 1.95 ns after the ring_clk edge
+  // that takes an update into the hold register, in steps of 0.1 ns, and
+  // spans one to three ring_clk edges. The clk side keeps A when the fall
+  // reaches it first and takes B when the request does, and the range holds
+  // both even for the probe's view of the reset, which comes a clk edge late.
+  //
+  // The frames come from the paired case s3. Frame 0 runs with A and stands
+  // at row 4 while B, with the same W and H, lands, so an update that the clk
+  // side takes waits for frame 1 and keeps busy high through the status read.
+  // Status 0001 then means B was taken and 0000 that A was kept, and frame 1
+  // must run with that configuration alone. The spread case is loaded again
+  // at the end.
+  localparam int SPREAD_RING_POINTS = 35;
+  localparam real SPREAD_RING_FIRST_NS = -1.45;
+
+  task automatic spread_ring_sweep(output int count);
+    logic [111:0] old_image;
+    logic [111:0] new_image;
+    logic [3:0] status;
+    realtime landing;
+    realtime sampled;
+    int edges;
+    int which;
+
+    load_case("s3");
+    load_paired("s3");
+    old_image = paired_image(0, 0);
+    new_image = paired_image(1, 1);
+    count = 0;
+    for (int i = 0; i < SPREAD_RING_POINTS; i++) begin
+      spread_restart();
+      frame_match[0] = 2'b11;
+      frame_match[1] = 2'b11;
+      ring_write(old_image, "A before the ring sweep");
+      in_limit = frame_start[0] + frame_width[0] * 4;
+      wait (in_index == in_limit);
+      ring_send(new_image, RING_BITS, 1'b0);
+
+      spread_old = old_image[109:4];
+      spread_new = new_image[109:4];
+      spread_sweep = 3;
+      spread_point = i;
+      spread_offset = SPREAD_RING_FIRST_NS + 0.1 * i;
+
+      // ring_send returns just after a falling edge
+      landing = $realtime + RING_PERIOD_NS / 2.0;
+      ring_update = 1'b1;
+      fork
+        spread_ring_reset(landing + spread_offset);
+        begin
+          @(posedge ring_clk);
+          sampled = $realtime;
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+        end
+      join
+      if (sampled - landing > 0.001 || landing - sampled > 0.001)
+        fail($sformatf("the ring sweep expected the update edge at %0.3f ns, it came at %0.3f ns", landing, sampled));
+
+      // A fall before the update edge already spans that edge
+      edges = 1 + i % 3;
+      if (spread_offset < 0.0) edges--;
+      spread_close("the ring sweep", edges, status);
+      which = status == 4'b0001 ? 1 : 0;
+      in_limit = frame_start[2];
+      wait_output_done(1);
+      expect_frame(0, 0, $sformatf("ring sweep point %0d, in flight", i));
+      expect_frame(1, which, $sformatf("ring sweep point %0d, status %04b", i, status));
+      count++;
+    end
+
+    load_case("spread");
+    paired = 1'b0;
+  endtask
+
   // Design review of the ring reset crossing. The sweeps give the spread
   // probe its points, and the bench itself checks the ring status after
   // each. Frame 0 then runs with the configuration of the sweeps.
@@ -1354,14 +1432,16 @@ module leveret_epc_tb;
     int update_points;
     int fetch_points;
     int refetch_points;
+    int ring_points;
     int edges;
 
     spread_update_sweep(cfg_images[0], update_points);
     spread_fetch_edge(cfg_images[0], edges);
     spread_fetch_sweep(cfg_images[0], edges, fetch_points);
     spread_refetch_sweep(cfg_images[0], refetch_points);
-    $display("ring reset sweeps: %0d points around the copy of an update, %0d around the fetch after a clk reset, %0d around the fetch of an acknowledged update",
-             update_points, fetch_points, refetch_points);
+    spread_ring_sweep(ring_points);
+    $display("ring reset sweeps: %0d points around the copy of an update, %0d around the fetch after a clk reset, %0d around the fetch of an acknowledged update, %0d across the edge that takes an update",
+             update_points, fetch_points, refetch_points, ring_points);
     spread_done = 1'b1;
 
     spread_restart();
