@@ -157,11 +157,16 @@ Findings of the second review
        once the ``clk`` side is seen to have taken the reset (``63fdefe``,
        ``936b153``). Before, the ring reset entered the copy logic through
        an asynchronous set, and the ring cleared the register on its first
-       edge.
+       edge. Every ring flop takes the ring reset through one register
+       (``reset_q``, ``df815f1``), so the hold register, ``loaded`` and the
+       request decide on registers alone. Before, a fall just ahead of the
+       edge that samples an update could load part of the hold register.
      - The spread probe (``scripts/probes.sh leveret_epc_spread``, see the
-       specification, Known risks) passes: no mixed entry in 130 points of
-       three sweeps. On the RTL before ``63fdefe`` it found 18 mixed
-       entries, and on ``63fdefe`` 8. ``top/clkreset+resetbusy+resetack``
+       specification, Known risks) passes: no mixed entry in 165 points of
+       four sweeps, with the spread modelled in ``u_config`` and in the
+       ring. On the RTL before ``63fdefe`` it found 18 mixed entries, on
+       ``63fdefe`` 8, and with the ring before ``df815f1`` 4, all in the
+       ring sweep. ``top/clkreset+resetbusy+resetack``
        checks ``busy`` on every ``ring_clk`` edge through a ``clk`` reset.
        ``top/ring+s3`` passes. It runs ``top/s3`` after ``top/ring`` in
        the same way. In ``top/s3`` updates land 0.2 to 9.3 ns after the end

@@ -998,6 +998,26 @@ end the ``clk`` reset both before and after the ring clears its hold
 register, and every point of it takes the defaults, since after a ring reset
 the ``clk`` side fetches an acknowledged update through a new request.
 
+The same probe models the spread inside the ring. A second ``epc_ring``,
+fed from ``u_ring``'s input nets, sees every change of its reset input
+between two ``ring_clk`` edges one edge later, and a third ``epc_config``
+copies a mixed view of the two rings: the request and half of the hold
+register (bits 105:53 or 52:0, by point) from the late ring, the rest from
+``u_ring``, with the ``clk`` side's view of the ring reset one ``clk`` edge
+after ``u_config``'s. Its entry must be one of the two whole configurations
+through every point of every sweep. A fourth sweep drops ``ring_rst_n``
+from 1.45 ns before to 1.95 ns after the ``ring_clk`` edge that samples an
+accepted update, in 0.1 ns steps, for one to three ``ring_clk`` edges,
+while frame 0 of case S3 waits at row 4. It must reach both outcomes on
+``u_config`` and in the mixed view, and the next frame must run with the
+outcome that the status reports. On the mended ring no entry is mixed. On
+the ring before ``df815f1`` the falls 0.05 to 0.35 ns before the edge give
+entries split at bit 53. The model is pessimistic on the mended ring, whose
+reset reaches one flop (``reset_q``) that the two copies cannot disagree
+on in silicon. It tries one reset delay (one edge), two bit splits, and
+each offset at one ``clk`` phase only, since the bench does not set the
+phase of the update edge.
+
 The probes look inside the design, at registers named by their
 hierarchical paths. The sign-off testbenches must see the design only at its
 ports, and sign-off also runs them on netlists that have none of these
@@ -1020,4 +1040,5 @@ cycles. With the dose plane's writes 8 cycles late
 before the write of iteration 1 has landed. With ``ring_live_n`` taken
 through a reset synchronizer again (``tests/cases/probe_ring_live_async.patch``)
 it falls between ``clk`` edges into the copy decisions, and the spread probe
-finds mixed entries.
+finds mixed entries. With the ring before ``df815f1``
+(``tests/cases/probe_ring_reset_data.patch``) the ring sweep finds four.
