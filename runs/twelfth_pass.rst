@@ -1,0 +1,96 @@
+Twelfth pass: the ring takes its reset through one register, and the top laid out again
+=====================================================================================
+
+Every flop of ``epc_ring`` read the output of ``u_ring_reset_sync`` as data
+in its synchronous reset branch. That output falls at once, through the
+asynchronous set of the synchronizer's second cell, and reaches the ring's
+flops through a buffer tree at different times. When ``ring_rst_n`` fell
+just before the ``ring_clk`` edge that samples an accepted update, the
+flops that still saw the reset high took the update and the rest saw the
+reset. Part of the hold register then held the new configuration and the
+rest the old one, since the ring keeps its hold register through its reset
+until the ``clk`` side's echo arrives, and ``hold_request`` decided on its
+own. The ``clk`` side may copy a request before it sees the ring reset, so
+it could copy an entry mixed from two configurations. A zero-delay
+simulation applies the fall to every flop at once and never shows this.
+
+The test
+--------
+
+The spread probe (``tb/leveret_epc_spread_probes.sv``) now also models the
+spread inside the ring: a second ``epc_ring`` sees every change of its reset
+input between two ``ring_clk`` edges one edge later, and a third
+``epc_config`` copies a view that takes the request and half of the hold
+register from the late ring (specification, Known risks). The ``spread``
+test gained a fourth sweep: ``ring_rst_n`` falls from 1.45 ns before to
+1.95 ns after the edge that samples an accepted update, in 0.1 ns steps,
+for one to three ``ring_clk`` edges, with frame 0 of case S3 waiting at
+row 4. On the ring before the mend (``tests/cases/probe_ring_reset_data.patch``,
+run by ``scripts/probe_bad.sh``)::
+
+    ring reset spread: ring sweep 35 points from -1.45 to 1.95 ns of the update edge, largest step 0.100 ns (u_config: 19 kept the old entry, 16 took the update, 0 neither; mixed view: 11 kept the old entry, 20 took the update, 4 neither), 4 points of all sweeps with a mixed entry in the mixed view
+    Assertion failed in leveret_epc_tb.spread.spread_fail: 4 sweep points gave the mixed view of a spread in the ring an entry mixed from two configurations
+
+The four points fall 0.05 to 0.35 ns before the edge, and each entry is the
+two configurations split at bit 53.
+
+The mend
+--------
+
+``df815f1`` registers the ring's reset once (``reset_q <= rst_n``) and every
+ring flop reads ``reset_q``, so the reset begins for all of them on the same
+edge and the hold register, ``loaded`` and the request decide on registers
+alone. The ``clk`` side still takes the synchronizer's output directly. On
+the mended ring::
+
+    ring reset spread: ring sweep 35 points from -1.45 to 1.95 ns of the update edge, largest step 0.100 ns (u_config: 19 kept the old entry, 16 took the update, 0 neither; mixed view: 11 kept the old entry, 24 took the update, 0 neither), 0 points of all sweeps with a mixed entry in the mixed view
+
+The three earlier sweeps read as before (update 40 points, 4 kept and 36
+taken; fetch 45 points, 27 and 18; refetch 45 points, all defaults, 22
+releases before the ring's clear and 23 after).
+
+The ring now enters reset one ``ring_clk`` edge later and leaves it one edge
+later: it ignores ``ring_shift`` and ``ring_update`` on three edges after
+``ring_rst_n`` rises instead of two, and the first edge after the fall runs
+as usual. The top testbench follows: ``ringreset`` shifts three ignored
+bits after the reset and the image from the fourth edge, the first shift of
+``resetbusy``'s update before the echo comes on the fourth edge, and
+``ring_out`` must read 0 on the first three edges after a ring reset. On the
+old ring ``ringreset`` fails with status 0010 after the held update.
+
+A new part of ``resetbusy`` reads ``busy`` on the eight edges after
+``ring_rst_n`` rises, for a fall at 48 phases of the ``ring_clk`` period,
+with nothing in progress. Phases out of 48 in which ``busy`` read 1, by edge
+after the rise:
+
+============================ = = == = = = = =
+ring and pulse               1 2 3  4 5 6 7 8
+============================ = = == = = = = =
+before the mend, no edge     0 0 48 8 0 0 0 0
+before the mend, one edge    0 0 8  0 0 0 0 0
+mended, no edge              0 0 0  8 0 0 0 0
+mended, one edge             0 0 0  0 0 0 0 0
+============================ = = == = = = = =
+
+After a pulse over no edge the mended ring reads 1 on the fourth edge when
+the fall comes 8.44 to 9.90 ns after a ``ring_clk`` edge (phases 40 to 47),
+because the ``clk`` side's view of the reset then reaches the ring's echo
+one edge later. The specification and the interface now say that ``busy``
+can read 1 on that edge, and the bench checks that it reads 0 on every other
+edge and that the fourth reads 1 in some phases and not in all. The
+``clk`` phase of each fall was not swept, so the 8.2 to 9.1 ns band in
+which the outcome depends on it comes from reading the RTL.
+
+The bench passes 16 of 16 runs, coverage is 100% of lines and branches,
+and the mutants leave the two survivors argued in the design review.
+Every drawn mutant of ``epc_ring``, ``epc_config``, ``epc_sync`` and
+``epc_reset_sync`` was caught. The four-state simulation passes.
+
+The layout
+----------
+
+The tile's RTL did not change, and its stages kept their input checksums,
+so ``make signoff SIGNOFF_RECORD=--record`` in the eleventh pass's build
+folder reused the tile and began the top at synthesis. The tile's sign-off
+ran again and passed (``SIGNOFF PASS epc_tile``, 27 passed). Top synthesis
+gave 50,193 cells in its statistics (50,274 on the eleventh pass's RTL).

@@ -8,29 +8,41 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-Both levels are signed off on the RTL of this commit, with the
-configuration handshake around resets mended (`63fdefe`, `936b153`), by a
-`make signoff SIGNOFF_RECORD=--record` run in a build folder that was empty
-before `make tile-finish` and `make top-synth` of the same files
-(`runs/eleventh_pass.rst`): `SIGNOFF PASS epc_tile`, `SIGNOFF PASS
-leveret_epc`, and every own check passes (scan shift, SLVT share, clock
-insertion and skew, flat timing in both modes at SS and FF, the four-state
-simulation, the hand-off views and their read-back), with
-`signoff/pending` empty. The run was stopped once, in the first ECO's
-route, when a session ended, and the same command resumed it from the
-saved stages; its top databases were written by the flow of `950a198` and
-the files of `3e8b635`, which differ only in documents and the testbench.
-The figures below come from that run unless a row names another record;
-`runs/signoff.csv`, the routed picture and `runs/leveret_epc_route.txt` are
-its own. Its tile's sign-off figures are those of release 1.1. The last run of
-both levels from a clean checkout as one uninterrupted command is the ninth
-pass's (`38b4285`, `runs/ninth_pass.rst`), on the RTL before the mend.
+The tile is signed off on the RTL of this commit, and the top on the RTL
+before `df815f1`. `df815f1` makes every flop of the configuration ring take
+the ring reset through one register (`reset_q`), so that a ring reset
+falling just before the edge that samples an update can no longer load part
+of the hold register (`doc/specification.rst`, RTL freeze). The top is being
+laid out again on this RTL in the twelfth pass (`runs/twelfth_pass.rst`),
+which has not reached sign-off yet; until it has, the top's figures below
+are those of the eleventh pass and are not figures of this RTL.
+
+The eleventh pass (`runs/eleventh_pass.rst`) signed off both levels, with
+the configuration handshake around resets mended (`63fdefe`, `936b153`), by
+a `make signoff SIGNOFF_RECORD=--record` run in a build folder that was
+empty before `make tile-finish` and `make top-synth` of the same files:
+`SIGNOFF PASS epc_tile`, `SIGNOFF PASS leveret_epc`, and every own check
+passes (scan shift, SLVT share, clock insertion and skew, flat timing in
+both modes at SS and FF, the four-state simulation, the hand-off views and
+their read-back), with `signoff/pending` empty. The run was stopped once,
+in the first ECO's route, when a session ended, and the same command
+resumed it from the saved stages; its top databases were written by the
+flow of `950a198` and the files of `3e8b635`, which differ only in
+documents and the testbench. The figures below come from that run unless a
+row names another record; `runs/signoff.csv`, the routed picture and
+`runs/leveret_epc_route.txt` are its own. Its tile's sign-off figures are
+those of release 1.1, and the twelfth pass reused that tile unchanged
+(`SIGNOFF PASS epc_tile` again, 27 passed). The last run of both levels from
+a clean checkout as one uninterrupted command is the ninth pass's
+(`38b4285`, `runs/ninth_pass.rst`), on the RTL before both mends.
 
 Release 1.1 (`runs/seventh_pass.rst`, `runs/release_1.1.rst`) is signed off
 on its own databases, built stage by stage: `SIGNOFF PASS` for both levels
 in a `signoff run --release`. The RTL was frozen at `f765fb8`; the changes
 after it are listed in `doc/specification.rst` (RTL freeze); its RTL has
-the two handshake defects that `63fdefe` and `936b153` mend.
+the two handshake defects that `63fdefe` and `936b153` mend, and its ring
+flops read the ring reset as data, the cause that `df815f1` removes (read
+in its RTL; the spread probe was not run on it).
 
 ![Routed top level: twelve tiles, the SRAM row and the network core on the spine](runs/leveret_epc_route.png)
 
