@@ -1088,6 +1088,87 @@ module leveret_epc_tb;
                      ones[0][4], PHASE_POINTS));
   endtask
 
+  // The first ring_clk edge after ring_rst_n falls still runs, so a shift
+  // sampled there is taken, and ring_out reads 0 from the second edge on.
+  // We shift a pattern into ring_sr and keep ring_shift high while
+  // ring_rst_n falls at a set phase after the last shift, once as a 0.6 ns
+  // pulse and once over three edges. ring_out must show bit 1 of the pattern
+  // after the first edge and 0 on each later edge through the third after
+  // the rise. Bits 0 to 2 of the pattern are 0, 1 and 1, so a clear or a
+  // missed shift on the first edge leaves 0 there, and a shift taken on the
+  // second edge shows 1 after it.
+  localparam logic [RING_BITS - 1:0] FIRST_EDGE_PATTERN = 110'h1944_269e_0d37_f2a7_4de4_52e6_b43e;
+
+  task automatic ring_reset_first_edge();
+    int lengths [2] = '{0, 3};
+    real phases [3] = '{1.0, 5.0, 9.3};
+    string pulse_name;
+    string trace;
+    string expected;
+    realtime start;
+    realtime fall_at;
+    realtime rise_at;
+    logic out_before;
+    int edges;
+    logic [3:0] status;
+
+    foreach (phases[p]) begin
+      foreach (lengths[l]) begin
+        if (lengths[l] == 0) pulse_name = "a 0.6 ns pulse";
+        else pulse_name = $sformatf("a pulse over %0d edges", lengths[l]);
+
+        bench_busy = 1'b1;
+        for (int i = 0; i < RING_BITS; i++) begin
+          @(negedge ring_clk);
+          ring_shift = 1'b1;
+          ring_in = FIRST_EDGE_PATTERN[i];
+        end
+
+        // Reset after the last shift, with ring_shift still high
+        @(posedge ring_clk);
+        start = $realtime;
+        fall_at = clear_of_clk(start + phases[p]);
+        if (lengths[l] == 0) rise_at = clear_of_clk(fall_at + 0.6);
+        else rise_at = clear_of_clk(start + lengths[l] * RING_PERIOD_NS + 2.0);
+        #0.1 out_before = ring_out;
+        fork
+          begin
+            #(fall_at - start - 0.1) ring_rst_n = 1'b0;
+            #(rise_at - fall_at) ring_rst_n = 1'b1;
+          end
+        join_none
+
+        // ring_out after edges 1 to 3 past the fall, or past the rise when
+        // the pulse spans edges
+        @(negedge ring_clk);
+        ring_in = 1'b0;
+        trace = "";
+        watch_busy(lengths[l] + 3, trace);
+        ring_shift = 1'b0;
+        expected = "1";
+        for (int k = 1; k < lengths[l] + 3; k++) expected = {expected, "0"};
+        $display("ring reset with ring_shift high, %s falling %0.1f ns after the last shift: ring_out %b before the fall, %s from the first edge after it",
+                 pulse_name, fall_at - start, out_before, trace);
+        if (out_before !== FIRST_EDGE_PATTERN[0])
+          flag($sformatf("ring_out read %b before %s falling %0.1f ns after the last shift, expected %b",
+                         out_before, pulse_name, fall_at - start, FIRST_EDGE_PATTERN[0]));
+        if (trace != expected)
+          flag($sformatf("ring_out read %s from the first edge after %s falling %0.1f ns after the last shift, expected %s",
+                         trace, pulse_name, fall_at - start, expected));
+
+        trace = "";
+        watch_until_idle(12, trace, edges);
+        if (trace[trace.len() - 1] != "0")
+          flag($sformatf("busy read %s after %s with ring_shift high", trace, pulse_name));
+        ring_read_status(status);
+        if (status !== 4'b0000)
+          flag($sformatf("ring status after %s with ring_shift high, falling %0.1f ns after the last shift, is %04b, expected 0000",
+                         pulse_name, fall_at - start, status));
+        bench_busy = 1'b0;
+      end
+    end
+  endtask
+
   // An update accepted while the echo of the ring's reset still reads low
   // waits and raises its request once the echo reads high. At the specified
   // clocks the echo is back on the fourth ring_clk edge after ring_rst_n
@@ -1168,6 +1249,7 @@ module leveret_epc_tb;
     expect_status(4'b0000, "reset");
     ring_reset_busy();
     ring_reset_phases();
+    ring_reset_first_edge();
 
     if (same_configuration(cfg_images[0], default_image())) fail("frame 0 of this case must not use the defaults");
     ring_update_before_echo(cfg_images[0]);
@@ -1564,7 +1646,7 @@ module leveret_epc_tb;
       "edges": begin case_name = "edges"; cycle_limit = 8000; in_gaps = 1'b1; end
       "s2": begin case_name = "s2"; cycle_limit = 20000; end
       "s3": begin case_name = "s3"; cycle_limit = 80000; end
-      "resetbusy": begin case_name = "resetbusy"; cycle_limit = 34000; end
+      "resetbusy": begin case_name = "resetbusy"; cycle_limit = 44000; end
       "resetack": begin case_name = "resetack"; cycle_limit = 6000; end
       "spread": begin case_name = "spread"; cycle_limit = 600000; end
       default: fail($sformatf("unknown test %s", test));
