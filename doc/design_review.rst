@@ -167,7 +167,10 @@ Findings of the second review
        ring. On the RTL before ``63fdefe`` it found 18 mixed entries, on
        ``63fdefe`` 8, and with the ring before ``df815f1`` 4, all in the
        ring sweep. ``top/clkreset+resetbusy+resetack``
-       checks ``busy`` on every ``ring_clk`` edge through a ``clk`` reset.
+       checks ``busy`` on every ``ring_clk`` edge through a ``clk`` reset,
+       after ring resets at 48 phases, and that a shift on the first
+       ``ring_clk`` edge after ``ring_rst_n`` falls is taken while
+       ``ring_out`` reads 0 from the second.
        ``top/ring+s3`` passes. It runs ``top/s3`` after ``top/ring`` in
        the same way. In ``top/s3`` updates land 0.2 to 9.3 ns after the end
        of a 15 ns ``clk`` reset and 0.2 to 9.4 ns after a 25 ns one, and

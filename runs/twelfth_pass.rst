@@ -81,6 +81,13 @@ edge and that the fourth reads 1 in some phases and not in all. The
 ``clk`` phase of each fall was not swept, so the 8.2 to 9.1 ns band in
 which the outcome depends on it comes from reading the RTL.
 
+A further part of ``resetbusy`` shifts a known pattern with ``ring_shift``
+high while ``ring_rst_n`` falls 1.0, 5.0 and 9.3 ns after the last shift,
+for a 0.6 ns pulse and for one over three edges. ``ring_out`` must show
+the next bit after the first edge after the fall and 0 from the second
+edge through the third after the rise. On the old ring it read 000 from
+the first edge at all six points.
+
 The bench passes 16 of 16 runs, coverage is 100% of lines and branches,
 and the mutants leave the two survivors argued in the design review.
 Every drawn mutant of ``epc_ring``, ``epc_config``, ``epc_sync`` and
