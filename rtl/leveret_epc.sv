@@ -119,8 +119,8 @@ module leveret_epc (
   );
 
   // The clk side sees the ring's reset through a two-flop synchronizer, as
-  // data: it enters and leaves the reset on clk edges, two or three edges
-  // after the ring, and the ring takes this view back as its echo.
+  // data: two or three clk edges after ring_rst_sync_n falls or rises, and
+  // the ring, which takes it through reset_q, takes this view back as echo.
   epc_sync u_ring_reset_clk_sync (
     .clk      (clk),
     .data_in  (ring_rst_sync_n),
