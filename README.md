@@ -81,6 +81,13 @@ read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
+- The top is not yet signed off on the RTL of this commit. The twelfth
+  pass (`runs/twelfth_pass.rst`) lays it out again after `df815f1`; the
+  stages it has finished and their figures are in that record, and
+  `make signoff` in the same build folder resumes it from the last saved
+  stage. Its sign-off, the own checks and the hand-off views follow. The
+  bench, coverage, mutants, probes and the four-state simulation pass on
+  this RTL.
 - An ECO route that stops on `DRT-1231` is now made again in a new session
   with the named pin's net destroyed too (`flow/leveret_epc/eco_route.sh`).
   A test with a forced error on the tile's routed database reached the
