@@ -101,3 +101,27 @@ so ``make signoff SIGNOFF_RECORD=--record`` in the eleventh pass's build
 folder reused the tile and began the top at synthesis. The tile's sign-off
 ran again and passed (``SIGNOFF PASS epc_tile``, 27 passed). Top synthesis
 gave 50,193 cells in its statistics (50,274 on the eleventh pass's RTL).
+
+The top's stages, with setup at SS and hold at FF in ps from the flow's own
+reports (placement parasitics to global route, extracted parasitics after
+the detailed route), and the minutes each stage took on this machine, beside
+the eleventh pass:
+
+============================== =============== =============== ========== ==========
+stage                          this pass       eleventh pass   minutes    eleventh,
+                               setup, hold     setup, hold                minutes
+============================== =============== =============== ========== ==========
+synthesis                      50,193 cells    50,274 cells    2
+floorplan                                                      5          6
+placement                      -98.2, -18.0    -141.7, -17.9   30         36
+clock tree and repair          +3.8, +7.1      +10.2, +6.2     19         24
+global route, before repair    -104.3, -28.9   -84.1, +3.2
+global route, repaired         +21.7, +9.8     +0.2, +10.0     38         30
+detailed route, extracted      +3.1, -24.5     -7.3, -4.9      71         68
+============================== =============== =============== ========== ==========
+
+Placement's TNS at SS was -5.2 ns against -67.6 ns on the eleventh pass, and
+global route ended with no overflow, where the eleventh pass left 454 edges
+of it, 438 on M6. The detailed route ended with 0 violations: 18,834 after
+the first pass, 2,562 after the second, then 1,529, 35, 11, 3, 3 and 0
+after the eighth.
