@@ -90,4 +90,8 @@ top clock tree, mended handshake      950a198 clock tree   +10.2  0          +6.
 top global route, M6 overflow         950a198 global route +0.2   0          +10.0  454             9,123 eleventh_pass
 top detailed route, extracted         950a198 route        -7.3   -7.3       -4.9            0      9,123 eleventh_pass
 top ECOs, swaps and finish, resumed   3e8b635 final        +3.1   0          +10.0  0        0      9,165 eleventh_pass
+top clock tree, ring reset_q          df815f1 clock tree   +3.8   0          +7.1                   9,115 twelfth_pass
+top global route, ring reset_q        df815f1 global route +21.7  0          +9.8   0               9,182 twelfth_pass
+top detailed route, ring reset_q      df815f1 route        +3.1   0          -24.5           0      9,211 twelfth_pass
+top first two ECOs, ring reset_q      df815f1 route        -11.2  -11.2      -1.6            0      9,230 twelfth_pass
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================

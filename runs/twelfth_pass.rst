@@ -1,5 +1,5 @@
 Twelfth pass: the ring takes its reset through one register, and the top laid out again
-=====================================================================================
+=======================================================================================
 
 Every flop of ``epc_ring`` read the output of ``u_ring_reset_sync`` as data
 in its synchronous reset branch. That output falls at once, through the
@@ -118,6 +118,8 @@ clock tree and repair          +3.8, +7.1      +10.2, +6.2     19         24
 global route, before repair    -104.3, -28.9   -84.1, +3.2
 global route, repaired         +21.7, +9.8     +0.2, +10.0     38         30
 detailed route, extracted      +3.1, -24.5     -7.3, -4.9      71         68
+first ECO, routed, extracted   -5.0, -2.2                      57         56
+second ECO, routed, extracted  -11.2, -1.6                     57         50
 ============================== =============== =============== ========== ==========
 
 Placement's TNS at SS was -5.2 ns against -67.6 ns on the eleventh pass, and
@@ -125,3 +127,12 @@ global route ended with no overflow, where the eleventh pass left 454 edges
 of it, 438 on M6. The detailed route ended with 0 violations: 18,834 after
 the first pass, 2,562 after the second, then 1,529, 35, 11, 3, 3 and 0
 after the eighth.
+
+The first ECO changed 330 cells and routed 679 nets (violations 3,780 after
+its first pass, then 100, 50 and 0). The second changed 252 cells, 150 of
+them scan hold buffers, and routed 496 nets (2,684, 143, 76, 1, 1, then 0
+markers). Neither route met ``DRT-1231``, so the retry in
+``flow/leveret_epc/eco_route.sh`` was again not exercised. After the second
+ECO one setup endpoint at SS missed by 11.2 ps and one scan input at FF
+missed hold by 1.6 ps (``u_sequencer.g_window[2].u_window.d1_zero``), for
+the hold ECO and the swaps to mend.
