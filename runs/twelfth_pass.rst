@@ -136,3 +136,16 @@ markers). Neither route met ``DRT-1231``, so the retry in
 ECO one setup endpoint at SS missed by 11.2 ps and one scan input at FF
 missed hold by 1.6 ps (``u_sequencer.g_window[2].u_window.d1_zero``), for
 the hold ECO and the swaps to mend.
+
+The hold ECO added one buffer for that scan input, and its route was still
+running when the session ended, so the pass stops here with the second
+ECO's database saved. The same command in the same build folder resumes it
+at the hold ECO. Synthesis will run once more, since ``rtl/leveret_epc.sv``
+has changed since ``df815f1`` in a comment only; a synthesis of the new file
+gave a ``synth.v`` identical to this pass's, so the later stages keep their
+checksums. The swaps, the finish, the views, the top's sign-off, the own
+checks and the hand-off are still to run.
+
+Every ECO script in the tree is a stage of the current flow, and none was
+written for the eleventh pass's layout alone, so nothing had to be set
+aside.

@@ -82,8 +82,11 @@ read-back (`make handoff`, `make check-handoff`).
 Open:
 
 - The top is not yet signed off on the RTL of this commit. The twelfth
-  pass (`runs/twelfth_pass.rst`) lays it out again after `df815f1`; the
-  stages it has finished and their figures are in that record, and
+  pass (`runs/twelfth_pass.rst`) lays it out again after `df815f1`. It has
+  routed the first two ECOs to 0 markers, after which one setup endpoint
+  missed by 11.2 ps at SS and one scan input missed hold by 1.6 ps at FF,
+  for the hold ECO and the swaps to mend. Those figures are in that record
+  and in `runs/index.rst`, and
   `make signoff` in the same build folder resumes it from the last saved
   stage. Its sign-off, the own checks and the hand-off views follow. The
   bench, coverage, mutants, probes and the four-state simulation pass on
