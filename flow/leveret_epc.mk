@@ -166,7 +166,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP_TILE_GDS) flow/lib/def2gds.py
 # Hand-off views, one corner per session
 TOP_HANDOFF := $(TOP)/views/leveret_epc.lef $(foreach role,slow typical fast,$(TOP)/views/leveret_epc_$(role).lib)
 top-views: $(TOP_HANDOFF)
-$(TOP)/views.inputs.md5: $(TOP)/final.odb $(TOP_SETUP) flow/leveret_epc/views.tcl
+$(TOP)/views.inputs.md5: $(TOP)/final.odb $(TOP_SETUP) flow/leveret_epc/views.tcl flow/leveret_epc/view_paths.tcl flow/lib/top_clock.tcl
 
 $(TOP)/views/leveret_epc_%.lib: $(TOP)/views.inputs.md5
 	VIEW_ROLE=$* $(TOP_RUN_VIEW) -log $(TOP)/logs/views_$*.log flow/leveret_epc/views.tcl

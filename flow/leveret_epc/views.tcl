@@ -1,5 +1,6 @@
 # leveret_epc hand-off views: abstract LEF and one Liberty corner per session
 source flow/leveret_epc/setup.tcl
+source flow/leveret_epc/view_paths.tcl
 
 # Several corners in one session would give every view the slow clock to output
 set role $::env(VIEW_ROLE)
@@ -20,4 +21,8 @@ if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
 }
 write_timing_model -scene $role -library_name ${level}_$role -cell_name $level build/$level/views/${level}_$role.lib.part
+
+# Clock tree paths of clk with the tiles' own
+unset_timing_derate
+view_set_clock_tree_paths build/$level/views/${level}_$role.lib.part [view_clock_insertion clk $role]
 file rename -force build/$level/views/${level}_$role.lib.part build/$level/views/${level}_$role.lib

@@ -2,6 +2,7 @@
 set tile_view [expr {[info exists ::env(TILE_VIEW)] ? $::env(TILE_VIEW) : "build/epc_tile/views/epc_tile_slow.lib"}]
 set out [expr {[info exists ::env(CASE_OUT)] ? $::env(CASE_OUT) : "build/checks/clock_tree_path"}]
 file mkdir $out
+source flow/leveret_epc/view_paths.tcl
 
 proc read_text {file} {
   set channel [open $file]
@@ -120,5 +121,12 @@ foreach {name tile early late} $cases {
   write_timing_model -library_name ctp_$name -cell_name ctp_$name $model
   lassign [tree_paths [read_text $model]] min_rise min_fall max_rise max_fall
   puts [format "model %-11s min_clock_tree_path rise %s fall %s  max_clock_tree_path rise %s fall %s" \
+    $name $min_rise $min_fall $max_rise $max_fall]
+
+  # The views step's rewrite, read without derate as the views are
+  set insertion [view_clock_insertion clk slow]
+  view_set_clock_tree_paths $model $insertion
+  lassign [tree_paths [read_text $model]] min_rise min_fall max_rise max_fall
+  puts [format "rewritten %-7s min_clock_tree_path rise %s fall %s  max_clock_tree_path rise %s fall %s" \
     $name $min_rise $min_fall $max_rise $max_fall]
 }
