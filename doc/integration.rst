@@ -287,10 +287,9 @@ inside ``u_tile0`` and ``u_tile6`` (``runs/tenth_pass.rst``). The macro
 now places every tap buffer at its tile pin. A chip that uses the tile on
 its own should drive ``clk`` the same way, from a buffer beside the pin.
 
-The Liberty views give ``clk`` a clock tree path that lies below the
-top's register arrivals: it is the arrival at the tile clock pins (see
-`Timing views`_). The chip should take the latency of the stream registers
-from the table below.
+The Liberty views give ``clk`` a clock tree path over all registers of the
+macro (see `Timing views`_). The chip should take the latency of the stream
+registers from the table below.
 
 ``ring_clk`` serves only the ring. It may stop once the ring's ``busy`` bit
 reads 0, and ``clk`` must run whenever ``ring_clk`` does, since the ring
@@ -411,13 +410,16 @@ the mean arrival, and the scan ports carry arcs of their chain's clock in the
 ``func`` views.
 
 The views give ``clk`` a clock tree path (``min_clock_tree_path`` and
-``max_clock_tree_path``), 342.2 to 368.6 ps for a rising edge at SS on the
-sixth build. The largest value equals the latest arrival at the twelve tile
-clock pins without the 5% derate (387.0 ps / 1.05 = 368.6 ps, read with
-``clk`` undriven on the same database and SPEF); the smallest was not
-compared. The top's own registers take their clock later, up to 541.5 ps at
-SS with derate, so this path is not the latency of the stream registers:
-take that from the table under `Clock latency for the stream registers`_.
+``max_clock_tree_path``) that spans the insertion of every register behind
+the pin, the tiles' own registers included, without derate and with
+``clk`` undriven. On the twelfth pass it is 432.1 to 513.6 ps for a rising
+edge at SS, 346.5 to 415.5 ps at TT and 302.0 to 368.0 ps at FF. The
+timing model writer alone gives the bare arrival at whichever pin it
+chose, so the views step rewrites both values from the clock latency
+report with the tiles' internal latency (``runs/clock_tree_path.rst``).
+The path is a range over all registers, so the stream registers' latency
+is still best taken from the table under
+`Clock latency for the stream registers`_.
 
 The models hold nominal delays. The 5% OCV derate and the uncertainty of the
 macro's constraints are not in them. The hand-off check on the sixth build

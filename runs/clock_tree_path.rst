@@ -123,16 +123,35 @@ sinks about 154 ps late against the rest of the chip, and a tool that checks the
 reject a minimum above the maximum. The hand-off SDCs and the latency table
 in ``doc/integration.rst`` do not depend on these values.
 
-The views step could overwrite the four values in the ``clk`` group of
-the ``.lib.part`` before renaming it, the same way ``flow/lib/top_clock.tcl``
-rewrites the tile views for the clock stage. The values to write are the
-least and greatest insertion per edge with the tiles' own paths included
-and without derate. After ``unset_timing_derate``, that is the ``latency``
-line of ``report_clock_latency -clocks clk -scenes $role
--include_internal_latency``, which matched the hand-computed rising
-insertion in every case above. By the same rule the tile's own views are
-right, since the tile holds no macro, but that was not checked on the
-tile. The fix was not applied.
+The fix
+-------
+
+The views step (``flow/leveret_epc/views.tcl``, with the procedures in
+``flow/leveret_epc/view_paths.tcl``, ``325e3fb``) now removes the derate
+after writing the model, reads the ``latency`` line of each edge from
+``report_clock_latency -clocks clk -include_internal_latency`` for its
+corner, and writes those four values into the ``clk`` group before the
+view takes its name. ``ring_clk`` reaches no tile, so its paths stay as
+written. The case prints the rewritten values after the model's, and they
+equal the least and greatest insertion in all six cases (``top_like``:
+139.75 / 214.97 ps rising, 145.02 / 230.22 ps falling). By the same rule
+the tile's own views are right, since the tile holds no macro, but that
+was not checked on the tile.
+
+The twelfth pass wrote the top's views with the fix (``clk``, ps):
+
+======== ================ ================
+corner   min, rise / fall max, rise / fall
+======== ================ ================
+SS       432.08 / 457.88  513.58 / 545.27
+TT       346.47 / 366.00  415.51 / 443.78
+FF       302.02 / 318.12  367.95 / 395.38
+======== ================ ================
+
+The finish stage of the same pass reports the latest registers at SS, late
+and derated with a driver on ``clk``, at 546.1 ps in the top and about
+547.6 ps inside the tiles. Without the 1.05 derate and the 7.6 ps of the
+driver that comes to about 512 to 514 ps, against 513.58 ps in the view.
 
 What was run
 ------------
@@ -149,8 +168,11 @@ Not run or not checked:
 - The OpenSTA source is not on the machine (no ``MakeTimingModel.cc`` or
   ``ClkLatency.cc``), so the rule above is what the tool does, seen from
   outside. No function of the writer is cited.
-- The top's views were not rewritten and its routed database was not
-  loaded. The match with the top's figures rests on the reports quoted
+- Two more sessions of the case (tile view as written, with and without
+  derate) ran at ``325e3fb`` to print the rewritten values, and the
+  twelfth pass's views stage wrote the top's views with the fix.
+- The eleventh pass's top views were not written again and its routed
+  database was not loaded. The match with its figures rests on the reports quoted
   above, with the derate divided out and the 7.6 ps of the driving cell
   estimated from one pin. The pin behind the 355.15 ps falling minimum was
   not identified.

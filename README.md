@@ -125,11 +125,15 @@ Open:
   only with `clk` held low, which the integration notes do not allow: with
   both clocks running the echo returns before a host can shift an image in
   (`runs/eleventh_pass.rst`). The test `resetbusy` holds `clk` to cover it.
-- The top's Liberty views of the eleventh pass give `clk` a
-  `min_clock_tree_path` above its `max_clock_tree_path` at every corner
-  (at SS, rising: 432.1 against 361.9 ps). The cause was not looked into.
-  The hand-off SDCs give the clock arrivals as numbers, and the chip takes
-  the stream registers' latency from the table in `doc/integration.rst`.
+- The top's Liberty views up to the eleventh pass gave `clk` a
+  `min_clock_tree_path` above its `max_clock_tree_path` (at SS, rising:
+  432.1 against 361.9 ps), because the timing model writer writes the bare
+  arrival at the pin it chose with the tiles' own paths
+  (`runs/clock_tree_path.rst`). The views step now rewrites both from the
+  clock latency report with the tiles' internal latency (`325e3fb`); the
+  twelfth pass's views give 432.1 to 513.6 ps at SS. Only a small case
+  (one tile, two registers) checks the rewrite against hand-summed
+  insertion, and no check of the project reads these values.
 - With the kit's own sequential Liberty, OpenSTA disables the rising clock
   arc of every `ICGx5` gate when `scan_en` is held at 1, so in the tile's
   shift mode 5,063 of its 7,902 registers are unclocked
