@@ -95,4 +95,5 @@ top global route, ring reset_q        df815f1 global route +21.7  0          +9.
 top detailed route, ring reset_q      df815f1 route        +3.1   0          -24.5           0      9,211 twelfth_pass
 top first two ECOs, ring reset_q      df815f1 route        -11.2  -11.2      -1.6            0      9,230 twelfth_pass
 timing model clock paths, small case  b08cb19 views                                                       clock_tree_path
+flavour swap print, probe sessions    325e3fb vt swaps     +4.7              +10.2                        vt_print
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================
