@@ -137,14 +137,40 @@ ECO one setup endpoint at SS missed by 11.2 ps and one scan input at FF
 missed hold by 1.6 ps (``u_sequencer.g_window[2].u_window.d1_zero``), for
 the hold ECO and the swaps to mend.
 
-The hold ECO added one buffer for that scan input, and its route was still
-running when the session ended, so the pass stops here with the second
-ECO's database saved. The same command in the same build folder resumes it
-at the hold ECO. Synthesis will run once more, since ``rtl/leveret_epc.sv``
-has changed since ``df815f1`` in a comment only; a synthesis of the new file
-gave a ``synth.v`` identical to this pass's, so the later stages keep their
-checksums. The swaps, the finish, the views, the top's sign-off, the own
-checks and the hand-off are still to run.
+The hold ECO added one buffer for that scan input. Its route was still
+running when the first session ended, so the pass stopped there with the
+second ECO's database saved. The next session moved the worktree to
+``d2d7da4`` and ran the same command in the same build folder. Synthesis
+ran once more, since ``rtl/leveret_epc.sv`` had changed since ``df815f1``
+in a comment only, and gave a ``synth.v`` identical to this pass's, so the
+stages through the second ECO kept their checksums and the run resumed at
+the hold ECO. Before the views stage began, the worktree moved again to
+``325e3fb``, which changes only the views step (``runs/clock_tree_path.rst``)
+and documents, so the views of this pass carry the rewritten clock tree
+paths.
+
+=============================== =============== ==========
+stage                           setup, hold     minutes
+=============================== =============== ==========
+hold ECO, routed, extracted     -11.2, +10.1    59
+Vt swaps (2 swaps)              +4.7, +10.2     7
+finish                          +4.7, +10.1     5
+views, three corners                            2
+=============================== =============== ==========
+
+The hold ECO's route of the one buffer's nets ended with 0 violations
+(13 after its first pass, 0 after the second), without ``DRT-1231``. The swaps changed two cells: a
+``BUFx2`` from LVT to SLVT for slew, and ``_61436_`` (``AO21x1``) from RVT
+to LVT for the setup endpoint, whose slack went from -11.2 to +4.7 ps at
+SS. The swap stage again printed a worst setup slack of -1,136.5 ps after
+its first functional pass, while its reports before and after the swaps
+read -11.2 and +4.7 ps. That figure is a stale entry of the timer's
+worst-slack tracker, and the swaps were chosen from path and pin slacks
+that were right (``runs/vt_print.rst``). The final
+database holds 63,097 cells, 4.1% of them SLVT by the flow's count, and
+9,230.5 um2 of cell area. The finish stage's insertion report reads the top
+registers at 476.5 to 546.1 ps at SS (late, derated) and 290.1 to 326.3 ps
+at FF (early), and the tile pins at 375.7 to 385.4 and 233.7 to 237.0 ps.
 
 Every ECO script in the tree is a stage of the current flow, and none was
 written for the eleventh pass's layout alone, so nothing had to be set
