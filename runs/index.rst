@@ -94,6 +94,8 @@ top clock tree, ring reset_q          df815f1 clock tree   +3.8   0          +7.
 top global route, ring reset_q        df815f1 global route +21.7  0          +9.8   0               9,182 twelfth_pass
 top detailed route, ring reset_q      df815f1 route        +3.1   0          -24.5           0      9,211 twelfth_pass
 top first two ECOs, ring reset_q      df815f1 route        -11.2  -11.2      -1.6            0      9,230 twelfth_pass
+top hold ECO, swaps, finish, resumed  d2d7da4 final        +4.7   0          +10.1  0        0      9,231 twelfth_pass
+top sign-off run, SIGNOFF PASS        d2d7da4 sign-off     +4.7   0          +10.2  0        0      8,648 twelfth_pass
 timing model clock paths, small case  b08cb19 views                                                       clock_tree_path
 flavour swap print, probe sessions    325e3fb vt swaps     +4.7              +10.2                        vt_print
 ===================================== ======= ============ ====== ========== ====== ======== ====== ===== ===================

@@ -19,16 +19,16 @@ leveret_epc,bench_out80_stall_cycles,0
 leveret_epc,bench_pixels_per_cycle,7.783
 leveret_epc,bench_steady_from_ns,1056.1
 leveret_epc,bench_steady_to_ns,3512.4
-leveret_epc,cell_area_um2,8582.01
+leveret_epc,cell_area_um2,8647.78
 leveret_epc,core_area_um2,241664
 leveret_epc,die_area_um2,242805
 leveret_epc,excepted_endpoints,460
 leveret_epc,exceptions,18
-leveret_epc,hold_slack_ns,0.010002
+leveret_epc,hold_slack_ns,0.010202
 leveret_epc,max_delays_ns,15.889
 leveret_epc,period_ns,0.889
-leveret_epc,power_mw,325.735
-leveret_epc,setup_slack_ns,0.003083
-leveret_epc,synth_cells,50254
-leveret_epc,timed_endpoints,39038
-leveret_epc,wire_length_um,928108
+leveret_epc,power_mw,325.932
+leveret_epc,setup_slack_ns,0.004711
+leveret_epc,synth_cells,50173
+leveret_epc,timed_endpoints,39042
+leveret_epc,wire_length_um,937605

@@ -172,6 +172,51 @@ database holds 63,097 cells, 4.1% of them SLVT by the flow's count, and
 registers at 476.5 to 546.1 ps at SS (late, derated) and 290.1 to 326.3 ps
 at FF (early), and the tile pins at 375.7 to 385.4 and 233.7 to 237.0 ps.
 
+Sign-off and the own checks
+---------------------------
+
+The resumed command ran the top's sign-off and the project's own checks
+side by side. Lines of ``build/signoff_summary.txt``::
+
+    tile-signoff  PASS   2065 s  SIGNOFF PASS epc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    top-finish    PASS   4114 s  exit status 0, see build/signoff_logs/top-finish.log
+    check-scan    PASS    554 s  scan_shift: PASS leveret_epc 13 chains of 8627,8628,8628,8628,8628,8628,8628,8628,8628,8628,8628,8628,223 flops, from build/leveret_epc/final.v, 4160 bits checked, 0 mismatches, 433 s
+    check-slvt    PASS     49 s  slvt_share: PASS leveret_epc 2594 of 63097 standard cells SLVT (4.11%, limit 35%), LVT 23413, RVT 37090, from build/leveret_epc/final.odb (routed)
+    check-clock   PASS    766 s  clock_insertion: PASS func slow met, func fast met, 763 s
+    check-flat    PASS   2068 s  flat_timing: PASS func slow met, func fast met, shift slow met, shift fast met, 2067 s
+    fourstate     PASS     45 s  fourstate: PASS in 45 s
+    check-handoff PASS   3420 s  handoff_check: PASS 0 mismatches, 0 errors
+    top-signoff   PASS   7887 s  SIGNOFF PASS leveret_epc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``top-finish`` line counts the resumed part only (hold ECO to finish).
+The figures, beside the eleventh pass's:
+
+================================== ================== ==================
+figure                             twelfth pass       eleventh pass
+================================== ================== ==================
+setup, sign-off, SS                +4.7 ps            +3.1 ps
+hold, sign-off, FF                 +10.2 ps           +10.0 ps
+flat setup, func, SS               +4.7 ps            +3.1 ps
+bank-to-tile crossing, SS          +65.5 ps           +60.4 ps
+flat hold, FF, func and shift      +2.9 ps            +2.6 ps
+flat hold, SS, func and shift      +19.8 ps           +22.7 ps
+clock insertion, SS (derated)      550.4 ps           552.8 ps
+clock skew, SS / FF                74.0 / 46.6 ps     76.1 / 48.8 ps
+SLVT share                         4.11%              3.54%
+placed cells                       63,097             62,585
+cell area, sign-off                8,647.8 um2        8,582.0 um2
+wire length                        937,605 um         928,108 um
+IR drop                            1.62%              1.62%
+power, sign-off                    325.9 mW           325.7 mW
+================================== ================== ==================
+
+Sign-off's worst setup path at SS runs from ``u_outstream.rd_valid`` to
+itself, and its worst hold at FF from ``u_bank6.write_data_q[56]`` into
+the SRAM's ``wd_in[56]``. Flat hold at FF is +2.9 ps inside ``u_tile2``,
+``u_tile3`` and ``u_tile8`` (2.9 to 3.7 ps over the twelve tiles), the same
+as the tile alone. The routed picture and the report excerpt were written
+by ``make top-records`` from this run's ``final.gds`` and reports.
+
 Every ECO script in the tree is a stage of the current flow, and none was
 written for the eleventh pass's layout alone, so nothing had to be set
 aside.

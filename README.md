@@ -8,33 +8,29 @@ multi-beam mask writer's rasterizer, built as an ASAP7 hard macro for
 (`epc_tile`). Each tile runs three Jacobi iterations of blur, edge slope and
 dose correction, and the corrected rows leave in raster order.
 
-The tile is signed off on the RTL of this commit, and the top on the RTL
-before `df815f1`. `df815f1` makes every flop of the configuration ring take
-the ring reset through one register (`reset_q`), so that a ring reset
-falling just before the edge that samples an update can no longer load part
-of the hold register (`doc/specification.rst`, RTL freeze). The top is being
-laid out again on this RTL in the twelfth pass (`runs/twelfth_pass.rst`),
-which has not reached sign-off yet; until it has, the top's figures below
-are those of the eleventh pass and are not figures of this RTL.
-
-The eleventh pass (`runs/eleventh_pass.rst`) signed off both levels, with
-the configuration handshake around resets mended (`63fdefe`, `936b153`), by
-a `make signoff SIGNOFF_RECORD=--record` run in a build folder that was
-empty before `make tile-finish` and `make top-synth` of the same files:
-`SIGNOFF PASS epc_tile`, `SIGNOFF PASS leveret_epc`, and every own check
-passes (scan shift, SLVT share, clock insertion and skew, flat timing in
-both modes at SS and FF, the four-state simulation, the hand-off views and
-their read-back), with `signoff/pending` empty. The run was stopped once,
-in the first ECO's route, when a session ended, and the same command
-resumed it from the saved stages; its top databases were written by the
-flow of `950a198` and the files of `3e8b635`, which differ only in
-documents and the testbench. The figures below come from that run unless a
-row names another record; `runs/signoff.csv`, the routed picture and
-`runs/leveret_epc_route.txt` are its own. Its tile's sign-off figures are
-those of release 1.1, and the twelfth pass reused that tile unchanged
-(`SIGNOFF PASS epc_tile` again, 27 passed). The last run of both levels from
+Both levels are signed off on the RTL of this commit. `df815f1` makes
+every flop of the configuration ring take the ring reset through one
+register (`reset_q`), so that a ring reset falling just before the edge
+that samples an update can no longer load part of the hold register
+(`doc/specification.rst`, RTL freeze). The twelfth pass
+(`runs/twelfth_pass.rst`) laid the top out again on this RTL with
+`make signoff SIGNOFF_RECORD=--record` in the eleventh pass's build folder:
+`SIGNOFF PASS epc_tile` (27 passed, the tile reused unchanged),
+`SIGNOFF PASS leveret_epc` (29 passed), and every own check passes (scan
+shift, SLVT share, clock insertion and skew, flat timing in both modes at
+SS and FF, the four-state simulation, the hand-off views and their
+read-back), with `signoff/pending` empty. The run was stopped once, in the
+hold ECO's route, when a session ended, and the same command resumed it
+from the saved stages. Its top stages through the second ECO were written
+with the files of `df815f1`, the hold ECO, the swaps and the finish with
+those of `d2d7da4`, and the views with those of `325e3fb`; the three differ
+in documents, the testbench, a comment of `rtl/leveret_epc.sv` (the same
+`synth.v`) and the views step. The figures below come from that run unless
+a row names another record, and `runs/signoff.csv`, the routed picture and
+`runs/leveret_epc_route.txt` are its own. The last run of both levels from
 a clean checkout as one uninterrupted command is the ninth pass's
-(`38b4285`, `runs/ninth_pass.rst`), on the RTL before both mends.
+(`38b4285`, `runs/ninth_pass.rst`), on the RTL before the mends of
+`63fdefe`, `936b153` and `df815f1`.
 
 Release 1.1 (`runs/seventh_pass.rst`, `runs/release_1.1.rst`) is signed off
 on its own databases, built stage by stage: `SIGNOFF PASS` for both levels
@@ -53,17 +49,17 @@ in its RTL; the spread probe was not run on it).
 | throughput, every top throughput run | at least 6.4 pixels per cycle | lowest 6.99 (W = 16), workload 7.78 | top bench, `signoff run --only bench` |
 | cycles per block, every tile run | at most 120 | 96 | `second_pass` |
 | tile cells at synthesis | 52,000 planned, 78,000 allowed | 45,643 (estimate 26,000) | `second_pass`, `tile_synthesis` |
-| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 50,274 (estimate 17,000) | `eleventh_pass` |
+| top cells of its own at synthesis | 34,000 planned, 51,000 allowed | 50,193 (estimate 17,000); 50,166 in sign-off's count | `twelfth_pass` |
 | tile setup and hold, both modes, SS, TT, FF | met | setup +5.8 ps, hold +2.9 ps, sign-off | `sixth_pass`, `seventh_pass` |
 | top placed setup WNS at SS | no worse than -45 ps | -72.5 ps at density 0.45 (missed; -30.2 ps at 0.6, `top_placements`); +10.2 ps after the tree and repair | `third_pass` |
-| top routed setup and hold, sign-off | met | setup +3.1 ps at SS, hold +10.0 ps at FF, sign-off's slack item (ninth pass +9.2, +8.3; release 1.1 +29.8, +9.1) | `eleventh_pass` |
+| top routed setup and hold, sign-off | met | setup +4.7 ps at SS, hold +10.2 ps at FF, sign-off's slack item (eleventh pass +3.1, +10.0; release 1.1 +29.8, +9.1) | `twelfth_pass` |
 | tile utilization | 58% at placement | 58.1% placed, 60.8% routed | `tile_synthesis`, `second_pass` |
-| clock insertion, flat | at most 595 ps | 552.8 ps at SS with 5% derate, 337.1 ps at FF, routed (`make check-clock`) | `eleventh_pass` |
-| clock skew, flat | at most 100 ps | 76.1 ps at SS, 48.8 ps at FF, routed | `eleventh_pass` |
-| SLVT share per level | at most 35% | tile 1.80%, top 3.54%, routed (`make check-slvt`) | `seventh_pass`, `eleventh_pass` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `eleventh_pass` |
-| DRC and LVS | clean | both pass at both levels, sign-off | `eleventh_pass` |
-| setup and hold, every mode, flat | met | func SS setup +3.1 ps (bank-to-tile crossing +60.4 ps); hold +2.6 ps at FF in func and in shift (inside `u_tile9`), +22.7 ps at SS in both (`make check-flat`) | `eleventh_pass` |
+| clock insertion, flat | at most 595 ps | 550.4 ps at SS with 5% derate, 336.7 ps at FF, routed (`make check-clock`) | `twelfth_pass` |
+| clock skew, flat | at most 100 ps | 74.0 ps at SS, 46.6 ps at FF, routed | `twelfth_pass` |
+| SLVT share per level | at most 35% | tile 1.80%, top 4.11%, routed (`make check-slvt`) | `seventh_pass`, `twelfth_pass` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.51%; top 1.62%, fed over its M9 pin shapes (no bump map) | `second_pass`, `twelfth_pass` |
+| DRC and LVS | clean | both pass at both levels, sign-off | `twelfth_pass` |
+| setup and hold, every mode, flat | met | func SS setup +4.7 ps (bank-to-tile crossing +65.5 ps); hold +2.9 ps at FF in func and in shift (inside `u_tile2`, `u_tile3` and `u_tile8`), +19.8 ps at SS in both (`make check-flat`) | `twelfth_pass` |
 
 ## What is closed and what is open
 
@@ -81,27 +77,18 @@ read-back (`make handoff`, `make check-handoff`).
 
 Open:
 
-- The top is not yet signed off on the RTL of this commit. The twelfth
-  pass (`runs/twelfth_pass.rst`) lays it out again after `df815f1`. It has
-  routed the first two ECOs to 0 markers, after which one setup endpoint
-  missed by 11.2 ps at SS and one scan input missed hold by 1.6 ps at FF,
-  for the hold ECO and the swaps to mend. Those figures are in that record
-  and in `runs/index.rst`, and
-  `make signoff` in the same build folder resumes it from the last saved
-  stage. Its sign-off, the own checks and the hand-off views follow. The
-  bench, coverage, mutants, probes and the four-state simulation pass on
-  this RTL.
 - An ECO route that stops on `DRT-1231` is now made again in a new session
   with the named pin's net destroyed too (`flow/leveret_epc/eco_route.sh`).
   A test with a forced error on the tile's routed database reached the
   new route, but no retry has yet routed to the end. No ECO route of the
-  eleventh pass met the error, so that run did not exercise the retry.
+  eleventh or twelfth pass met the error, so neither run exercised the
+  retry.
 - Release 1.2 is not cut yet. The tenth pass's release run, on a clean
   checkout of `74d8e14`, failed in the second ECO on `DRT-1231`
-  (`runs/tenth_pass.rst`), and the eleventh pass, which signs off the
-  mended RTL, was stopped once and resumed, so no clean checkout of the
-  mended RTL has yet run `make signoff` as one command, and no
-  `signoff run --release` has been made on it.
+  (`runs/tenth_pass.rst`), and the eleventh and twelfth passes, which
+  sign off the mended RTL, were each stopped once and resumed, so no
+  clean checkout of this RTL has yet run `make signoff` as one command,
+  and no `signoff run --release` has been made on it.
 - The flow at `74d8e14` differs from the ninth pass's in four ways
   (`runs/tenth_pass.rst`), signed off in the eleventh pass: the top's
   clock stage orders the SRAM input registers by name and repeats byte for byte, and
@@ -114,12 +101,21 @@ Open:
   arrivals as numbers and compared port by port in `make check-handoff`.
   A stopped `make signoff` now resumes: every stage output takes its name
   only once written whole, and the earlier run's summary and logs are kept.
-- Thin margins, met in the eleventh pass: the top's setup at SS is
-  +3.1 ps in sign-off, in the flow's final report and in flat timing, and
-  flat hold at FF is +2.6 ps inside `u_tile9` in both modes (+2.9 ps in the tile
-  alone; 2.6 to 3.7 ps over the twelve tiles). With each tile's clock tap
-  at its pin, `u_tile0` and `u_tile6` read +3.6 and +3.7 ps, where the
-  ninth pass gave them +0.1 ps.
+- Thin margins, met in the twelfth pass: the top's setup at SS is
+  +4.7 ps in sign-off, in the flow's final report and in flat timing, and
+  flat hold at FF is +2.9 ps inside `u_tile2`, `u_tile3` and `u_tile8` in
+  both modes (+2.9 ps in the tile alone; 2.9 to 3.7 ps over the twelve
+  tiles).
+- The Vt-swap stage printed a worst setup slack of -1,136.5 ps after its
+  first functional pass (-1,299.9 ps in the eleventh pass), where its
+  reports read -11.2 and +4.7 ps. It is a stale entry of the timer's
+  worst-slack tracker after the pass's swaps and queries
+  (`runs/vt_print.rst`). The swaps were chosen from path and pin slacks
+  that were right. The flow's `5_eco.repaired` and `6_eco.repaired`
+  reports read the same tracker after incremental changes and were not
+  checked for it. A full timing update before each print would mend it,
+  but that changes the ECO stages' inputs, so it is not applied while the
+  signed-off databases stand.
 - The `request_due` branch of `epc_ring` (a request made before the
   ring's echo of the `clk` side reads high again) is reached by the bench
   only with `clk` held low, which the integration notes do not allow: with
@@ -151,11 +147,10 @@ Open:
   720 by 337 um instead of the planned 610 by 300, because the tile is
   110.16 um square.
 
-On the sixth build the top's own Liberty view gave `clk` a clock tree path
-of 342.2 to 368.6 ps at SS. Its largest value equals the latest arrival at the twelve
-tile clock pins without the 5% derate (387.0 ps / 1.05), read on the same
-database; the top's own registers arrive later, so the chip takes the
-stream registers' latency from the table in `doc/integration.rst`. Probe
+The top's Liberty views give `clk` a clock tree path over every register
+behind the pin, the tiles' own included (432.1 to 513.6 ps rising at SS in
+the twelfth pass); the chip takes the stream registers' latency from the
+table in `doc/integration.rst`. Probe
 runs beside the sign-off benches (`scripts/probes.sh`) measure the
 bank-address-to-window latency (4 cycles) and the iteration order for the
 specification's known risks, and the spread probe checks that no ring reset
