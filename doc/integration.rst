@@ -363,9 +363,10 @@ build.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
-asserted at once and released through a reset synchronizer inside the macro,
-so the chip may assert and release them at any time and needs no
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ``rst_n``
+takes effect at once and ``ring_rst_n`` on the second ``ring_clk`` edge
+after the fall. Each is released through a reset synchronizer inside the
+macro, so the chip may assert and release them at any time and needs no
 synchronizer of its own. Each may be used alone. At power-up both are
 asserted together for at least four ``ring_clk`` cycles, with both clocks
 running.
@@ -395,7 +396,8 @@ running.
        side is seen to have taken the reset, which needs ``clk`` running.
      - The streams, the frames in flight and the active configuration are
        untouched. ``ring_shift`` and ``ring_update`` are ignored on the first
-       three ``ring_clk`` edges.
+       three ``ring_clk`` edges (the second and third after a pulse that
+       spans no edge).
 
 The macro's constraints bound each reset to one period of its clock from the
 pin, with clock latency ignored and no removal check.

@@ -122,7 +122,7 @@ next edge.
    * - update out of range while not ``busy``
      - ``refused`` set, the rest unchanged
    * - ``ring_rst_n`` low
-     - 0000
+     - 0000 from the second ``ring_clk`` edge after the fall
    * - after a ring reset, with nothing in progress
      - 0000. After a pulse that spans no ``ring_clk`` edge, 0001 can read on
        the fourth edge after ``ring_rst_n`` rises (specification, Resets).

@@ -201,9 +201,9 @@ so an update that arrives during the fetch is ignored. An update that the
 ``clk`` side has acknowledged but that is not yet active when the reset
 begins keeps the acknowledge high through the reset, and the first edge
 after the reset copies the hold register again, so ``busy`` stays 1 until
-that update is active. A fetch made while the ring is itself in reset takes
-the defaults at once, without a request, since the ring's reset clears the
-hold register.
+that update is active. A fetch made while the ``clk`` side sees the ring
+reset takes the defaults at once, without a request, since the ring's reset
+clears the hold register.
 
 Defaults
 ~~~~~~~~
@@ -483,8 +483,9 @@ The request, the acknowledge and the fetch cross between ``clk`` and
 ``ring_clk`` through two-flop synchronizers (``epc_sync``). The ring's
 synchronized reset reaches the ``clk`` side as data through one more
 (``u_ring_reset_clk_sync``), so the ``clk`` side enters and leaves a ring
-reset on its own edges, two or three edges after the ring, and every copy
-decision rests on registers. That view goes back into ``ring_clk`` through
+reset on its own edges, two or three ``clk`` edges after the output of the
+ring's synchronizer falls or rises, and every copy decision rests on
+registers. That view goes back into ``ring_clk`` through
 a third (``u_ring.u_live_sync``). The hold register is stable on every edge
 on which the ``clk`` side can copy it: the ring writes it only while
 ``busy`` is low, and its reset clears it only once the echo shows that the
